@@ -1,0 +1,656 @@
+==================
+tlde specification
+==================
+
+The tlde block measures a DVB-T2 single-frequency network that transmits in MISO. It sits behind the
+demodulator's FFT, keeps the scattered pilots of the data symbols, and after every second data symbol
+turns them into a 1,024-tap delay profile for each of the two transmitter groups. It then lists the
+strongest taps of each group, checks each listed tap against a transmitter's identification sequence,
+and sends both lists to the measurement processor. It is one flat block on IHP SG13G2 that runs at
+120 MHz, with about 33,000 standard cells and eight SRAM macros.
+
+What the block shows at its pins and registers, with every protocol rule that a testbench checks,
+is given in the interface document. The faults found in the reviews of this plan, and their fixes,
+are listed in the design review record.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``tlde`` (one flat level), ECO configuration ``tlde_eco``
+   * - clocks
+     - ``clk_dsp`` 8.333 ns, ``clk_cfg`` 20 ns, both 40 ns in scan shift
+   * - resets
+     - ``rst_dsp_n``, ``rst_cfg_n`` (active low)
+   * - timing modes
+     - ``func``, ``shift``
+   * - port prefixes
+     - ``dm_`` demodulator, ``res_`` result stream, ``cfg_`` register port, ``scan_`` test
+   * - sizing parameter
+     - ``PEAK_DEPTH``, range 8 to 16, default 12
+   * - throughput figure
+     - testbench line ``FIGURE list_cycles N``, the worst run in a testbench run
+
+The clk_dsp period is written as 8.333 ns in the SDC, design.json and the testbench, because the
+locked limit is 8.333 ns and any longer period fails it.
+
+Units and data flow
+===================
+
+Carriers arrive on ``dm_`` at up to one per clk_dsp cycle. The pilot combiner registers them at the
+pins, recognizes the scattered pilots from the frame's mode and pattern and the symbol index, removes
+the reference sign, and writes each pilot into the pilot store at the slot of its grid carrier. The
+store keeps the two most recent pilots of every grid carrier.
+
+When the last pilot of an odd data symbol has landed, and every carrier holds two pilots of the
+current frame, the run engine starts a run. The interpolator
+takes every grid carrier to one common instant, splits the carriers into an even and an odd lane,
+interpolates both lanes onto one common grid of 1,024 frequency points, and forms sum and difference.
+The sum is the channel of group 1 and the difference that of group 2, and both are written to the
+profile banks in bit-reversed order. The transform then turns each group's response into a delay
+profile in place, group 1 first. While group 2 is transformed, the peak search, the TxID check and the
+result stream work on group 1. Group 2 follows through the same three units, and the run ends when its
+last result word has been accepted on ``res_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - function
+     - planned cells
+   * - pilot combiner
+     - pin registers, frame and symbol count, pilot detection, reference sign, sign strip, store
+       address, run trigger
+     - 1,500
+   * - pilot store
+     - 4 single-port 512x64 macros, half-word writes, read-before-write interlock
+     - 600
+   * - interpolator
+     - time interpolation per grid carrier, two 4-tap frequency filters, sum and difference
+     - 6,000
+   * - transform
+     - 1,024-point inverse radix-2 transform in place, one butterfly, twiddles from a quarter-wave
+       table in logic, 4 two-port 512x32 profile banks
+     - 7,000
+   * - peak search
+     - tap power, threshold, two sorted lists of ``PEAK_DEPTH`` entries
+     - 1,200 + 920 per step of ``PEAK_DEPTH``
+   * - TxID check
+     - 16 complex lag accumulators, 16 table slots per group
+     - 3,800
+   * - register bank and port
+     - clk_cfg four-phase port, handshake crossing, clk_dsp registers and transmitter tables
+     - 2,500
+   * - result stream
+     - 64-bit valid/ready formatter with an output skid entry
+     - 400
+   * - run engine
+     - run sequence, drop and overrun counts, status
+     - 500
+
+Cell estimate
+-------------
+
+At ``PEAK_DEPTH`` = 12 the table adds up to 34,540 cells. Each entry costs about 460 cells in each of
+the two lists, so each step of ``PEAK_DEPTH`` moves the total by about 920 cells. By this estimate a
+depth of 10 (32,700 cells) would come nearest to 33,000, and 12 is 1,540 cells over. We keep 12 as
+the default until the first synthesis of the full design gives a count (``synth_stat.txt`` of the
+flow's synthesis stage, to be measured). ``PEAK_DEPTH`` is then set within 8 to 16 to come nearest to
+33,000, and the test cases are generated again at that depth. The schedule does not depend on it.
+
+Arithmetic
+==========
+
+The reference model (``model/tlde_model.py``) implements every rule of this section bit for bit, and
+the RTL must give the same words. Bit numbering is [msb:lsb]. ``sat16(v)`` clamps v to
+[-32768, 32767]. A right shift of a signed value is arithmetic (floor). ``round(r)`` is
+floor(r + 0.5) for r >= 0 and -floor(-r + 0.5) for r < 0, so ties go away from zero. The pilot
+positions, the symbol index l and the reference sign r are defined in the interface document
+(Interface, Demodulator carriers), because they follow from what is presented at the pins.
+
+Sign strip
+----------
+
+A scattered pilot (re, im) is multiplied by (1 - 2r). Negating -2048 gives +2047, so a stripped pilot
+always lies in [-2048, 2047]. Group 1 sends every scattered pilot as it is and group 2 inverts those
+on odd grid carriers, so a stripped pilot holds H1 + H2 on an even grid index g and H1 - H2 on an
+odd one.
+
+Pilot store contents
+--------------------
+
+The store holds up to 2,048 grid carriers. The window starts at g0 = 112 for 8K PP1 and at g0 = 0
+for every other mode and pattern. The store index is i = g - g0, and a pilot with i < 0 or
+i >= 2048 is not stored. 8K PP1 has G = 2,273 grid carriers, and the window keeps the middle 2,048
+of them (90% of the band). Every other combination has at most 1,137 and is stored whole.
+
+A pilot goes to macro i mod 4, word i >> 2, half h = (l / Dy) mod 2 (integer division). Half 0 is
+bits [31:0] and half 1 bits [63:32]. Each half holds {re sign-extended to 16 bits, im sign-extended
+to 16 bits}, with re in the upper 16 bits of the half. A write changes one half through the macro's
+bit mask, so no read-modify-write is needed. Two pilots of one grid carrier are Dy symbols apart, so
+they land in opposite halves, and the two halves of a word always hold the two latest pilots of
+that carrier.
+
+Time interpolation
+------------------
+
+A run for the pair ending with symbol l_L brings every stored carrier to the common instant
+t0 = l_L - Dy + 1, the oldest symbol whose pilots are all still held. For grid carrier g,
+delta = (g - l_L - 1) mod Dy. The latest pilot came at t1 = t0 + delta and sits in half
+h1 = (t1 / Dy) mod 2, and the previous pilot sits in the other half. Then, for re and im alike,
+
+  T = (latest * (Dy - delta) + previous * delta) * (16 / Dy)
+
+which is exact and fits 16 bits signed with 4 fractional bits (2,047 * 16 = 32,752). For example,
+with Dy = 4 and l_L = 15, t0 = 12, carrier g = 0 has delta = 0 and takes its latest pilot (from
+symbol 12) at weight 16, while g = 3 has delta = 3 and takes latest and previous (symbols 15 and 11)
+at weights 4 and 12.
+
+Frequency interpolation and group separation
+--------------------------------------------
+
+Let G' = min(G - g0, 2048) be the number of stored grid carriers and J = floor(G'/2). The even lane
+is E(j) = T(2j) at grid position 2j and the odd lane O(j) = T(2j + 1) at position 2j + 1, for
+j = 0 to J - 1. E holds H1 + H2 and O holds H1 - H2. The two lanes are not sampled at the same
+carriers, so a sum or difference taken directly would leave a part of group 1 in group 2 that grows
+with delay. Both lanes are therefore interpolated onto one common grid first.
+
+Output point n (0 to 1023) lies at grid position x = 1 + n * (2J - 3) / 1024, held with 16
+fractional bits as x_q = 65536 + n * step_q with step_q = (2J - 3) * 64.
+
+* E lane: jE = x_q >> 17, muE = (x_q >> 12) & 31.
+* O lane: x_o = x_q - 65536, jO = x_o >> 17, muO = (x_o >> 12) & 31.
+
+Each lane is filtered with four taps lane(j - 1) to lane(j + 2), with indices clamped to
+[0, J - 1]. The coefficients are Catmull-Rom cubic weights at mu = m/32, with
+C[m][t] = round(1024 * c_t(m/32)) and
+
+* c0 = (-mu^3 + 2 mu^2 - mu) / 2
+* c1 = (3 mu^3 - 5 mu^2 + 2) / 2
+* c2 = (-3 mu^3 + 4 mu^2 + mu) / 2
+* c3 = (mu^3 - mu^2) / 2
+
+The table has 32 rows of 4 entries (``scripts/gen_catmull_rom.py`` writes it for the RTL). For
+example row 0 is (0, 1024, 0, 0) and row 16 is (-64, 576, 576, -64). Row sums lie between 1,023 and
+1,025. The filtered lane is L' = sum over t of C[mu][t] * lane(j - 1 + t), exact, for re and im
+separately. Then
+
+  H1(n) = sat16((E' + O' + 1024) >> 11),   H2(n) = sat16((E' - O' + 1024) >> 11)
+
+and both are written to sample address a = bitrev10(n) of their group's banks. For 2K PP1
+(J = 284), output 0 takes E at j = 0 with mu = 16 and O at j = 0 with mu = 0, and output 1023 takes
+j = 282 in both lanes.
+
+The 4-tap filter leaves a small part of one group in the other, which grows with delay and with
+mu away from 0. Its level relative to the wanted tap, in dB over the delay range, is to be measured
+by the model's tests (``make model-test``, channel with one group only).
+
+Transform
+---------
+
+Each group is transformed by a decimation-in-time inverse FFT of 1,024 points in place. The input
+sits at bit-reversed addresses as the interpolator wrote it, and output p(d) ends at natural address
+d. For stage s = 0 to 9 and butterfly b = 0 to 511:
+
+* top = ((b >> s) << (s + 1)) | (b & (2^s - 1)), bottom = top | (1 << s)
+* e = (b & (2^s - 1)) << (9 - s)
+* W = (wr, wi) = (round(16384 cos(2 pi e / 1024)), round(16384 sin(2 pi e / 1024)))
+
+The twiddle comes from a quarter-wave table of 257 sine values (``scripts/gen_twiddle.py``). With
+P = bottom * W (P_re = b_re wr - b_im wi, P_im = b_re wi + b_im wr, exact) and A = top << 14, the
+butterfly writes top' = sat16((A + P + 16384) >> 15) and bottom' = sat16((A - P + 16384) >> 15),
+re and im separately. Each stage halves the values, so the transform scales by 1/1024. One
+component can still leave 16 bits, by up to a factor of (1 + sqrt 2) / 2, when both parts of an
+operand are near full scale, and sat16 clamps it.
+
+Peak search
+-----------
+
+Taps d = 0 to 1023 are taken in order, one a cycle. The level is p_re^2 + p_im^2, exact in 32 bits
+unsigned (at most 2^31). The threshold is ``LEVEL_THRESHOLD`` as it stands when the group's search
+starts, and a tap enters only if its level is strictly above it. The list is cleared when the
+group's search starts. It holds ``PEAK_DEPTH`` entries {valid, delay 10 bits, level 32 bits,
+confirmed, slot 4 bits, lag 4 bits}, sorted by level from the strongest. A new tap goes below every
+entry whose level is greater than or equal to its own, so equal levels keep the earlier delay first.
+A tap that is not above the last entry of a full list is discarded. Empty entries stay at the end
+with every field 0.
+
+TxID check
+----------
+
+After a group's peak search, its TxID check walks the 16 slots of that group's transmitter table in
+order, each for exactly 36 cycles, including disabled slots. The table entry and
+``TXID_THRESHOLD`` are taken as they stand at the start of each slot. Entry bits are [31] enable,
+[25:16] base delay, [15:0] chips, and chip m is bit m.
+
+An enabled slot s takes the first list entry (in list order) that is valid, not yet confirmed, and
+has (delay - base) mod 1024 < 16. If there is none, or the slot is disabled, nothing changes. With
+that entry's delay d, the check reads p((d + j) mod 1024) for j = 0 to 15 and accumulates, for every
+lag k = 0 to 15,
+
+  A_k += c((j + k) mod 16) * p(d + j),  with c(m) = +1 if chip m is 0 and -1 if it is 1
+
+in complex and exact arithmetic. The score of lag k is \|Re A_k\| + \|Im A_k\|, at most
+2 * 16 * 32768 = 2^20, which is why ``TXID_THRESHOLD`` has 21 bits. The best lag is the smallest k
+with the largest score. If that score is at least ``TXID_THRESHOLD`` the entry is marked confirmed,
+with slot s and the best lag. Otherwise it is left as it was, and a later slot may still take it.
+
+Note that the delay profile holds only the channel, so this check does not tell which transmitter
+sent a path. It is exactly defined and tested, and the design review keeps it as an open finding.
+
+Schedule and throughput
+=======================
+
+A run starts when the store write of the pair's last pilot has landed (Interface, Run trigger).
+Both groups' lists must leave within 14,000 cycles in every mode, counted at the pins as the
+interface document sets out (Interface, Result stream).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - phase
+     - derivation
+     - cycles
+   * - interpolation, both groups at once
+     - 1,024 points at one a cycle, plus store read and filter pipeline
+     - at most 1,160
+   * - transform, group 1
+     - 10 stages of 512 + 7 cycles (5,190)
+     - at most 5,200
+   * - transform, group 2, with peak search, TxID and stream of group 1 alongside (about 1,650)
+     - as group 1
+     - at most 5,200
+   * - peak search, group 2
+     - 1,024 taps plus read and power pipeline
+     - 1,034
+   * - TxID check, group 2
+     - 16 slots of 36
+     - 576
+   * - stream of group 2's entries
+     - at most 16 words plus the output pipeline
+     - 40
+   * - total
+     -
+     - 13,210
+
+The plan leaves 790 cycles (5.6%) under the limit, which also covers the few cycles from the pin
+register to the landed store write. The figure itself is to be measured by the testbench on the
+sustained workload (``tests/cases/workload``).
+
+The sequence is interpolation, transform of group 1, then the transform of group 2 alongside peak
+search, TxID and stream of group 1, then peak search, TxID and stream of group 2. Peak search of
+group 1 starts once the transform's last write to group 1 has landed. Group 1's units read only
+group 1's banks while the transform uses group 2's, so they never meet on a bank.
+
+Runs come at most once every two data symbols. A 2K symbol pair lasts over 43,000 cycles even in a
+10 MHz channel (two symbols of 179.2 us, each with a guard interval of at least 1/128, at
+120 MHz), so a run
+always finishes well before the next trigger. A trigger can only meet a busy run when the demodulator
+delivers in bursts, or when the processor holds ``res_ready`` low.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - instance
+     - macro
+     - use
+   * - pilot store, macro 0 to 3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - combiner writes half words, interpolator reads all four in one cycle
+   * - profile bank, group g, parity p (bank_g1_p0, bank_g1_p1, bank_g2_p0, bank_g2_p1)
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - port A reads, port B writes
+
+A profile bank word holds one complex sample {re[31:16], im[15:0]}. Sample address a (10 bits)
+goes to the bank of parity(a), the XOR of all ten bits, at word a[9:1]. The two operands of a
+radix-2 butterfly differ in exactly one address bit, so they always sit in different banks of their
+group, and the butterfly reads both and writes both in one cycle.
+
+Every macro sits behind its wrapper (``sram_sp_512x64``, ``sram_tp_512x32``), which ties A_DLY and
+B_DLY to 1 and the BIST inputs to 0. The single-port wrapper passes the bit mask, and the two-port
+wrapper ties both masks to all ones. The rules the RTL and the testbench depend on are:
+
+1. Clock to DOUT is 6.4 to 6.7 ns at the slow corner. DOUT goes straight into a register placed at
+   the macro's pin edge, in the channel.
+2. The two ports of a bank have no collision logic. The transform never reads and writes one
+   address of one bank in one cycle. The two-port wrapper asserts this, and the full drain between
+   stages guarantees it, because within a stage each address is read and written by one butterfly
+   only.
+3. A store macro takes one read or one write per cycle and the interpolator's reads win. While a
+   run's interpolation is active, a combiner write to word w waits until the interpolator has read
+   word w. Otherwise the combiner writes freely. It holds one pending write, and ``dm_ready`` falls
+   while it cannot take another carrier.
+4. The butterfly loop, from the edge at which a bank samples a read address to the edge at which it
+   samples the write-back, is 7 edges: DOUT register, operand register at the butterfly, two
+   multiply stages, one stage of add, subtract, scale and round, and the write register in the
+   channel. A stage's first read is sampled at least one edge after the previous stage's last
+   write, so a stage takes 512 + 7 cycles. The transform asserts the loop length.
+
+The interlock cannot deadlock, because the interpolator reads every word once, in order, and never
+waits for the combiner. It reaches word w after about 4096 * Dx * w / Kmax cycles. The combiner, at
+one carrier a cycle, reaches the same word after about 4 * Dx * w cycles, later by a factor of
+Kmax / 1024 (at least 1.66, in 2K), so the interlock seldom holds a write at all. Note also that the
+symbol written during a run's interpolation only replaces the older pilot of carriers with
+delta = 0, which has weight 0 in that run.
+
+Clocks, resets, modes and crossings
+===================================
+
+clk_dsp runs everything except the register port's own interface, and the register bank lives in
+clk_dsp. clk_cfg (50 MHz, asynchronous to clk_dsp) runs the four-phase port and its half of one
+handshake crossing.
+
+Register port crossing
+----------------------
+
+The cfg half registers the port pins, captures address, write enable and write data into held
+registers without reset when it takes a request, and raises a request level. The level enters
+clk_dsp through a ``sync_2ff``. The clk_dsp half serves the access once, in one cycle, loads the read
+data register (without reset, 0 after a write) and raises an acknowledge level. That level enters
+clk_cfg through another ``sync_2ff``. When it arrives, the cfg half drives ``cfg_ack`` high with the
+read data and drops its request level. ``cfg_ack`` falls once the processor has dropped ``cfg_req``,
+and the cfg half takes the next request only when the synchronized acknowledge is low again. The
+clk_dsp half drops its acknowledge when it sees the request level low.
+
+The request level is reset by the clk_cfg reset. On the clk_dsp side the request synchronizer and the
+acknowledge level have no reset, so the handshake state survives a clk_dsp reset. An access is served
+only while the register bank is out of reset. The visible outcome of each reset in mid-access is
+given in the interface document (Interface, Resets). The held fields and the read data cross as
+qualified data, and their paths are bounded by ``set_max_delay -ignore_clock_latency 8.333`` in both
+directions with the hold check removed. One clk_dsp period is less than the two synchronizer stages
+that separate the launch of these fields from their use.
+
+Resets
+------
+
+Each reset pin goes through its own ``reset_sync`` (three flops), so it is asserted and released on
+its own clock and the clock must run during reset. The synchronizer output clears the port handshake
+registers first (``dm_ready``, ``res_valid``, ``cfg_ack``), and one further register stage resets the
+rest of the domain. A port therefore closes one cycle before the logic behind it, and opens no
+earlier than that logic. A clk_dsp reset clears the run engine, the lists, the frame and symbol count,
+the store's interlock state, the registers and the counts. It leaves the SRAM contents, which are
+never used before a new frame has filled them. A clk_cfg reset clears the port only. ``scan_mode``
+bypasses both synchronizers. Synchronizers and port registers sit on ungated clock branches.
+
+Modes
+-----
+
+``func`` times clk_dsp at 8.333 ns and clk_cfg at 20 ns as asynchronous clocks, with ``scan_en`` and
+``scan_mode`` held at 0. ``shift`` runs both clocks at 40 ns (25 MHz) with ``scan_en`` and
+``scan_mode`` held at 1, and all ports at 8 ns in and out. The reset bypass is a path of its own in
+shift and is constrained there.
+
+Scan
+----
+
+Full scan uses 8 chains. Chain 0 holds the clk_cfg flops (about 140) and chains 1 to 7 hold the
+clk_dsp flops, balanced within 5% of each other, stitched in placement order, and never ending on a
+synchronizer's first stage. Each ``scan_out`` is ANDed with ``scan_en`` so that it is constant in
+``func``. The RTL ties ``scan_out`` low until scan insertion. Clock gates are only the ``clock_gate``
+wrapper around sg13g2_slgcp_1, with its test enable on ``scan_en``. The platform lists that cell as
+don't use, so the flow keeps it by name (dont_touch). Gates are used where a wide register bank loads
+rarely: the transmitter tables, the lists, the lag accumulators and the held register-port fields.
+The flop count per chain is to be measured at scan insertion (the flow's scan report).
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the registers. Minimum delays are 0. Every input is
+driven by sg13g2_buf_4 and every output drives 10 fF. Every input except ``res_ready`` goes straight
+into a register at the pin, and every output comes straight from a register. The time left inside
+the block is the period less the outside delay and the setup uncertainty of 0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - interface
+     - clock
+     - in (ns)
+     - out (ns)
+     - left inside the block
+   * - ``dm_``
+     - clk_dsp
+     - 3.3
+     - 3.3
+     - 4.78 ns for pin, buffer, wire and register setup or clock to output
+   * - ``res_``
+     - clk_dsp
+     - 4.2
+     - 4.2
+     - 3.88 ns, which ``res_ready`` spends on the load enables of the output register and the skid
+       entry (65 flops each)
+   * - ``cfg_``
+     - clk_cfg
+     - 9.0
+     - 9.0
+     - 10.75 ns
+   * - ``scan_`` in shift
+     - both
+     - 8.0
+     - 8.0
+     - 31.75 ns
+
+``res_ready`` is the one input that drives logic directly. A pin register on it would repeat a word
+at the first transfer or lose one when it falls. Its fanout is about 130 enables, so it is buffered
+as a small tree placed under the north pins. Port registers stay within 250 ps of the mean clock
+arrival at every corner. The ``dm_`` registers sit next
+to the clock root, so they take their clock from the lower west regional tap like any other register,
+not from the trunk.
+
+Floorplan
+=========
+
+The block is flat. With 33,000 cells and eight macros a flat run fits the build machine, and it needs
+no abstracts, no shared IR budget and no flat timing script.
+
+Core size
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - single-port macro 512x64
+     - 784.48 x 191.34 um = 150,102 um2
+   * - two-port macro 512x32
+     - 685.49 x 219.77 um = 150,650 um2
+   * - eight macros
+     - 4 x (150,102 + 150,650) um2 = 1.203 mm2
+   * - planned cell area after scan, tree and repair
+     - 0.80 mm2 (estimate)
+   * - core at 53% utilization
+     - (1.203 + 0.80) / 0.53 = 3.78 mm2
+   * - core, 3:2 with the long side east-west
+     - 2,381 x 1,587 um = 3.779 mm2, a 10 um margin to the die edge
+
+The utilization counts macros and cells together. Cells alone take 0.80 / (3.779 - 1.203) = 31% of
+the area left beside the macros, which leaves room for the channel registers and for the ECO's
+buffers.
+
+Regions
+-------
+
+The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses a macro stack
+from north to south. All north-south traffic goes through the middle column. Coordinates are core
+coordinates in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - region
+     - x
+     - y
+     - contents
+   * - pilot store stack
+     - 0 to 784.48
+     - 571.64 to 1,587
+     - store macros 3 (R0), 2 (MX), 1 (R0), 0 (MX) from the north
+   * - lower west
+     - 0 to 784.48
+     - 0 to 571.64
+     - ``dm_`` pins, pin registers, combiner, reset synchronizers
+   * - middle column
+     - 784.48 to 1,695.51
+     - 0 to 1,587
+     - interpolator (west side), butterfly and twiddles (east side), register bank and port
+       (south), lists and result stream (north)
+   * - profile bank stack
+     - 1,695.51 to 2,381
+     - 437.92 to 1,587
+     - banks g1 p1 (R0), g1 p0 (MX), g2 p1 (R0), g2 p0 (MX) from the north
+   * - lower east
+     - 1,695.51 to 2,381
+     - 0 to 437.92
+     - TxID accumulators
+
+The macros have all their signal pins on one long edge (y = 0 in R0), so each R0 and MX pair faces a
+shared channel. The store stack is 4 x 191.34 + 120 + 10 + 120 = 1,015.36 um tall, with 120 um
+channels inside each pair and 10 um between the pairs. The bank stack is 4 x 219.77 + 130 + 10 + 130 =
+1,149.08 um tall. Both stacks are flush with the north edge, and with the west or east edge.
+
+Channel rows
+------------
+
+Each channel keeps a 10 um halo at both pin edges, and stack sides that face the middle column keep
+20 um. A store channel leaves 100 um (26.5 rows of 3.78 um) and a bank channel 110 um (29.1 rows).
+With rows counted from the core origin and the macro positions above, the row grid leaves 25 whole
+rows in each store channel and 29 and 28 in the two bank channels. A store channel then holds
+25 x 3.78 x 784.48 = 74,100 um2 and the smaller bank channel 28 x 3.78 x 685.49 = 72,550 um2.
+The DOUT capture and write registers of one channel need about 18,000 um2, so a channel is about a
+quarter full. The floorplan check in CI (``scripts/check_floorplan.tcl``) counts the rows of every
+channel on the placed database.
+
+Clock tree
+==========
+
+clk_dsp enters at the southwest corner, and most sinks lie east: the profile banks, the butterfly
+and the TxID accumulators. A designed trunk of sg13g2_buf_16 repeaters on double-width Metal4 and
+Metal5 runs from the pin to a center tap in the middle column. From there an H-tree feeds six
+regional taps (lower west, west channels, middle south, middle north, east channels, lower east), and
+clock tree synthesis builds leaf clusters of at most 8 sinks under each, since the kit's fanout limit
+of 8 binds clock nets too. Clock gates sit just above the leaf buffers, in place of one, so gated and
+free branches see the same number of stages and an enable keeps most of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage, slow corner
+     - ns
+     - sum
+   * - input buffer
+     - 0.15
+     - 0.15
+   * - trunk to the center tap
+     - 0.55
+     - 0.70
+   * - center split
+     - 0.20
+     - 0.90
+   * - H-tree arm
+     - 0.35
+     - 1.25
+   * - regional tap
+     - 0.37
+     - 1.62
+   * - three leaf levels
+     - 0.75
+     - 2.37
+
+The limit is 2.7 ns of insertion delay. The frozen design aims at 2.4 ns at most. The ECO adds 10%
+to wire capacitance, and even if the whole insertion delay grew by 10% it would reach 2.64 ns, still
+under the limit. Skew over all clk_dsp flops and clock gates must stay at most 0.6 ns, and the plan
+is 0.35 ns. Both are to be measured by signoff (``clock_latency_ns`` and ``clock_skew_ns`` on the
+routed database, frozen and ECO). clk_cfg has about 140 sinks in the middle south and uses the stock
+tree.
+
+SRAM clock branch
+-----------------
+
+The 12 SRAM clock pins (A_CLK of each store macro, A_CLK and B_CLK of each bank) get their own
+branch. It leaves the trunk before the center tap and reaches the pins 1.1 to 1.4 ns before the
+register mean (0.97 to 1.27 ns after the clock pin at the slow corner), with the 12 pins matched
+within 100 ps. This offset serves two paths:
+
+* Hold at the SRAM inputs. The macro's slow Liberty asks for about 1.0 to 1.07 ns of hold on data,
+  mask and address inputs at sharp input slews, so about 1.07 ns is planned with the hold
+  uncertainty. A register launching at the register mean reaches the macro at least the branch
+  offset (1.1 ns) plus its own clock to output (about 0.1 ns) after the macro's clock edge, so about
+  0.15 ns remain. At the fast corner the offset shrinks to about 0.6 ns against a hold of about
+  0.44 ns.
+* Setup of the DOUT registers. DOUT is launched 1.1 ns early, so the read path has
+  8.333 - 0.25 - 6.7 + 1.1 = 2.48 ns before register setup, wire and the 5% derate on the macro
+  (0.34 ns), which leaves about 1.8 ns.
+
+The write path into the macros loses the same offset and still has about 6.7 ns for a register, a
+short wire and the macro's setup. These pins are left out of the skew figure and are reported on their
+own. The hold and setup slack on the SRAM pins are to be measured by signoff at both corners, and the
+pin offsets by the flow's clock report (``flow/report.tcl``).
+
+Power grid
+==========
+
+The grid has Metal1 follow-pin rails under every row, vertical TopMetal1 stripes over the whole core
+with via stacks down to the rails, and horizontal Metal5 stripes over the macros only, which strap
+the macros' Metal4 pins (VDD!, VDDARRAY! and VSS!) up to TopMetal1. TopMetal2 belongs to the chip.
+The TopMetal1 stripes are the block's supply pins. We plan them as VDD and VSS pairs at a 100 um
+pitch, 10 um wide, which gives 24 pairs across the core.
+
+The static IR limit is 3% per rail, 36 mV of 1.2 V, and the block is one level, so the whole 3% is
+measured from the feed points. The feed points are the crossings of our TopMetal1 stripes with the
+chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). That gives about
+24 x 16 = 380 feed points per rail. The power estimate is about 60 mW, or 50 mA per rail, which is
+about 0.13 mA per feed point, so most of the drop is in the rails and via stacks between feed points,
+and the margin to 36 mV is wide. The drop is to be measured by signoff (static IR with the workload's
+activity).
+
+Timing inside the block
+=======================
+
+A 16x16 multiply takes most of a slow-corner period, so every multiplier (butterfly, interpolator
+filters, tap power) is split over two stages: partial products and compression, then the final add.
+Long paths found at placement are fixed in the RTL before the freeze. No multicycle or false path is
+planned inside one clock, and any that is added needs a proof or a testbench assertion. The frozen
+design aims at 0.15 ns of setup slack at the slow corner, which the ECO's wire load will take. Slack
+at each corner is to be measured by signoff.
+
+Late kit update
+===============
+
+The update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, and adds 10% of wire
+capacitance on Metal1 to Metal5. It must leave the SRAM placement, pins and grid alone and may change
+at most 8% of the standard-cell instances (about 2,600 of 33,000).
+
+The update is known ahead, so the frozen flow lists the three cells as don't use from the first
+synthesis and fixes hold with sg13g2_dlygate4sd3_1 and buffers. The whole 8% is then left for the
+wire-load repair, and the 0.15 ns setup aim and the 2.4 ns insertion aim keep the repair small. The
+ECO is a script on the frozen routed database, with the kit changes applied at build time to copies of
+the extraction rules and the technology LEF, and its own sign-off configuration with the same limits,
+a [frozen] table and its own targets. The number of changed instances and of banned instances is to
+be measured by the ECO's run record.
+
+References
+==========
+
+* Frame structure channel coding and modulation for a second generation digital terrestrial
+  television broadcasting system (DVB-T2), section 9.2 (pilot insertion).
+* Serial Sub-threshold Circuits for Ultra-Low-Power Systems, section 4.2 (serial components in
+  parallel systems), on trading datapath width for cycles.
+* Sub-90nm Technologies: Challenges and Opportunities for CAD, section 2.2 (switching power
+  reduction).
