@@ -12,9 +12,30 @@ the docstring of the function concerned states what the model does, and the RTL 
   and OVERRUN_COUNT are not modelled.
 * Symbols before the first dm_frame_first after reset, and frames with fft = 3, store nothing.
 
-The lanes E and O sample each group every 2 Dx carriers, so the profile only separates the groups
-for delays well inside +-Tu / (4 Dx). A path at Tu / (4 Dx) (Tu/12 in PP1) sits at the lanes' Nyquist
-rate and shows in both groups at equal level; beyond it, a path folds to a negative delay.
+The groups are split after the transform. Lane E (H1 + H2) and lane O (H1 - H2) are rotated by
+i^(j mod 4) per lane sample j and interpolated on their own grids with one index and phase (the exact
+Catmull-Rom cubic in Horner form), so lane O runs one grid carrier (Dx carriers) ahead of lane E. After
+the transform that offset is a phase at each tap, which the separation pass removes with the twiddle
+W(d) before taking the half sum and half difference. The rotation moves the lanes' passband by a quarter
+lane period, so the groups separate for -Tu/(8 Dx) <= tau < 3 Tu/(8 Dx) (PP1: -Tu/24 to Tu/8). Each
+list entry reports delay (d + K) & 1023 with K = round((2J - 3) / 8), so a path at tau reports about
+1024 * step * Dx * tau. Only taps inside the lanes' band (-B <= d_signed < B, B = (2J - 3) >> 2) enter
+the lists, because the others hold only the interpolator's images.
+
+Cycles of one run, from the trigger to the last result word (res_ready held high):
+
+    ==============================================  ======
+    phase                                           cycles
+    ==============================================  ======
+    interpolation, both lanes                       1,160
+    transform of lane E                             5,200
+    transform of lane O                             5,200
+    separation pass with both peak searches         1,040
+    TxID check, group 1                             576
+    TxID check, group 2 (header and group 1 leave)  576
+    rest of the stream                              40
+    total                                           13,792
+    ==============================================  ======
 """
 
 import math
@@ -205,61 +226,65 @@ def time_interpolate(store, fft, pattern, l_last):
 
 # Frequency interpolation
 
-def catmull_rom(mu):
-    return (
-        (-mu ** 3 + 2 * mu ** 2 - mu) / 2,
-        (3 * mu ** 3 - 5 * mu ** 2 + 2) / 2,
-        (-3 * mu ** 3 + 4 * mu ** 2 + mu) / 2,
-        (mu ** 3 - mu ** 2) / 2,
-    )
-
-
-CATMULL_ROM_TABLE = [[round_half_away(1024 * c) for c in catmull_rom(m / 32)] for m in range(32)]
-
-
 def frequency_positions(lane_length):
-    """Per output n: (jE, muE, jO, muO) of the common position 1 + n * (2J - 3) / 1024."""
+    """Per output n: (j, m) of lane position x / 2, x = 1 + n * (2J - 3) / 1024, shared by both lanes."""
     step = (2 * lane_length - 3) * 64
     positions = []
     for n in range(POINTS):
         x = 65536 + n * step
-        odd = x - 65536
-        positions.append((x >> 17, (x >> 12) & 31, odd >> 17, (odd >> 12) & 31))
+        positions.append((x >> 17, (x >> 12) & 31))
     return positions
 
 
-def lane_filter(lane, j, mu):
-    """Exact 4-tap sum of C[mu][t] * lane(j - 1 + t), indices clamped to the lane."""
+def rotate_lane(lane):
+    """Lane sample j times i^(j mod 4): shifts the interpolator's passband by a quarter lane period."""
+    rotated = []
+    for j, (re, im) in enumerate(lane):
+        quadrant = j & 3
+        if quadrant == 0:
+            rotated.append((re, im))
+        elif quadrant == 1:
+            rotated.append((-im, re))
+        elif quadrant == 2:
+            rotated.append((-re, -im))
+        else:
+            rotated.append((im, -re))
+    return rotated
+
+
+def cubic_horner(p0, p1, p2, p3, m):
+    """65536 times the Catmull-Rom value at mu = m / 32, exact."""
+    b1 = p2 - p0
+    b2 = 2 * p0 - 5 * p1 + 4 * p2 - p3
+    b3 = -p0 + 3 * p1 - 3 * p2 + p3
+    return 65536 * p1 + m * (1024 * b1 + m * (32 * b2 + m * b3))
+
+
+def lane_filter(lane, j, m):
+    """Exact Catmull-Rom of lane(j - 1 .. j + 2) at phase m, indices clamped to the lane."""
     last = len(lane) - 1
-    coefficients = CATMULL_ROM_TABLE[mu]
-    re = 0
-    im = 0
-    for t in range(4):
-        sample = lane[min(max(j - 1 + t, 0), last)]
-        re += coefficients[t] * sample[0]
-        im += coefficients[t] * sample[1]
+    taps = [lane[min(max(j - 1 + t, 0), last)] for t in range(4)]
+    re = cubic_horner(*(tap[0] for tap in taps), m)
+    im = cubic_horner(*(tap[1] for tap in taps), m)
     return re, im
 
 
-def group_split(even, odd):
-    """H1 and H2 from the filtered lanes: sat16((E' +- O' + 1024) >> 11)."""
-    h1 = tuple(sat16((e + o + 1024) >> 11) for e, o in zip(even, odd))
-    h2 = tuple(sat16((e - o + 1024) >> 11) for e, o in zip(even, odd))
-    return h1, h2
+def lane_scale(value):
+    """Bank sample of a filtered lane: sat16((Y + 32768) >> 16)."""
+    return tuple(sat16((part + 32768) >> 16) for part in value)
 
 
 def frequency_interpolate(carriers):
-    """Returns (H1, H2), 1024 points each in output order n."""
+    """Returns (E', O'), 1024 scaled points each in output order n, for the g1 and g2 banks."""
     lane_length = len(carriers) // 2
-    even_lane = carriers[0:2 * lane_length:2]
-    odd_lane = carriers[1:2 * lane_length:2]
-    group1 = []
-    group2 = []
-    for j_even, mu_even, j_odd, mu_odd in frequency_positions(lane_length):
-        h1, h2 = group_split(lane_filter(even_lane, j_even, mu_even), lane_filter(odd_lane, j_odd, mu_odd))
-        group1.append(h1)
-        group2.append(h2)
-    return group1, group2
+    even_lane = rotate_lane(carriers[0:2 * lane_length:2])
+    odd_lane = rotate_lane(carriers[1:2 * lane_length:2])
+    even = []
+    odd = []
+    for j, m in frequency_positions(lane_length):
+        even.append(lane_scale(lane_filter(even_lane, j, m)))
+        odd.append(lane_scale(lane_filter(odd_lane, j, m)))
+    return even, odd
 
 
 # Profile banks
@@ -326,6 +351,50 @@ def transform(memory):
     return data
 
 
+# Separation pass
+
+def separation_ratio(lane_length):
+    """R = round(2^26 / (2J - 3)); 2J - 3 is odd, so there is no tie."""
+    span = 2 * lane_length - 3
+    return (2 * (1 << 26) + span) // (2 * span)
+
+
+def separation_index(d, ratio):
+    """Twiddle exponent of tap d: taps from 512 up are negative lane frequencies, and the quarter-period
+    rotation of the lanes adds 128."""
+    signed = d - 1024 if d >= 512 else d
+    return (((signed * ratio + 32768) >> 16) + 128) & 1023
+
+
+def delay_offset(lane_length):
+    """K = round((2J - 3) / 8), added to the tap index to give the reported delay."""
+    return (2 * lane_length + 1) >> 3
+
+
+def full_twiddle(e):
+    """(wr, wi) for exponent e in 0..1023, the quarter-wave table mirrored over the full circle."""
+    if e < 512:
+        return twiddle(e)
+    wr, wi = twiddle(e - 512)
+    return -wr, -wi
+
+
+def separate(even, odd, lane_length):
+    """h1(d), h2(d) at their own address d, from the transformed lanes with the butterfly and W(d)."""
+    ratio = separation_ratio(lane_length)
+    group1 = []
+    group2 = []
+    for d in range(POINTS):
+        top, bottom = butterfly(even[d], odd[d], full_twiddle(separation_index(d, ratio)))
+        group1.append(top)
+        group2.append(bottom)
+    return group1, group2
+
+
+def reported_delay(d, lane_length):
+    return (d + delay_offset(lane_length)) & 1023
+
+
 # Peak search
 
 def tap_level(sample):
@@ -336,10 +405,22 @@ def empty_entry():
     return {"valid": 0, "delay": 0, "level": 0, "confirmed": 0, "slot": 0, "lag": 0}
 
 
-def peak_search(profile, threshold, depth=PEAK_DEPTH):
-    """Sorted list of the strongest taps with level > threshold; equal levels keep delay order."""
+def in_band(d, lane_length):
+    """Tap d lies inside the lanes' band: -B <= d_signed < B, B = (2J - 3) >> 2."""
+    bound = (2 * lane_length - 3) >> 2
+    signed = d - 1024 if d >= 512 else d
+    return -bound <= signed < bound
+
+
+def peak_search(profile, threshold, depth=PEAK_DEPTH, offset=0, lane_length=None):
+    """Sorted list of the strongest in-band taps with level > threshold, in pass order d = 0..1023 (equal
+    levels keep that order); each entry's delay is (d + offset) & 1023. Without lane_length every tap
+    counts as in band."""
     entries = []
-    for delay, sample in enumerate(profile):
+    for d, sample in enumerate(profile):
+        if lane_length is not None and not in_band(d, lane_length):
+            continue
+        delay = (d + offset) & 1023
         level = tap_level(sample)
         if level <= threshold:
             continue
@@ -362,10 +443,11 @@ def chip_sign(chips, m):
     return -1 if (chips >> m) & 1 else 1
 
 
-def txid_scores(profile, delay, chips):
+def txid_scores(profile, delay, chips, offset=0):
+    """Lag sums over the profile at addresses (delay - offset + j) & 1023, j = 0..15."""
     accumulators = [[0, 0] for _ in range(16)]
     for j in range(16):
-        sample = profile[(delay + j) % POINTS]
+        sample = profile[(delay - offset + j) & 1023]
         for k in range(16):
             sign = chip_sign(chips, (j + k) % 16)
             accumulators[k][0] += sign * sample[0]
@@ -381,7 +463,7 @@ def best_lag(scores):
     return best
 
 
-def txid_check(profile, entries, table, threshold):
+def txid_check(profile, entries, table, threshold, offset=0):
     """Walks slots 0..15 in order and confirms list entries in place."""
     threshold &= 0x1FFFFF
     for slot, value in enumerate(table):
@@ -391,7 +473,7 @@ def txid_check(profile, entries, table, threshold):
         chips = value & 0xFFFF
         for entry in entries:
             if entry["valid"] and not entry["confirmed"] and (entry["delay"] - base) % POINTS < 16:
-                scores = txid_scores(profile, entry["delay"], chips)
+                scores = txid_scores(profile, entry["delay"], chips, offset)
                 lag = best_lag(scores)
                 if scores[lag] >= threshold:
                     entry.update(confirmed=1, slot=slot, lag=lag)
@@ -428,16 +510,20 @@ def run_words(run_number, run, depth=PEAK_DEPTH):
 
 def compute_run(store, fft, pattern, l_last, registers, depth=PEAK_DEPTH):
     carriers = time_interpolate(store, fft, pattern, l_last)
-    responses = frequency_interpolate(carriers)
+    lanes = frequency_interpolate(carriers)
+    transformed = [transform(bank_write_order(lane)) for lane in lanes]
+    lane_length = len(carriers) // 2
+    offset = delay_offset(lane_length)
+    profiles = separate(*transformed, lane_length)
     run = {"fft": fft, "pattern": pattern, "l_last": l_last, "carriers": carriers,
-           "responses": {}, "profiles": {}, "lists": {}}
-    for group, response in zip((1, 2), responses):
-        profile = transform(bank_write_order(response))
-        entries = peak_search(profile, registers.level_threshold, depth)
-        txid_check(profile, entries, registers.table(group), registers.txid_threshold)
-        run["responses"][group] = response
+           "lanes": dict(zip((1, 2), lanes)), "transformed": dict(zip((1, 2), transformed)),
+           "profiles": {}, "lists": {}, "offset": offset}
+    for group, profile in zip((1, 2), profiles):
         run["profiles"][group] = profile
-        run["lists"][group] = entries
+        run["lists"][group] = peak_search(profile, registers.level_threshold, depth, offset, lane_length)
+    for group in (1, 2):
+        txid_check(run["profiles"][group], run["lists"][group], registers.table(group),
+                   registers.txid_threshold, offset)
     return run
 
 

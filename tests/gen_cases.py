@@ -30,10 +30,15 @@ def control_value(fft, pattern, enable=1):
     return enable | (fft << 1) | (pattern << 4)
 
 
-def band_delay(pattern, fraction):
-    """Delay in fractions of Tu, as a fraction of the band edge Tu / (4 Dx) that the lanes resolve."""
+# Separable window of the groups, -Tu/(8 Dx) <= tau < 0.3 Tu/Dx, as Dx * tau
+WINDOW_EARLY = -0.125
+WINDOW_LATE = 0.3
+
+
+def window_delay(pattern, fraction):
+    """Delay in fractions of Tu of a path at Dx * tau = fraction."""
     dx, _ = model.pattern_spacing(pattern)
-    return fraction / (4 * dx)
+    return fraction / dx
 
 
 class Case:
@@ -122,14 +127,15 @@ def write_mem(path, words):
             handle.write("%016x\n" % word)
 
 
-def random_paths(generator, pattern, count, main_gain, spread=0.6):
-    """A main path near zero delay and count - 1 weaker echoes inside the resolved band."""
-    paths = [Path(band_delay(pattern, generator.uniform(-0.05, 0.05)), main_gain
+def random_paths(generator, pattern, count, main_gain):
+    """A main path just after zero delay and count - 1 weaker echoes, all inside the separable window
+    with a margin of 0.02 at either end."""
+    paths = [Path(window_delay(pattern, generator.uniform(0, 0.02)), main_gain
                   * complex_phase(generator.uniform(0, 2 * math.pi)))]
     for _ in range(count - 1):
-        fraction = generator.uniform(-spread, spread)
+        fraction = generator.uniform(WINDOW_EARLY + 0.02, WINDOW_LATE - 0.02)
         gain = main_gain * generator.uniform(0.15, 0.6)
-        paths.append(Path(band_delay(pattern, fraction), gain * complex_phase(generator.uniform(0, 2 * math.pi))))
+        paths.append(Path(window_delay(pattern, fraction), gain * complex_phase(generator.uniform(0, 2 * math.pi))))
     return paths
 
 
@@ -141,7 +147,9 @@ def complex_phase(angle):
 
 def threshold_for(run, low=3, high=9):
     """A LEVEL_THRESHOLD that leaves between low and high entries in each group's list."""
-    levels = {group: sorted((model.tap_level(s) for s in run["profiles"][group]), reverse=True)
+    lane_length = len(run["carriers"]) // 2
+    levels = {group: sorted((model.tap_level(sample) for d, sample in enumerate(run["profiles"][group])
+                             if model.in_band(d, lane_length)), reverse=True)
               for group in (1, 2)}
     candidates = sorted(set(levels[1][:16] + levels[2][:16]), reverse=True)
     for upper, lower in zip(candidates, candidates[1:]):
@@ -181,7 +189,8 @@ def txid_threshold_for(run, tables):
             base = (value >> 16) & 0x3FF
             for entry in run["lists"][group]:
                 if entry["valid"] and (entry["delay"] - base) % 1024 < 16:
-                    found = model.txid_scores(run["profiles"][group], entry["delay"], value & 0xFFFF)
+                    found = model.txid_scores(run["profiles"][group], entry["delay"], value & 0xFFFF,
+                                              run["offset"])
                     scores.append(max(found))
                     break
     scores = sorted(set(scores))
@@ -242,8 +251,11 @@ def case_burst():
     return case
 
 
+GROUPS_THRESHOLD = 400_000
+
+
 def case_groups():
-    """Group-2-only and group-1-echo-only channels with echoes at Tu/24 and Tu/12."""
+    """Group-2-only and group-1-echo-only channels with echoes at Tu/24 and Tu/12, in 2K PP1 and 8K PP1."""
     case = Case("groups")
     paths = [(0.0, 0.6), (1 / 24, 0.35), (1 / 12, 0.3)]
     for fft in (0, 2):
@@ -252,10 +264,25 @@ def case_groups():
             group1, group2 = (channel, []) if lone_group == 1 else ([], channel)
             if case.control is not None:
                 case.check(model.ADDR_ID)
-            case.settings(400_000, 0, {})
-            case.frame(fft, 0, 8, group1, group2)
+            case.settings(GROUPS_THRESHOLD, 0, {})
+            for run in case.frame(fft, 0, 8, group1, group2):
+                check_groups_run(run, lone_group, paths)
     case.finish()
     return case
+
+
+def check_groups_run(run, lone_group, paths):
+    """Every path listed in its own group within one tap, and nothing in the other group's list."""
+    _, _, stored = model.grid_window(run["fft"], run["pattern"])
+    dx, _ = model.pattern_spacing(run["pattern"])
+    span = 2 * (stored // 2) - 3
+    own = [entry for entry in run["lists"][lone_group] if entry["valid"]]
+    for delay, _ in paths:
+        expected = model.round_half_away(span * dx * delay)
+        assert any(min((entry["delay"] - expected) % 1024, (expected - entry["delay"]) % 1024) <= 1
+                   for entry in own), "groups: path at %g Tu missing from group %d" % (delay, lone_group)
+    assert not any(entry["valid"] for entry in run["lists"][3 - lone_group]), \
+        "groups: phantom tap in group %d" % (3 - lone_group)
 
 
 def case_frames():

@@ -14,11 +14,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import tlde_model as model  # noqa: E402
 from channel import Path, frame_pn, response, transmit_symbol  # noqa: E402
 
-# Stated bounds, from the model's own figures with some margin
+# Stated bounds, from the model's own figures with margin
 TRANSFORM_ERROR_LSB = 4.0
 TRANSFORM_RMS_LSB = 0.5
-SEPARATION_BOUND_DB = -20.0
+SEPARATION_BOUND_DB = -35.0
+EDGE_FOLD_TOLERANCE_DB = 3.0
 DOPPLER_FALSE_TAP_BOUND_DB = -30.0
+CUBIC_DROOP_DB = 0.6
+
+SEPARATION_MODES = [(0, 0), (0, 1), (1, 2), (2, 0)]
+SEPARATION_DELAYS = [Fraction(-1, 16), Fraction(0), Fraction(1, 16), Fraction(1, 8), Fraction(3, 16),
+                     Fraction(1, 4), Fraction(3, 10)]
 
 
 def run_channel(fft, pattern, group1, group2, threshold=0, symbols=None, amplitude=1000.0):
@@ -34,8 +40,66 @@ def run_channel(fft, pattern, group1, group2, threshold=0, symbols=None, amplitu
     return block.runs[-1]
 
 
+def lane_length_of(fft, pattern):
+    _, _, stored = model.grid_window(fft, pattern)
+    return stored // 2
+
+
+def span_of(fft, pattern):
+    return 2 * lane_length_of(fft, pattern) - 3
+
+
+def expected_delay(fft, pattern, delay_dx):
+    """Reported delay of a path at tau, given as Dx * tau in fractions of Tu: 1024 * step * Dx * tau."""
+    return model.round_half_away(span_of(fft, pattern) * Fraction(delay_dx))
+
+
+def on_tap(fft, pattern, tap):
+    """Dx * tau of a path that falls exactly on pass tap d: the rotation shifts the taps by (2J - 3) / 8,
+    which is never an integer, so a path at an integer reported delay lies between two taps."""
+    span = span_of(fft, pattern)
+    return (Fraction(tap) + Fraction(span, 8)) / span
+
+
+def band_taps(lane_length):
+    """Pass taps d with -B <= d_signed < B, B = (2J - 3) >> 2."""
+    bound = (2 * lane_length - 3) >> 2
+    return [d for d in range(1024) if -bound <= (d - 1024 if d >= 512 else d) < bound]
+
+
+# Floating-point chain
+
+def catmull_rom(mu):
+    return ((-mu ** 3 + 2 * mu ** 2 - mu) / 2, (3 * mu ** 3 - 5 * mu ** 2 + 2) / 2,
+            (-3 * mu ** 3 + 4 * mu ** 2 + mu) / 2, (mu ** 3 - mu ** 2) / 2)
+
+
+def rotated(lane):
+    return np.asarray(lane) * (1j ** (np.arange(len(lane)) % 4))
+
+
+def float_interpolate(lane, positions):
+    """Exact Catmull-Rom at real lane positions, indices clamped."""
+    index = np.floor(positions).astype(int)
+    mu = positions - index
+    last = len(lane) - 1
+    total = np.zeros(len(positions), dtype=complex)
+    for t, weight in enumerate(catmull_rom(mu)):
+        total += weight * lane[np.clip(index - 1 + t, 0, last)]
+    return total
+
+
+def float_separation(even, odd, lane_length):
+    """Half sum and difference with the exact phase of the one-carrier lane offset and the rotation."""
+    span = 2 * lane_length - 3
+    signed = np.arange(1024)
+    signed = np.where(signed >= 512, signed - 1024, signed)
+    weight = np.exp(2j * np.pi * (signed / span + 1 / 8))
+    return (even + odd * weight) / 2, (even - odd * weight) / 2
+
+
 def float_profiles(fft, pattern, group1, group2, l_last):
-    """Same chain in floating point: exact pilots, linear time step, exact Catmull-Rom, numpy transform."""
+    """Exact pilots, linear time step, rotation, exact Catmull-Rom, numpy transform, exact separation."""
     dx, dy = model.pattern_spacing(pattern)
     start, _, stored = model.grid_window(fft, pattern)
     carriers = []
@@ -48,71 +112,46 @@ def float_profiles(fft, pattern, group1, group2, l_last):
         previous = response(group1, fft, g * dx, t1 - dy) + sign * response(group2, fft, g * dx, t1 - dy)
         carriers.append(16000.0 * (latest * (dy - delta) + previous * delta) / dy)
     lane_length = stored // 2
-    even = np.array(carriers[0:2 * lane_length:2])
-    odd = np.array(carriers[1:2 * lane_length:2])
-    step = (2 * lane_length - 3) / 1024
-    group1_response = []
-    group2_response = []
-    for n in range(1024):
-        position = 1 + n * step
-        e = float_catmull_rom(even, position / 2)
-        o = float_catmull_rom(odd, (position - 1) / 2)
-        group1_response.append((e + o) / 2)
-        group2_response.append((e - o) / 2)
-    return np.fft.ifft(group1_response), np.fft.ifft(group2_response)
-
-
-def float_catmull_rom(lane, position, phase_bits=None):
-    j = int(math.floor(position))
-    mu = position - j
-    if phase_bits is not None:
-        mu = math.floor(mu * 2 ** phase_bits) / 2 ** phase_bits
-    coefficients = model.catmull_rom(mu)
-    last = len(lane) - 1
-    return sum(c * lane[min(max(j - 1 + t, 0), last)] for t, c in enumerate(coefficients))
+    positions = (1 + np.arange(1024) * (2 * lane_length - 3) / 1024) / 2
+    profiles = [np.fft.ifft(float_interpolate(rotated(carriers[offset:2 * lane_length:2]), positions))
+                for offset in (0, 1)]
+    return float_separation(*profiles, lane_length)
 
 
 def levels_of(profile):
     return np.array([model.tap_level(sample) for sample in profile], dtype=float)
 
 
-def leakage_db(wrong, right, tap):
-    """Strongest tap of the wrong group against the path's own tap (within 2) in its group."""
-    own = max(right[(tap + offset) % 1024] for offset in range(-2, 3))
-    return 10 * math.log10(max(wrong) / own)
+def profile_levels(fft, pattern, group1, group2, bit_exact):
+    if bit_exact:
+        run = run_channel(fft, pattern, group1, group2)
+        return {group: levels_of(run["profiles"][group]) for group in (1, 2)}
+    _, dy = model.pattern_spacing(pattern)
+    l_last = model.N_P2[fft] + 2 * dy - 1
+    profiles = float_profiles(fft, pattern, group1, group2, l_last)
+    return {group: np.abs(profiles[group - 1]) ** 2 for group in (1, 2)}
 
 
-def separation(fft, pattern, delay, bit_exact=True):
-    """Leakage of a group-2-only channel and of a group-1 echo, in dB."""
-    tap = round(1024 * tap_scale(fft, pattern) * delay)
-    lone = [Path(delay, 0.8)]
-    echo = [Path(0.0, 0.6), Path(delay, 0.4)]
-    figures = []
-    for group1, group2, right, wrong in (([], lone, 2, 1), (echo, [], 1, 2)):
-        if bit_exact:
-            run = run_channel(fft, pattern, group1, group2)
-            levels = {group: levels_of(run["profiles"][group]) for group in (1, 2)}
-        else:
-            _, dy = model.pattern_spacing(pattern)
-            l_last = model.N_P2[fft] + 2 * dy - 1
-            profiles = float_profiles(fft, pattern, group1, group2, l_last)
-            levels = {group: np.abs(profiles[group - 1]) ** 2 for group in (1, 2)}
-        if wrong == 2:
-            figures.append(leakage_db(levels[2], levels[1], tap))
-        else:
-            figures.append(leakage_db(levels[1], levels[2], tap))
-    return figures
-
-
-def tap_scale(fft, pattern):
+def fold_db(fft, pattern, delay_dx, lone_group, bit_exact=True):
+    """Strongest in-band tap of the other group against the path's own tap (within 2) in its group.
+    lone_group 2: a group-2-only path; lone_group 1: a group-1 main path at 0 and an echo at tau."""
     dx, _ = model.pattern_spacing(pattern)
-    _, _, stored = model.grid_window(fft, pattern)
-    return (2 * (stored // 2) - 3) / 1024 * dx
+    delay = float(delay_dx) / dx
+    if lone_group == 2:
+        group1, group2 = [], [Path(delay, 0.8)]
+    else:
+        group1, group2 = [Path(0.0, 0.6), Path(delay, 0.4)], []
+    levels = profile_levels(fft, pattern, group1, group2, bit_exact)
+    lane_length = lane_length_of(fft, pattern)
+    tap = (expected_delay(fft, pattern, delay_dx) - model.delay_offset(lane_length)) & 1023
+    own = max(levels[lone_group][(tap + offset) % 1024] for offset in range(-2, 3))
+    wrong = max(levels[3 - lone_group][d] for d in band_taps(lane_length))
+    return 10 * math.log10(max(wrong, 1e-3) / own)
 
 
-def false_tap_db(levels, taps, guard=3):
+def false_tap_db(levels, taps, allowed, guard=3):
     peak = max(levels[tap] for tap in taps)
-    far = [level for index, level in enumerate(levels)
+    far = [levels[index] for index in allowed
            if all(min((index - tap) % 1024, (tap - index) % 1024) > guard for tap in taps)]
     return 10 * math.log10(max(far) / peak)
 
@@ -155,10 +194,12 @@ def test_pilot_grid_and_first_runs():
 
 def test_twiddle_table():
     assert len(model.QUARTER_WAVE) == 257
-    for e in range(512):
+    for e in range(1024):
         angle = 2 * math.pi * e / 1024
-        assert model.twiddle(e) == (model.round_half_away(16384 * math.cos(angle)),
-                                    model.round_half_away(16384 * math.sin(angle)))
+        expected = (model.round_half_away(16384 * math.cos(angle)), model.round_half_away(16384 * math.sin(angle)))
+        assert model.full_twiddle(e) == expected
+        if e < 512:
+            assert model.twiddle(e) == expected
 
 
 def test_transform_matches_numpy():
@@ -182,14 +223,6 @@ def test_butterfly_rounds_and_saturates():
 
 # Interpolation
 
-def test_catmull_rom_table():
-    assert len(model.CATMULL_ROM_TABLE) == 32
-    assert model.CATMULL_ROM_TABLE[0] == [0, 1024, 0, 0]
-    for m, row in enumerate(model.CATMULL_ROM_TABLE):
-        exact = model.catmull_rom(Fraction(m, 32))
-        assert all(abs(value - 1024 * c) <= Fraction(1, 2) for value, c in zip(row, exact))
-
-
 def test_time_interpolation_is_exact():
     generator = random.Random(3)
     for dy in (2, 4, 16):
@@ -202,61 +235,133 @@ def test_time_interpolation_is_exact():
                 assert value[part] == exact
 
 
-def test_frequency_interpolation_matches_catmull_rom():
+def test_horner_is_exact_catmull_rom():
     generator = random.Random(4)
-    table_error = max(sum(abs(value - 1024 * c) for value, c in zip(row, model.catmull_rom(m / 32)))
-                      for m, row in enumerate(model.CATMULL_ROM_TABLE))
-    bound = table_error / 1024 * 16000 + 1
+    for m in range(32):
+        weights = catmull_rom(Fraction(m, 32))
+        for _ in range(50):
+            samples = [generator.randint(-32768, 32768) for _ in range(4)]
+            exact = sum(w * p for w, p in zip(weights, samples))
+            assert model.cubic_horner(*samples, m) == 65536 * exact
+
+
+def test_lane_rotation():
+    lane = [(3, -7)] * 8 + [(-32768, 5)]
+    assert model.rotate_lane(lane)[:4] == [(3, -7), (7, 3), (-3, 7), (-7, -3)]
+    assert model.rotate_lane(lane)[4:8] == model.rotate_lane(lane)[:4]
+    assert model.rotate_lane([(0, 0)] * 2 + [(-32768, 5)])[2] == (32768, -5)
+    assert model.rotate_lane([(0, 0)] + [(5, -32768)])[1] == (32768, 5)
+
+
+def test_frequency_interpolation_is_exact():
+    generator = random.Random(5)
     for stored in (569, 285, 2048):
-        carriers = [(generator.randint(-16000, 16000), generator.randint(-16000, 16000)) for _ in range(stored)]
-        group1, group2 = model.frequency_interpolate(carriers)
+        carriers = [(generator.randint(-32768, 32767), generator.randint(-32768, 32767)) for _ in range(stored)]
+        lanes = model.frequency_interpolate(carriers)
         lane_length = stored // 2
-        even = np.array([complex(*c) for c in carriers[0:2 * lane_length:2]])
-        odd = np.array([complex(*c) for c in carriers[1:2 * lane_length:2]])
-        step = (2 * lane_length - 3) / 1024
-        for n in range(0, 1024, 7):
-            position = 1 + n * step
-            e = float_catmull_rom(even, position / 2, phase_bits=5)
-            o = float_catmull_rom(odd, (position - 1) / 2, phase_bits=5)
-            for value, exact in ((group1[n], (e + o) / 2), (group2[n], (e - o) / 2)):
-                assert abs(value[0] - exact.real) <= bound and abs(value[1] - exact.imag) <= bound
+        span = 2 * lane_length - 3
+        for offset, lane in enumerate(lanes):
+            samples = rotated([complex(*c) for c in carriers[offset:2 * lane_length:2]])
+            for n in range(0, 1024, 5):
+                position = Fraction(1024 + n * span, 2048)
+                j = math.floor(position)
+                mu = Fraction(math.floor((position - j) * 32), 32)
+                taps = [samples[min(max(j - 1 + t, 0), lane_length - 1)] for t in range(4)]
+                for part, value in zip((0, 1), (lambda c: int(c.real), lambda c: int(c.imag))):
+                    exact = sum(w * value(tap) for w, tap in zip(catmull_rom(mu), taps))
+                    assert lane[n][part] == max(-32768, min(32767, math.floor(exact + Fraction(1, 2))))
+
+
+# Separation pass
+
+def test_separation_ratio_and_twiddle_index():
+    for lane_length in (284, 142, 1024, 568):
+        span = 2 * lane_length - 3
+        ratio = model.separation_ratio(lane_length)
+        assert abs(ratio - Fraction(1 << 26, span)) < Fraction(1, 2)
+        for d in range(1024):
+            signed = d - 1024 if d >= 512 else d
+            exact = Fraction(signed * ratio, 65536) + 128
+            assert model.separation_index(d, ratio) == math.floor(exact + Fraction(1, 2)) % 1024
+        assert model.delay_offset(lane_length) == model.round_half_away(Fraction(span, 8))
+
+
+def test_separation_pass_matches_float():
+    generator = np.random.default_rng(6)
+    for lane_length in (284, 1024):
+        values = generator.integers(-12000, 12000, size=(2, 1024, 2))
+        even, odd = ([tuple(int(v) for v in pair) for pair in lane] for lane in values)
+        group1, group2 = model.separate(even, odd, lane_length)
+        lanes = values[:, :, 0] + 1j * values[:, :, 1]
+        reference = float_separation(lanes[0], lanes[1], lane_length)
+        phase_step = math.pi / 1024 + 2 * math.pi / 16384
+        bound = 12000 * math.sqrt(2) * phase_step / 2 + 1
+        for result, exact in zip((group1, group2), reference):
+            result = np.array(result, dtype=float)
+            assert np.max(np.abs(result[:, 0] + 1j * result[:, 1] - exact)) <= bound
+
+
+def test_only_band_taps_are_listed():
+    for lane_length in (284, 142, 1024):
+        allowed = set(band_taps(lane_length))
+        assert [d for d in range(1024) if model.in_band(d, lane_length)] == sorted(allowed)
+        profile = [(100 + d, 0) for d in range(1024)]
+        entries = model.peak_search(profile, 0, depth=1024, offset=7, lane_length=lane_length)
+        listed = {(entry["delay"] - 7) & 1023 for entry in entries if entry["valid"]}
+        assert listed == allowed
 
 
 # Whole chain
 
-def test_single_path_gives_its_tap():
-    fft, pattern, tap, gain = 0, 1, 12, 0.7
-    delay = tap / (1024 * tap_scale(fft, pattern))
-    run = run_channel(fft, pattern, [Path(delay, gain)], [], threshold=int((16000 * gain) ** 2 / 1000))
-    first = run["lists"][1][0]
-    assert first["valid"] and first["delay"] == tap
-    assert abs(10 * math.log10(first["level"] / (16000 * gain) ** 2)) < 0.2
-    assert not run["lists"][2][0]["valid"]
-    reference = np.abs(float_profiles(fft, pattern, [Path(delay, gain)], [], run["l_last"])[0][tap]) ** 2
-    assert abs(10 * math.log10(first["level"] / reference)) < 0.05
+@pytest.mark.parametrize("fft, pattern", SEPARATION_MODES, ids=["2K-PP1", "2K-PP2", "4K-PP3", "8K-PP1"])
+def test_group_separation(fft, pattern):
+    figures = [fold_db(fft, pattern, delay_dx, lone_group, bit_exact)
+               for delay_dx in SEPARATION_DELAYS for lone_group in (2, 1) for bit_exact in (True, False)]
+    assert max(figures) < SEPARATION_BOUND_DB
 
 
-def test_group_separation_inside_band():
-    for fft in (0, 2):
-        delay = 1 / 24
-        for figure in separation(fft, 0, delay) + separation(fft, 0, delay, bit_exact=False):
-            assert figure < SEPARATION_BOUND_DB
+@pytest.mark.parametrize("fft, pattern", [(0, 0), (2, 0)], ids=["2K-PP1", "8K-PP1"])
+def test_window_edge_is_not_separated(fft, pattern):
+    """A path at 3 Tu / (8 Dx) sits on the rotated band edge, so it shows in both groups at one level."""
+    for bit_exact in (True, False):
+        assert abs(fold_db(fft, pattern, Fraction(3, 8), 2, bit_exact)) < EDGE_FOLD_TOLERANCE_DB
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="at Tu/12 in PP1 the lanes are sampled at their Nyquist rate")
-def test_group_separation_at_band_edge():
-    assert max(separation(0, 0, 1 / 12)) < SEPARATION_BOUND_DB
+@pytest.mark.parametrize("fft, pattern", SEPARATION_MODES, ids=["2K-PP1", "2K-PP2", "4K-PP3", "8K-PP1"])
+def test_single_path_reports_its_delay(fft, pattern):
+    dx, _ = model.pattern_spacing(pattern)
+    gain = 0.7
+    cases = [(Fraction(-1, 10), 1, False), (Fraction(1, 20), 2, False), (Fraction(2, 9), 1, False),
+             (on_tap(fft, pattern, -20), 2, True), (on_tap(fft, pattern, 33), 1, True)]
+    for delay_dx, group, on_grid in cases:
+        paths = [Path(float(delay_dx) / dx, gain)]
+        group1, group2 = (paths, []) if group == 1 else ([], paths)
+        run = run_channel(fft, pattern, group1, group2, threshold=int((16000 * gain) ** 2 / 1000))
+        first = run["lists"][group][0]
+        assert first["valid"]
+        error = (first["delay"] - expected_delay(fft, pattern, delay_dx)) % 1024
+        assert min(error, 1024 - error) <= 1
+        assert not run["lists"][3 - group][0]["valid"]
+        reference = float_profiles(fft, pattern, group1, group2, run["l_last"])[group - 1]
+        tap = (first["delay"] - run["offset"]) & 1023
+        assert abs(10 * math.log10(first["level"] / np.abs(reference[tap]) ** 2)) < 0.1
+        if on_grid:
+            assert abs(10 * math.log10(first["level"] / (16000 * gain) ** 2)) < CUBIC_DROOP_DB
 
 
 def test_doppler_with_four_symbol_pilots():
     fft, pattern = 2, 0
-    taps = (0, 200)
-    paths = [Path(taps[0] / (1024 * tap_scale(fft, pattern)), 0.6, 20.0),
-             Path(taps[1] / (1024 * tap_scale(fft, pattern)), 0.3, -20.0)]
+    dx, _ = model.pattern_spacing(pattern)
+    lane_length = lane_length_of(fft, pattern)
+    taps = (768, 968)
+    paths = [Path(float(on_tap(fft, pattern, taps[0] - 1024)) / dx, 0.6, 20.0),
+             Path(float(on_tap(fft, pattern, taps[1] - 1024)) / dx, 0.3, -20.0)]
     run = run_channel(fft, pattern, paths, [])
+    allowed = band_taps(lane_length)
     levels = levels_of(run["profiles"][1])
-    assert false_tap_db(levels, taps) < DOPPLER_FALSE_TAP_BOUND_DB
-    assert 10 * math.log10(max(levels_of(run["profiles"][2])) / levels[0]) < DOPPLER_FALSE_TAP_BOUND_DB
+    assert false_tap_db(levels, taps, allowed) < DOPPLER_FALSE_TAP_BOUND_DB
+    other = levels_of(run["profiles"][2])
+    assert 10 * math.log10(max(other[d] for d in allowed) / levels[taps[0]]) < DOPPLER_FALSE_TAP_BOUND_DB
 
 
 # Peak list and TxID
@@ -273,27 +378,27 @@ def test_peak_list_order_and_ties():
         assert all(entry == model.empty_entry() for entry in entries[len(listed):])
 
 
-def chip_profile(delay, chips, lag, amplitude=1000):
+def chip_profile(start, chips, lag, amplitude=1000):
     profile = [(0, 0)] * 1024
     for j in range(16):
-        profile[(delay + j) % 1024] = (amplitude * model.chip_sign(chips, (j + lag) % 16), 0)
+        profile[(start + j) % 1024] = (amplitude * model.chip_sign(chips, (j + lag) % 16), 0)
     return profile
 
 
 def test_txid_finds_the_lag():
-    chips, lag, delay = 0b0110_1011_0010_0011, 5, 100
-    profile = chip_profile(delay, chips, lag)
-    entries = model.peak_search(profile, 0)
-    base = (delay - 3) % 1024
+    chips, lag, offset, delay = 0b0110_1011_0010_0011, 5, 254, 100
+    profile = chip_profile(delay - offset, chips, lag)
     table = [0] * 16
-    table[9] = (1 << 31) | (base << 16) | chips
-    model.txid_check(profile, entries, table, 16000)
-    confirmed = [entry for entry in entries if entry["confirmed"]]
-    assert len(confirmed) == 1
-    assert (confirmed[0]["delay"], confirmed[0]["slot"], confirmed[0]["lag"]) == (delay, 9, lag)
-    entries = model.peak_search(profile, 0)
-    model.txid_check(profile, entries, table, 16001)
-    assert not any(entry["confirmed"] for entry in entries)
+    table[9] = (1 << 31) | (((delay - 3) % 1024) << 16) | chips
+    for threshold, count in ((16000, 1), (16001, 0)):
+        entries = model.peak_search(profile, 0, offset=offset)
+        model.txid_check(profile, entries, table, threshold, offset)
+        confirmed = [entry for entry in entries if entry["confirmed"]]
+        assert len(confirmed) == count
+    assert (confirmed or entries)[0]["delay"] == delay
+    entries = model.peak_search(profile, 0, offset=offset)
+    model.txid_check(profile, entries, table, 16000, offset)
+    assert [(entry["delay"], entry["slot"], entry["lag"]) for entry in entries if entry["confirmed"]] == [(delay, 9, lag)]
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason="the profile carries no identification sequence")
