@@ -1,7 +1,7 @@
-// Profile banks of both groups with their port owners, the reader port and the transform.
-// Every bank has its own read and write registers beside the macro, loaded through a mux by the
-// group's owner, and its own DOUT register, so one group can be transformed while the other is read.
-// A sample address a lies in bank parity(a) at word a[9:1].
+// Profile banks of both groups with their port owners, the reader port, and the transform that also
+// runs the separation pass. Every bank has its own read and write registers beside the macro, loaded
+// through a mux by the group's owner, and its own DOUT register. A sample address a lies in bank
+// parity(a) at word a[9:1].
 module profile_banks (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,9 +14,18 @@ module profile_banks (
     input  wire [31:0] interp_data_g1,
     input  wire [31:0] interp_data_g2,
 
+    input  wire [1:0]  run_fft,
+    input  wire [2:0]  run_pattern,
+
     input  wire        fft_start,
-    input  wire        fft_group,
+    input  wire [1:0]  fft_mode,
     output wire        fft_done,
+
+    output wire        separation_valid,
+    output wire [9:0]  separation_delay,
+    output wire        separation_in_band,
+    output wire [31:0] separation_g1,
+    output wire [31:0] separation_g2,
 
     input  wire        read_request,
     input  wire        read_group,
@@ -28,16 +37,32 @@ module profile_banks (
     localparam [1:0] OWNER_TRANSFORM = 2'd1;
     localparam [1:0] OWNER_READER = 2'd2;
 
-    // Transform
-    wire        transform_group;
-    wire        transform_read_enable;
+    // Mode constants of the run
+    wire [19:0] ratio;
+    wire [9:0]  delay_offset;
+    wire [9:0]  band;
+
+    mode_constants constants (
+        .fft          (run_fft),
+        .pattern      (run_pattern),
+        .lane_length  (),
+        .step         (),
+        .ratio        (ratio),
+        .delay_offset (delay_offset),
+        .band         (band)
+    );
+
+    // Transform, bank index {group, parity}
+    wire [3:0]  transform_read_enable;
     wire [8:0]  transform_read_word_p0;
     wire [8:0]  transform_read_word_p1;
-    wire        transform_write_enable;
+    wire [3:0]  transform_write_enable;
     wire [8:0]  transform_write_word_p0;
     wire [8:0]  transform_write_word_p1;
-    wire [31:0] transform_write_data_p0;
-    wire [31:0] transform_write_data_p1;
+    wire [31:0] transform_write_data_g1_p0;
+    wire [31:0] transform_write_data_g1_p1;
+    wire [31:0] transform_write_data_g2_p0;
+    wire [31:0] transform_write_data_g2_p1;
 
     reg  [31:0] dout_g1_p0;
     reg  [31:0] dout_g1_p1;
@@ -45,22 +70,33 @@ module profile_banks (
     reg  [31:0] dout_g2_p1;
 
     transform inverse_transform (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .start         (fft_start),
-        .start_group   (fft_group),
-        .done          (fft_done),
-        .group         (transform_group),
-        .read_enable   (transform_read_enable),
-        .read_word_p0  (transform_read_word_p0),
-        .read_word_p1  (transform_read_word_p1),
-        .read_data_p0  (transform_group ? dout_g2_p0 : dout_g1_p0),
-        .read_data_p1  (transform_group ? dout_g2_p1 : dout_g1_p1),
-        .write_enable  (transform_write_enable),
-        .write_word_p0 (transform_write_word_p0),
-        .write_word_p1 (transform_write_word_p1),
-        .write_data_p0 (transform_write_data_p0),
-        .write_data_p1 (transform_write_data_p1)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .start              (fft_start),
+        .start_mode         (fft_mode),
+        .start_ratio        (ratio),
+        .start_delay_offset (delay_offset),
+        .start_band         (band),
+        .done               (fft_done),
+        .read_enable        (transform_read_enable),
+        .read_word_p0       (transform_read_word_p0),
+        .read_word_p1       (transform_read_word_p1),
+        .read_data_g1_p0    (dout_g1_p0),
+        .read_data_g1_p1    (dout_g1_p1),
+        .read_data_g2_p0    (dout_g2_p0),
+        .read_data_g2_p1    (dout_g2_p1),
+        .write_enable       (transform_write_enable),
+        .write_word_p0      (transform_write_word_p0),
+        .write_word_p1      (transform_write_word_p1),
+        .write_data_g1_p0   (transform_write_data_g1_p0),
+        .write_data_g1_p1   (transform_write_data_g1_p1),
+        .write_data_g2_p0   (transform_write_data_g2_p0),
+        .write_data_g2_p1   (transform_write_data_g2_p1),
+        .separation_valid   (separation_valid),
+        .separation_delay   (separation_delay),
+        .separation_in_band (separation_in_band),
+        .separation_g1      (separation_g1),
+        .separation_g2      (separation_g2)
     );
 
     // Port owners, bank index {group, parity}
@@ -76,7 +112,7 @@ module profile_banks (
         for (bank = 0; bank < 4; bank = bank + 1) begin : ownership
             localparam [1:0] INDEX = bank;
             wire [1:0] owner = INDEX[1] ? owner_g2 : owner_g1;
-            assign transform_owns[bank] = owner == OWNER_TRANSFORM && transform_group == INDEX[1];
+            assign transform_owns[bank] = owner == OWNER_TRANSFORM;
             assign reader_hit[bank] = owner == OWNER_READER && read_request && read_group == INDEX[1] && read_parity == INDEX[0];
             assign interp_hit[bank] = owner == OWNER_INTERPOLATOR && interp_write && interp_parity == INDEX[0];
         end
@@ -103,8 +139,8 @@ module profile_banks (
             bank_read_enable <= 4'd0;
             bank_write_enable <= 4'd0;
         end else begin
-            bank_read_enable <= (transform_owns & {4{transform_read_enable}}) | reader_hit;
-            bank_write_enable <= (transform_owns & {4{transform_write_enable}}) | interp_hit;
+            bank_read_enable <= (transform_owns & transform_read_enable) | reader_hit;
+            bank_write_enable <= (transform_owns & transform_write_enable) | interp_hit;
         end
     end
 
@@ -119,10 +155,10 @@ module profile_banks (
         write_word_g2_p0 <= transform_owns[2] ? transform_write_word_p0 : interp_address[9:1];
         write_word_g2_p1 <= transform_owns[3] ? transform_write_word_p1 : interp_address[9:1];
 
-        write_data_g1_p0 <= transform_owns[0] ? transform_write_data_p0 : interp_data_g1;
-        write_data_g1_p1 <= transform_owns[1] ? transform_write_data_p1 : interp_data_g1;
-        write_data_g2_p0 <= transform_owns[2] ? transform_write_data_p0 : interp_data_g2;
-        write_data_g2_p1 <= transform_owns[3] ? transform_write_data_p1 : interp_data_g2;
+        write_data_g1_p0 <= transform_owns[0] ? transform_write_data_g1_p0 : interp_data_g1;
+        write_data_g1_p1 <= transform_owns[1] ? transform_write_data_g1_p1 : interp_data_g1;
+        write_data_g2_p0 <= transform_owns[2] ? transform_write_data_g2_p0 : interp_data_g2;
+        write_data_g2_p1 <= transform_owns[3] ? transform_write_data_g2_p1 : interp_data_g2;
     end
 
     // Macros
@@ -207,8 +243,8 @@ module profile_banks (
             transform_write_held <= 1'b0;
             transform_read_history <= 7'd0;
         end else begin
-            transform_read_held <= |(transform_owns & {4{transform_read_enable}});
-            transform_write_held <= |(transform_owns & {4{transform_write_enable}});
+            transform_read_held <= |(transform_owns & transform_read_enable);
+            transform_write_held <= |(transform_owns & transform_write_enable);
             transform_read_history <= {transform_read_history[5:0], transform_read_held};
         end
     end

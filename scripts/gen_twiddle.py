@@ -20,7 +20,10 @@ def sine_entry(k):
 
 
 def folded(e, table):
-    """Twiddle (wr, wi) of exponent e = 0..511 as the ROM builds it from the table."""
+    """Twiddle (wr, wi) of exponent e = 0..1023 as the ROM builds it from the table."""
+    if e >= POINTS // 2:
+        wr, wi = folded(e - POINTS // 2, table)
+        return -wr, -wi
     if e <= QUARTER:
         return table[QUARTER - e], table[e]
     k = e - QUARTER
@@ -31,7 +34,7 @@ def main():
     table = [sine_entry(k) for k in range(QUARTER + 1)]
 
     # The folded table must give the directly rounded cosine and sine for every exponent
-    for e in range(POINTS // 2):
+    for e in range(POINTS):
         angle = 2 * math.pi * e / POINTS
         direct = (round_away(SCALE * math.cos(angle)), round_away(SCALE * math.sin(angle)))
         if folded(e, table) != direct:
