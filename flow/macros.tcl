@@ -1,0 +1,84 @@
+# Macro placement: the pilot store stack on the west, the profile banks on the east
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+# Place one macro at core coordinates (lower-left corner of its outline) and fix it
+proc place_at {inst x y orient} {
+    global core_x core_y
+    $inst setOrient $orient
+    $inst setLocation [ord::microns_to_dbu [expr {$core_x + $x}]] [ord::microns_to_dbu [expr {$core_y + $y}]]
+    $inst setPlacementStatus FIRM
+    puts [format "%-48s %-4s %9.2f %9.2f" [$inst getName] $orient $x $y]
+}
+
+# Find the instances of one macro master, sorted by name
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+# Keep-out beside one macro, in core coordinates
+proc keep_out {x1 y1 x2 y2} {
+    global core_x core_y
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [ord::microns_to_dbu [expr {$core_x + $x1}]] [ord::microns_to_dbu [expr {$core_y + $y1}]] \
+        [ord::microns_to_dbu [expr {$core_x + $x2}]] [ord::microns_to_dbu [expr {$core_y + $y2}]]]
+    return $blockage
+}
+
+# Pilot store stack
+# SP macros are 784.48 x 191.34 um with every signal pin on the bottom edge. R0 faces the pins south and MX north, so
+# slots 3 and 2 share the upper 120 um channel and slots 1 and 0 the lower one, with their backs 10 um apart.
+set store [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+if {[llength $store] != 4} { error "expected 4 pilot store macros, found [llength $store]" }
+set store_width 784.48
+set store_height 191.34
+set store_rows {
+    3 1395.66 R0
+    2 1084.32 MX
+    1  882.98 R0
+    0  571.64 MX
+}
+foreach {slot y orient} $store_rows {
+    place_at [lindex $store $slot] 0 $y $orient
+    if {$orient eq "R0"} {
+        keep_out 0 [expr {$y - 10}] [expr {$store_width + 20}] $y
+    } else {
+        keep_out 0 [expr {$y + $store_height}] [expr {$store_width + 20}] [expr {$y + $store_height + 10}]
+    }
+    keep_out $store_width $y [expr {$store_width + 20}] [expr {$y + $store_height}]
+}
+# The 10 um gap between the backs of slots 2 and 1 is too narrow for useful logic.
+keep_out 0 1074.32 $store_width 1084.32
+
+# Profile bank stack
+# 2P macros are 685.49 x 219.77 um, pins on the bottom edge as well. Each group's odd and even banks face one 130 um
+# channel, and the groups sit back to back 10 um apart.
+set bank_x 1695.51
+set bank_width 685.49
+set bank_height 219.77
+set bank_rows {
+    g1_p1 1367.23 R0
+    g1_p0 1017.46 MX
+    g2_p1  787.69 R0
+    g2_p0  437.92 MX
+}
+foreach {name y orient} $bank_rows {
+    set matches [lsearch -all -inline -regexp [lmap inst [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist] { $inst getName }] "bank_${name}(\\.|/|$)"]
+    if {[llength $matches] != 1} { error "expected one profile bank bank_${name}, found [llength $matches]" }
+    place_at [$block findInst [lindex $matches 0]] $bank_x $y $orient
+    if {$orient eq "R0"} {
+        keep_out [expr {$bank_x - 20}] [expr {$y - 10}] [expr {$bank_x + $bank_width}] $y
+    } else {
+        keep_out [expr {$bank_x - 20}] [expr {$y + $bank_height}] [expr {$bank_x + $bank_width}] [expr {$y + $bank_height + 10}]
+    }
+    keep_out [expr {$bank_x - 20}] $y $bank_x [expr {$y + $bank_height}]
+}
+# The 10 um gap between the two groups' backs
+keep_out $bank_x 1007.46 [expr {$bank_x + $bank_width}] 1017.46

@@ -1,0 +1,66 @@
+# Placement stage: timing-driven global placement, port buffers, electrical repair, detailed placement
+
+# Design and libraries
+read_db $::env(FLOW_BUILD)/2_floorplan.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+
+# Every name in the SDC must match. OpenSTA only warns about one that doesn't, so count its warnings.
+rename ::sta::sta_warn ::sta::sta_warn_counted
+proc ::sta::sta_warn {id message} {
+    incr ::sdc_warnings
+    ::sta::sta_warn_counted $id $message
+}
+set ::sdc_warnings 0
+read_sdc constraints/tlde_func.sdc
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_counted ::sta::sta_warn
+if {$::sdc_warnings} { error "the SDC gave $::sdc_warnings warnings, such as names that match nothing" }
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Metal1 carries the cell pins and rails, and TopMetal1 and up belong to the grid and the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Global placement
+global_placement -timing_driven -density 0.60
+
+# Tie cells
+# Synthesis shares one tie cell among all loads of a constant, including every SRAM's BIST pins. Each load gets its own.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 2 $library/$cell/$port
+}
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new buffers
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "$unconnected supply pins are unconnected" }
+
+write_db $::env(FLOW_BUILD)/3_place.unchecked.odb
+
+# Constraint checks
+# An unconstrained endpoint, an unclocked register or a port without a budget fails the stage.
+sta::redirect_string_begin
+check_setup -verbose
+set setup_text [sta::redirect_string_end]
+if {[string trim $setup_text] ne ""} {
+    puts $setup_text
+    error "check_setup is not clean"
+}
+file rename -force $::env(FLOW_BUILD)/3_place.unchecked.odb $::env(FLOW_BUILD)/3_place.odb

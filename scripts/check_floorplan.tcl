@@ -1,0 +1,237 @@
+# Holds the placed tlde database to its floorplan: core, utilization, macros, halos, rows, pins, layers, don't use
+# Run: CHECK_DB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc result {ok text} {
+    global failures
+    if {$ok} { puts "pass  $text" } else { puts "FAIL  $text"; incr failures }
+}
+proc um {value} { return [ord::dbu_to_microns $value] }
+
+# Core
+# The database gives the rows' outline as the core. The core's top is one margin below the die, since 1,587 um is not
+# a whole number of rows.
+set die [$block getDieArea]
+set rows [$block getCoreArea]
+set core_x [um [$rows xMin]]
+set core_y [um [$rows yMin]]
+set margin_x [expr {$core_x - [um [$die xMin]]}]
+set margin_y [expr {$core_y - [um [$die yMin]]}]
+set core_width [expr {[um [$die xMax]] - $margin_x - $core_x}]
+set core_height [expr {[um [$die yMax]] - $margin_y - $core_y}]
+result [expr {abs($margin_x - 10) <= 1.5 && abs($margin_y - 10) <= 1.5}] [format "margins %.2f and %.2f um (about 10, on the site grid)" $margin_x $margin_y]
+result [expr {abs($core_width - 2381) <= 0.5 && abs($core_height - 1587) <= 0.5}] \
+    [format "core %.2f x %.2f um (2,381 x 1,587)" $core_width $core_height]
+result [expr {abs($core_width / $core_height - 1.5) <= 0.01}] [format "aspect %.3f (3:2, long side east-west)" [expr {$core_width / $core_height}]]
+
+# Utilization
+# Standard cells and macros over the core. The band allows for the cells that scan, the tree and repair add later.
+set cell_area 0.0
+set macro_area 0.0
+set banned {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set banned_found 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+    if {[$master getName] in $banned} { incr banned_found }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "      cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+result [expr {$utilization >= 45.0 && $utilization <= 58.0}] [format "utilization %.1f%% (53%% planned, 45 to 58 accepted)" $utilization]
+
+# Macros, in core coordinates: name pattern, x, y, orientation, width, height, pin edge, side facing the middle column
+set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set expected {
+    store 3 0       1395.66 R0 784.48 191.34 bottom east
+    store 2 0       1084.32 MX 784.48 191.34 top    east
+    store 1 0        882.98 R0 784.48 191.34 bottom east
+    store 0 0        571.64 MX 784.48 191.34 top    east
+    bank g1_p1 1695.51 1367.23 R0 685.49 219.77 bottom west
+    bank g1_p0 1695.51 1017.46 MX 685.49 219.77 top    west
+    bank g2_p1 1695.51  787.69 R0 685.49 219.77 bottom west
+    bank g2_p0 1695.51  437.92 MX 685.49 219.77 top    west
+}
+set stores {}
+set banks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $store_master} { lappend stores [list [$inst getName] $inst] }
+    if {$master eq $bank_master} { lappend banks [list [$inst getName] $inst] }
+}
+set stores [lmap entry [lsort -dictionary -index 0 $stores] { lindex $entry 1 }]
+result [expr {[llength $stores] == 4 && [llength $banks] == 4}] "four pilot store and four profile bank macros"
+
+set halos {}
+foreach {kind key x y orient width height pin_edge middle_side} $expected {
+    if {$kind eq "store"} {
+        set inst [lindex $stores $key]
+        set region {0 571.64 784.48 1587}
+    } else {
+        set inst ""
+        foreach entry $banks { if {[regexp "bank_${key}(\\.|/|$)" [lindex $entry 0]]} { set inst [lindex $entry 1] } }
+        set region {1695.51 437.92 2381 1587}
+    }
+    if {$inst eq ""} { result 0 "macro $kind $key found"; continue }
+    set box [$inst getBBox]
+    set lx [expr {[um [$box xMin]] - $core_x}]
+    set ly [expr {[um [$box yMin]] - $core_y}]
+    set hx [expr {[um [$box xMax]] - $core_x}]
+    set hy [expr {[um [$box yMax]] - $core_y}]
+    set name [$inst getName]
+    result [expr {abs($lx - $x) < 0.01 && abs($ly - $y) < 0.01 && [$inst getOrient] eq $orient && [$inst isFixed]}] \
+        [format "%s at %.2f %.2f %s fixed (%.2f %.2f %s)" $name $lx $ly [$inst getOrient] $x $y $orient]
+    lassign $region rx1 ry1 rx2 ry2
+    result [expr {$lx >= $rx1 - 0.005 && $ly >= $ry1 - 0.005 && $hx <= $rx2 + 0.005 && $hy <= $ry2 + 0.005}] "$name inside its region $region"
+    set halo [list $lx $ly $hx $hy]
+    if {$pin_edge eq "bottom"} { lset halo 1 [expr {$ly - 10}] } else { lset halo 3 [expr {$hy + 10}] }
+    if {$middle_side eq "east"} { lset halo 2 [expr {$hx + 20}] } else { lset halo 0 [expr {$lx - 20}] }
+    lappend halos $name $halo
+}
+
+# Halos
+# No standard cell may sit in a macro's halo: 10 um at the pin edge, 20 um on the side facing the middle column.
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set cx1 [expr {[um [$box xMin]] - $core_x}]
+    set cy1 [expr {[um [$box yMin]] - $core_y}]
+    set cx2 [expr {[um [$box xMax]] - $core_x}]
+    set cy2 [expr {[um [$box yMax]] - $core_y}]
+    foreach {name halo} $halos {
+        lassign $halo hx1 hy1 hx2 hy2
+        if {$cx1 < $hx2 - 0.001 && $cx2 > $hx1 + 0.001 && $cy1 < $hy2 - 0.001 && $cy2 > $hy1 + 0.001} {
+            if {$intruders < 5} { puts "      [$inst getName] lies in the halo of $name" }
+            incr intruders
+        }
+    }
+}
+result [expr {$intruders == 0}] "no standard cell in a macro halo ($intruders found)"
+
+# Rows per channel
+# A channel is the space between two facing pin edges, less both halos. Its rows must span the stack's full width.
+# The row grid starts at the core's bottom edge, so a 100 um pilot store channel holds 25 whole rows (26 would fit
+# off the grid) and the lower 110 um profile bank channel 28.
+set channels {
+    "pilot store, slots 3 and 2"      0       784.48 1285.66 1385.66 25
+    "pilot store, slots 1 and 0"      0       784.48  772.98  872.98 25
+    "profile banks, group 1"          1695.51 2381   1247.23 1357.23 29
+    "profile banks, group 2"          1695.51 2381    667.69  777.69 28
+}
+foreach {label x1 x2 y1 y2 minimum} $channels {
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ry1 [expr {[um [$box yMin]] - $core_y}]
+        set ry2 [expr {[um [$box yMax]] - $core_y}]
+        set rx1 [expr {[um [$box xMin]] - $core_x}]
+        set rx2 [expr {[um [$box xMax]] - $core_x}]
+        if {$ry1 >= $y1 - 0.001 && $ry2 <= $y2 + 0.001 && $rx1 <= $x1 + 1 && $rx2 >= $x2 - 1} { incr count }
+    }
+    result [expr {$count >= $minimum}] "$label: $count rows (at least $minimum)"
+}
+
+# Pin sides, in core coordinates: pattern, edge, lowest and highest position along it
+set pin_rules {
+    clk_dsp   left   0     20
+    rst_dsp_n left   0     20
+    dm_*      left   0     560
+    res_*     top    784.48 1695.51
+    cfg_*     bottom 784.48 1695.51
+    scan_*    bottom 784.48 1695.51
+    clk_cfg   bottom 784.48 1695.51
+    rst_cfg_n bottom 784.48 1695.51
+}
+set die_x1 [um [$die xMin]]
+set die_y1 [um [$die yMin]]
+set die_x2 [um [$die xMax]]
+set die_y2 [um [$die yMax]]
+foreach {pattern edge low high} $pin_rules {
+    set count 0
+    set wrong 0
+    foreach term [$block getBTerms] {
+        if {![string match $pattern [$term getName]]} continue
+        incr count
+        set placed 0
+        foreach pin [$term getBPins] {
+            set box [$pin getBBox]
+            set px [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            set py [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+            switch $edge {
+                left   { set placed [expr {abs($px - $die_x1) < 1 && $py - $core_y >= $low && $py - $core_y <= $high}] }
+                top    { set placed [expr {abs($py - $die_y2) < 1 && $px - $core_x >= $low && $px - $core_x <= $high}] }
+                bottom { set placed [expr {abs($py - $die_y1) < 1 && $px - $core_x >= $low && $px - $core_x <= $high}] }
+            }
+        }
+        if {!$placed} { incr wrong }
+    }
+    result [expr {$count > 0 && $wrong == 0}] "$count ports $pattern on the $edge edge between $low and $high um ($wrong elsewhere)"
+}
+set scan_ports [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }] {scan_[io]*\[*\]}]]
+result [expr {$scan_ports == 16}] "eight scan inputs and eight scan outputs ($scan_ports ports)"
+
+# Routing layers
+set metal5 [$tech findLayer Metal5]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set max_layer [$block getMaxRoutingLayer]
+result [expr {$max_layer == [$metal5 getRoutingLevel]}] "top signal routing layer is level $max_layer (Metal5 is [$metal5 getRoutingLevel])"
+set signal_high 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [$metal5 getRoutingLevel]} { incr signal_high }
+        }
+    }
+}
+result [expr {$signal_high == 0}] "no signal pin above Metal5 ($signal_high found)"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} { dict incr supply_layers [$layer getName] }
+        }
+    }
+}
+set highest ""
+foreach layer [dict keys $supply_layers] {
+    if {$highest eq "" || [[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $highest] getRoutingLevel]} { set highest $layer }
+}
+result [expr {$highest eq "TopMetal1" && ![dict exists $supply_layers TopMetal2]}] "top supply layer is $highest, nothing on TopMetal2"
+result [dict exists $supply_layers Metal5] "Metal5 straps over the macros"
+set supply_pins_ok 1
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set layers {}
+    if {$net ne "NULL"} {
+        foreach term [$net getBTerms] { foreach pin [$term getBPins] { foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] } } }
+    }
+    if {[lsort -unique $layers] ne "TopMetal1"} { set supply_pins_ok 0 }
+}
+result $supply_pins_ok "VDD and VSS block pins on TopMetal1 only"
+
+# Don't use
+set config [open $::env(TLDE_ROOT)/flow/config.mk]
+set dont_use {}
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$} $line -> cells]} { lappend dont_use {*}$cells }
+}
+close $config
+set missing [lmap cell $banned { if {$cell in $dont_use} continue; set cell }]
+result [expr {![llength $missing]}] "DONT_USE_CELLS lists $banned (missing: $missing)"
+result [expr {$banned_found == 0}] "no instance of a banned cell ($banned_found found)"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
