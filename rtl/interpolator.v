@@ -1,0 +1,355 @@
+// Interpolator: turns the pilot store into 1,024 samples of the even and odd grid-carrier lanes.
+// A column is one even and one odd grid carrier, and a store word holds two columns. Both lanes share
+// the position x_q(n), so one four-column window slides for both. Column j is rotated by i^(j mod 4) on
+// its way in, and a Catmull-Rom cubic of each lane leaves every cycle, lane E to the group-1 banks and
+// lane O to the group-2 banks at bitrev10(n).
+// Store reads win the port and so have a fixed latency, which lets us read each word just in time and
+// take its columns to the common instant straight from the store's output register.
+module interpolator (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         start,
+    input  wire [1:0]   run_fft,
+    input  wire [2:0]   run_pattern,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0]  run_symbol,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg          done,
+
+    output reg          bank_write,
+    output reg  [9:0]   bank_address,
+    output wire [31:0]  bank_data_g1,
+    output wire [31:0]  bank_data_g2,
+
+    output reg          read_request,
+    output wire [8:0]   read_word,
+    input  wire [255:0] read_data,
+    output reg          interp_active,
+    output reg  [9:0]   interp_words_done
+);
+
+    // Run constants
+    reg [1:0] dx_shift;
+    reg [2:0] dy_shift;
+
+    always @(*) begin
+        case (run_pattern)
+            3'd0: {dx_shift, dy_shift} = {2'd0, 3'd2};
+            3'd1: {dx_shift, dy_shift} = {2'd1, 3'd1};
+            3'd2: {dx_shift, dy_shift} = {2'd1, 3'd2};
+            3'd3: {dx_shift, dy_shift} = {2'd2, 3'd1};
+            3'd4: {dx_shift, dy_shift} = {2'd2, 3'd2};
+            3'd5: {dx_shift, dy_shift} = {2'd3, 3'd1};
+            3'd6: {dx_shift, dy_shift} = {2'd3, 3'd2};
+            default: {dx_shift, dy_shift} = {2'd1, 3'd4};
+        endcase
+    end
+
+    wire [11:0] grid_max = (12'd568 << run_fft) >> dx_shift;
+    wire        wide_window = run_fft == 2'd2 && run_pattern == 3'd0;
+    wire [10:0] lane_length_start = wide_window ? 11'd1024 : grid_max[11:1] + {10'd0, grid_max[0]};
+    wire        launch;
+
+    reg [10:0] lane_length;
+    reg [17:0] step;
+    reg [2:0]  symbol_shift;
+    reg [4:0]  symbol_low;
+
+    always @(posedge clk) begin
+        if (launch) begin
+            lane_length <= lane_length_start;
+            step <= {lane_length_start, 1'b0, 6'd0} - 18'd192;
+            symbol_shift <= dy_shift;
+            symbol_low <= run_symbol[4:0];
+        end
+    end
+
+    // Position and column schedule
+    localparam STATE_IDLE = 2'd0;
+    localparam STATE_FILL = 2'd1;
+    localparam STATE_RUN = 2'd2;
+    localparam STATE_DRAIN = 2'd3;
+
+    reg [1:0]  state;
+    reg [1:0]  fill_count;
+    reg [9:0]  sample;
+    reg [27:0] position;
+    reg        base;
+    reg [10:0] pulled;
+
+    assign launch = start && state == STATE_IDLE;
+
+    // The fill shifts column 0 in twice, then columns 1 and 2, for the clamped taps of j = 0
+    wire filling = state == STATE_FILL;
+    wire running = state == STATE_RUN;
+    wire advance = position[17] ^ base;
+    wire fresh = pulled < lane_length;
+    wire shift = filling || (running && advance);
+    wire pull = (filling && fill_count != 2'd0) || (running && advance && fresh);
+    wire word_start = (filling && fill_count == 2'd0) || (pull && !pulled[0] && pulled != 11'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_IDLE;
+            fill_count <= 2'd0;
+            sample <= 10'd0;
+            position <= 28'd0;
+            base <= 1'b0;
+            pulled <= 11'd0;
+            interp_active <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            done <= bank_write && bank_address == 10'h3FF;
+            if (bank_write && bank_address == 10'h3FF)
+                interp_active <= 1'b0;
+            if (pull)
+                pulled <= pulled + 11'd1;
+            case (state)
+                STATE_IDLE: begin
+                    if (launch) begin
+                        state <= STATE_FILL;
+                        interp_active <= 1'b1;
+                        fill_count <= 2'd0;
+                        pulled <= 11'd0;
+                    end
+                end
+                STATE_FILL: begin
+                    fill_count <= fill_count + 2'd1;
+                    if (fill_count == 2'd3) begin
+                        state <= STATE_RUN;
+                        sample <= 10'd0;
+                        position <= 28'h0010000;
+                        base <= 1'b0;
+                    end
+                end
+                STATE_RUN: begin
+                    sample <= sample + 10'd1;
+                    position <= position + {10'd0, step};
+                    base <= position[17];
+                    if (sample == 10'd1023)
+                        state <= STATE_DRAIN;
+                end
+                default: begin
+                    if (bank_write && bank_address == 10'h3FF)
+                        state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Store reads, words in ascending order
+    assign read_word = interp_words_done[8:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_request <= 1'b0;
+            interp_words_done <= 10'd0;
+        end else begin
+            read_request <= word_start;
+            if (launch)
+                interp_words_done <= 10'd0;
+            else if (read_request)
+                interp_words_done <= interp_words_done + 10'd1;
+        end
+    end
+
+    // Schedule delay to the store data, three cycles, then two more to the window
+    reg [2:0] column_delay [0:1];
+    reg [1:0] column_low;
+    reg [2:0] control_delay [0:4];
+    reg [4:0] fraction_delay [0:4];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_delay[0] <= 3'd0;
+            control_delay[1] <= 3'd0;
+            control_delay[2] <= 3'd0;
+            control_delay[3] <= 3'd0;
+            control_delay[4] <= 3'd0;
+        end else begin
+            control_delay[0] <= {running, shift, filling || fresh};
+            control_delay[1] <= control_delay[0];
+            control_delay[2] <= control_delay[1];
+            control_delay[3] <= control_delay[2];
+            control_delay[4] <= control_delay[3];
+        end
+    end
+
+    always @(posedge clk) begin
+        column_delay[0] <= pulled[2:0];
+        column_delay[1] <= column_delay[0];
+        column_low <= column_delay[1][1:0];
+        fraction_delay[0] <= position[16:12];
+        fraction_delay[1] <= fraction_delay[0];
+        fraction_delay[2] <= fraction_delay[1];
+        fraction_delay[3] <= fraction_delay[2];
+        fraction_delay[4] <= fraction_delay[3];
+    end
+
+    // Time interpolation of the scheduled column, carrier i = 2 * column + lane
+    // The second column of a word is taken some cycles after the word landed. This relies on the
+    // store's output register holding a word until the next read lands, and the next read is only
+    // requested once the second column has been scheduled.
+    // Stored halves carry 12-bit values sign-extended to 16, so only the low 12 bits of each are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] even_word = column_low[0] ? read_data[191:128] : read_data[63:0];
+    wire [63:0] odd_word = column_low[0] ? read_data[255:192] : read_data[127:64];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [3:0] symbol_mask = (4'd1 << symbol_shift) - 4'd1;
+    wire [3:0] symbol_mod = symbol_low[3:0] & symbol_mask;
+    wire       symbol_half = symbol_low[symbol_shift];
+    wire [3:0] weight_shift = 4'd4 - {1'b0, symbol_shift};
+
+    // Weights and halves are found a cycle ahead, from the column before it reaches the store data
+    wire [2:0] column_ahead = column_delay[1];
+    wire [3:0] age_even = (symbol_mod - {column_ahead, 1'b0}) & symbol_mask;
+    wire [3:0] age_odd = (symbol_mod - {column_ahead, 1'b1}) & symbol_mask;
+
+    reg [3:0] weight_even;
+    reg [3:0] weight_odd;
+    reg       latest_high_even;
+    reg       latest_high_odd;
+
+    always @(posedge clk) begin
+        weight_even <= (symbol_mask ^ age_even) << weight_shift;
+        weight_odd <= (symbol_mask ^ age_odd) << weight_shift;
+        latest_high_even <= symbol_half ^ (symbol_mod < age_even);
+        latest_high_odd <= symbol_half ^ (symbol_mod < age_odd);
+    end
+
+    // Latest pilot and change to the previous one, then the weighted sum in the next stage
+    function [24:0] time_pair;
+        input [11:0] low;
+        input [11:0] high;
+        input        latest_high;
+        reg   [11:0] latest;
+        reg   [11:0] previous;
+        begin
+            latest = latest_high ? high : low;
+            previous = latest_high ? low : high;
+            time_pair = {latest, {previous[11], previous} - {latest[11], latest}};
+        end
+    endfunction
+
+    reg [99:0] pair;
+    reg [3:0]  weight_even_held;
+    reg [3:0]  weight_odd_held;
+    reg [1:0]  quarter;
+
+    always @(posedge clk) begin
+        pair <= {time_pair(even_word[27:16], even_word[59:48], latest_high_even),
+                 time_pair(even_word[11:0], even_word[43:32], latest_high_even),
+                 time_pair(odd_word[27:16], odd_word[59:48], latest_high_odd),
+                 time_pair(odd_word[11:0], odd_word[43:32], latest_high_odd)};
+        weight_even_held <= weight_even;
+        weight_odd_held <= weight_odd;
+        quarter <= column_low[1:0];
+    end
+
+    function [15:0] time_sample;
+        input [24:0] latest_change;
+        input [3:0]  weight;
+        reg   [15:0] product;
+        begin
+            product = $signed(latest_change[12:0]) * $signed({1'b0, weight});
+            time_sample = {latest_change[24:13], 4'd0} + product;
+        end
+    endfunction
+
+    // Lane rotation by i^(j mod 4), exact in 17 bits
+    function [33:0] rotate;
+        input [15:0] re;
+        input [15:0] im;
+        input [1:0]  turn;
+        reg   [16:0] real_part;
+        reg   [16:0] imaginary_part;
+        begin
+            real_part = {re[15], re};
+            imaginary_part = {im[15], im};
+            case (turn)
+                2'd0: rotate = {real_part, imaginary_part};
+                2'd1: rotate = {17'd0 - imaginary_part, real_part};
+                2'd2: rotate = {17'd0 - real_part, 17'd0 - imaginary_part};
+                default: rotate = {imaginary_part, 17'd0 - real_part};
+            endcase
+        end
+    endfunction
+
+    reg [67:0] column;
+
+    always @(posedge clk) begin
+        column <= {rotate(time_sample(pair[99:75], weight_even_held), time_sample(pair[74:50], weight_even_held), quarter),
+                   rotate(time_sample(pair[49:25], weight_odd_held), time_sample(pair[24:0], weight_odd_held), quarter)};
+    end
+
+    // Tap window, entry 0 is column j - 1; beyond the last column the last one repeats
+    wire       window_running = control_delay[4][2];
+    wire       window_shift = control_delay[4][1];
+    wire       window_fresh = control_delay[4][0];
+    reg [67:0] window [0:3];
+    reg [4:0]  fraction;
+
+    always @(posedge clk) begin
+        if (window_shift) begin
+            window[0] <= window[1];
+            window[1] <= window[2];
+            window[2] <= window[3];
+            window[3] <= window_fresh ? column : window[3];
+        end
+        fraction <= fraction_delay[4];
+    end
+
+    // Frequency filters, seven cycles from the window to the bank word
+    reg [6:0] filter_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            filter_valid <= 7'd0;
+        else
+            filter_valid <= {filter_valid[5:0], window_running};
+    end
+
+    catmull_rom_filter filter_e (
+        .clk      (clk),
+        .tap0     (window[0][67:34]),
+        .tap1     (window[1][67:34]),
+        .tap2     (window[2][67:34]),
+        .tap3     (window[3][67:34]),
+        .fraction (fraction),
+        .sample   (bank_data_g1)
+    );
+
+    catmull_rom_filter filter_o (
+        .clk      (clk),
+        .tap0     (window[0][33:0]),
+        .tap1     (window[1][33:0]),
+        .tap2     (window[2][33:0]),
+        .tap3     (window[3][33:0]),
+        .fraction (fraction),
+        .sample   (bank_data_g2)
+    );
+
+    // Bank address
+    reg [9:0] output_sample;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_write <= 1'b0;
+            bank_address <= 10'd0;
+            output_sample <= 10'd0;
+        end else begin
+            bank_write <= filter_valid[6];
+            if (launch)
+                output_sample <= 10'd0;
+            else if (filter_valid[6])
+                output_sample <= output_sample + 10'd1;
+            if (filter_valid[6])
+                bank_address <= {output_sample[0], output_sample[1], output_sample[2], output_sample[3],
+                                 output_sample[4], output_sample[5], output_sample[6], output_sample[7],
+                                 output_sample[8], output_sample[9]};
+        end
+    end
+
+endmodule
