@@ -7,7 +7,7 @@ module clock_gate (
 );
 
     (* keep *)
-    sg13g2_slgcp_1 cell (
+    sg13g2_slgcp_1 gate_cell (
         .CLK  (clk),
         .GATE (enable),
         .SCE  (test_enable),

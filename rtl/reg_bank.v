@@ -1,0 +1,194 @@
+// Register bank on clk_dsp, written and read by the accesses that the port crossing serves.
+// Each access is one cycle. A read loads the read data register, which keeps its value until
+// the next access, and a write loads it with 0. The transmitter tables sit on gated clocks.
+module reg_bank #(
+    parameter PEAK_DEPTH = 12
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+    input  wire                       scan_en,
+
+    input  wire                       access,
+    input  wire                       access_write,
+    input  wire [15:2]                access_address,
+    input  wire [31:0]                access_data,
+    output reg  [31:0]                read_data,
+
+    output reg                        control_enable,
+    output reg  [1:0]                 control_fft,
+    output reg  [2:0]                 control_pattern,
+    output reg  [31:0]                level_threshold,
+    output reg  [20:0]                txid_threshold,
+    output wire [511:0]               table_g1,
+    output wire [511:0]               table_g2,
+
+    input  wire                       status_busy,
+    input  wire                       frame_valid,
+    input  wire [1:0]                 frame_fft,
+    input  wire [2:0]                 frame_pattern,
+    input  wire [15:0]                run_count,
+    input  wire [15:0]                drop_count,
+    input  wire [15:0]                overrun_count,
+    output wire                       drop_clear,
+    output wire                       overrun_clear,
+
+    input  wire [PEAK_DEPTH-1:0]      list_valid_g1,
+    input  wire [PEAK_DEPTH*10-1:0]   list_delay_g1,
+    input  wire [PEAK_DEPTH*32-1:0]   list_level_g1,
+    input  wire [PEAK_DEPTH-1:0]      list_confirmed_g1,
+    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g1,
+    input  wire [PEAK_DEPTH*4-1:0]    list_lag_g1,
+    input  wire [PEAK_DEPTH-1:0]      list_valid_g2,
+    input  wire [PEAK_DEPTH*10-1:0]   list_delay_g2,
+    input  wire [PEAK_DEPTH*32-1:0]   list_level_g2,
+    input  wire [PEAK_DEPTH-1:0]      list_confirmed_g2,
+    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g2,
+    input  wire [PEAK_DEPTH*4-1:0]    list_lag_g2
+);
+
+    localparam [7:0] VERSION = 8'd1;
+    localparam [7:0] DEPTH = PEAK_DEPTH;
+
+    wire        write = access && access_write;
+    wire        page_common = access_address[15:8] == 8'h00;
+    wire        page_table = access_address[15:7] == 9'b0000_0001_0;
+    reg  [31:0] read_value;
+
+    // Common registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_enable <= 1'b0;
+            control_fft <= 2'd0;
+            control_pattern <= 3'd0;
+            level_threshold <= 32'd0;
+            txid_threshold <= 21'd0;
+        end else if (write && page_common) begin
+            case (access_address[7:2])
+                6'h01: begin
+                    control_enable <= access_data[0];
+                    control_fft <= access_data[2:1];
+                    control_pattern <= access_data[6:4];
+                end
+                6'h03: level_threshold <= access_data;
+                6'h04: txid_threshold <= access_data[20:0];
+                default: ;
+            endcase
+        end
+    end
+
+    assign drop_clear = write && page_common && access_address[7:2] == 6'h06;
+    assign overrun_clear = write && page_common && access_address[7:2] == 6'h07;
+
+    // Transmitter tables, 32 entries of enable, base delay and chips
+    genvar entry;
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : table_entry
+            wire        entry_clk;
+            reg         enable;
+            reg  [9:0]  base;
+            reg  [15:0] chips;
+
+            clock_gate gate (
+                .clk         (clk),
+                .enable      (write && page_table && access_address[6:2] == entry),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    enable <= 1'b0;
+                    base <= 10'd0;
+                    chips <= 16'd0;
+                end else begin
+                    enable <= access_data[31];
+                    base <= access_data[25:16];
+                    chips <= access_data[15:0];
+                end
+            end
+
+            if (entry < 16) begin : group_1
+                assign table_g1[entry*32 +: 32] = {enable, 5'd0, base, chips};
+            end else begin : group_2
+                assign table_g2[(entry-16)*32 +: 32] = {enable, 5'd0, base, chips};
+            end
+        end
+    endgenerate
+
+    // List read-back
+    wire [31:0] level_word_g1 [0:PEAK_DEPTH-1];
+    wire [31:0] entry_word_g1 [0:PEAK_DEPTH-1];
+    wire [31:0] level_word_g2 [0:PEAK_DEPTH-1];
+    wire [31:0] entry_word_g2 [0:PEAK_DEPTH-1];
+
+    genvar index;
+    generate
+        for (index = 0; index < PEAK_DEPTH; index = index + 1) begin : list_word
+            assign level_word_g1[index] = list_level_g1[index*32 +: 32];
+            assign entry_word_g1[index] = {list_valid_g1[index], list_confirmed_g1[index],
+                                           list_slot_g1[index*4 +: 4], list_lag_g1[index*4 +: 4],
+                                           12'd0, list_delay_g1[index*10 +: 10]};
+            assign level_word_g2[index] = list_level_g2[index*32 +: 32];
+            assign entry_word_g2[index] = {list_valid_g2[index], list_confirmed_g2[index],
+                                           list_slot_g2[index*4 +: 4], list_lag_g2[index*4 +: 4],
+                                           12'd0, list_delay_g2[index*10 +: 10]};
+        end
+    endgenerate
+
+    // Read selection, an AND-OR over every mapped word
+    wire [31:0] common_word [0:7];
+    wire [31:0] table_word [0:31];
+
+    assign common_word[0] = {16'h544C, VERSION, DEPTH};
+    assign common_word[1] = {25'd0, control_pattern, 1'b0, control_fft, control_enable};
+    assign common_word[2] = {25'd0, frame_pattern, frame_fft, frame_valid, status_busy};
+    assign common_word[3] = level_threshold;
+    assign common_word[4] = {11'd0, txid_threshold};
+    assign common_word[5] = {16'd0, run_count};
+    assign common_word[6] = {16'd0, drop_count};
+    assign common_word[7] = {16'd0, overrun_count};
+
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : table_word_split
+            assign table_word[index] = table_g1[index*32 +: 32];
+            assign table_word[index + 16] = table_g2[index*32 +: 32];
+        end
+    endgenerate
+
+    integer word;
+
+    always @(*) begin
+        read_value = 32'd0;
+        for (word = 0; word < 8; word = word + 1) begin
+            if (access_address[15:2] == word[13:0]) begin
+                read_value = read_value | common_word[word];
+            end
+        end
+        for (word = 0; word < 32; word = word + 1) begin
+            if (access_address[15:2] == 14'h040 + word[13:0]) begin
+                read_value = read_value | table_word[word];
+            end
+        end
+        for (word = 0; word < PEAK_DEPTH; word = word + 1) begin
+            if (access_address[15:2] == 14'h080 + {word[12:0], 1'b0}) begin
+                read_value = read_value | level_word_g1[word];
+            end
+            if (access_address[15:2] == 14'h081 + {word[12:0], 1'b0}) begin
+                read_value = read_value | entry_word_g1[word];
+            end
+            if (access_address[15:2] == 14'h0C0 + {word[12:0], 1'b0}) begin
+                read_value = read_value | level_word_g2[word];
+            end
+            if (access_address[15:2] == 14'h0C1 + {word[12:0], 1'b0}) begin
+                read_value = read_value | entry_word_g2[word];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (access) begin
+            read_data <= access_write ? 32'd0 : read_value;
+        end
+    end
+
+endmodule
