@@ -1,0 +1,151 @@
+// Result words of one run on the 64-bit valid/ready port.
+// start_g1 releases the header and group 1's list, start_g2 group 2's list, whose last word carries
+// res_last. A word source walks the lists into an output register with a one-word skid buffer behind it.
+// res_ready comes straight from the pin into the load enables of those two registers, while the source
+// only sees whether the skid buffer is free, which is a register.
+module result_stream #(
+    parameter PEAK_DEPTH = 12
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire                     port_rst_n,
+
+    input  wire                     start_g1,
+    input  wire                     start_g2,
+    input  wire [15:0]              run_number,
+    input  wire [11:0]              run_symbol,
+    input  wire [1:0]               run_fft,
+    input  wire [2:0]               run_pattern,
+
+    input  wire [PEAK_DEPTH-1:0]    list_valid_g1,
+    input  wire [PEAK_DEPTH*10-1:0] list_delay_g1,
+    input  wire [PEAK_DEPTH*32-1:0] list_level_g1,
+    input  wire [PEAK_DEPTH-1:0]    list_confirmed_g1,
+    input  wire [PEAK_DEPTH*4-1:0]  list_slot_g1,
+    input  wire [PEAK_DEPTH*4-1:0]  list_lag_g1,
+    input  wire [PEAK_DEPTH-1:0]    list_valid_g2,
+    input  wire [PEAK_DEPTH*10-1:0] list_delay_g2,
+    input  wire [PEAK_DEPTH*32-1:0] list_level_g2,
+    input  wire [PEAK_DEPTH-1:0]    list_confirmed_g2,
+    input  wire [PEAK_DEPTH*4-1:0]  list_slot_g2,
+    input  wire [PEAK_DEPTH*4-1:0]  list_lag_g2,
+
+    output reg                      res_valid,
+    output reg  [63:0]              res_data,
+    output reg                      res_last,
+    input  wire                     res_ready,
+
+    output reg                      holding,
+    output wire                     finished
+);
+
+    // Word source
+    reg       sending_header;
+    reg       sending_group2;
+    reg       group2_released;
+    reg       source_open;
+    reg [3:0] entry;
+    reg       skid_valid;
+
+    wire source_valid = source_open && (!sending_group2 || group2_released);
+    wire source_fire = source_valid && !skid_valid;
+    wire source_last = sending_group2 && entry == PEAK_DEPTH - 1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sending_header <= 1'b0;
+            sending_group2 <= 1'b0;
+            group2_released <= 1'b0;
+            source_open <= 1'b0;
+            entry <= 4'd0;
+        end else begin
+            if (start_g1) begin
+                sending_header <= 1'b1;
+                sending_group2 <= 1'b0;
+                source_open <= 1'b1;
+                entry <= 4'd0;
+            end else if (source_fire) begin
+                if (sending_header) begin
+                    sending_header <= 1'b0;
+                end else if (entry == PEAK_DEPTH - 1) begin
+                    sending_group2 <= 1'b1;
+                    source_open <= !sending_group2;
+                    entry <= 4'd0;
+                end else begin
+                    entry <= entry + 4'd1;
+                end
+            end
+
+            if (start_g1) begin
+                group2_released <= 1'b0;
+            end else if (start_g2) begin
+                group2_released <= 1'b1;
+            end
+        end
+    end
+
+    // Source word
+    localparam [4:0] DEPTH_FIELD = PEAK_DEPTH;
+
+    wire [63:0] header_word = {4'hA, run_number, run_symbol, run_fft, run_pattern, DEPTH_FIELD, 22'd0};
+
+    wire [63:0] entry_word_g1 = {4'h1, list_valid_g1[entry], list_confirmed_g1[entry], list_slot_g1[entry*4 +: 4],
+                                 list_lag_g1[entry*4 +: 4], 8'd0, list_delay_g1[entry*10 +: 10],
+                                 list_level_g1[entry*32 +: 32]};
+
+    wire [63:0] entry_word_g2 = {4'h2, list_valid_g2[entry], list_confirmed_g2[entry], list_slot_g2[entry*4 +: 4],
+                                 list_lag_g2[entry*4 +: 4], 8'd0, list_delay_g2[entry*10 +: 10],
+                                 list_level_g2[entry*32 +: 32]};
+
+    wire [63:0] source_word = sending_header ? header_word : sending_group2 ? entry_word_g2 : entry_word_g1;
+
+    // Output register and skid buffer
+    wire output_load = res_ready || !res_valid;
+
+    reg [63:0] skid_data;
+    reg        skid_last;
+
+    always @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            res_valid <= 1'b0;
+        end else if (output_load) begin
+            res_valid <= skid_valid || source_fire;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            res_data <= 64'd0;
+            res_last <= 1'b0;
+            skid_valid <= 1'b0;
+            skid_data <= 64'd0;
+            skid_last <= 1'b0;
+        end else if (output_load) begin
+            skid_valid <= 1'b0;
+            res_last <= skid_valid ? skid_last : source_fire && source_last;
+            if (skid_valid) begin
+                res_data <= skid_data;
+            end else if (source_fire) begin
+                res_data <= source_word;
+            end
+        end else if (source_fire) begin
+            skid_valid <= 1'b1;
+            skid_data <= source_word;
+            skid_last <= source_last;
+        end
+    end
+
+    // Run status
+    assign finished = res_valid && res_ready && res_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holding <= 1'b0;
+        end else if (start_g1) begin
+            holding <= 1'b1;
+        end else if (finished) begin
+            holding <= 1'b0;
+        end
+    end
+
+endmodule
