@@ -3,10 +3,10 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by reviewers who had no part in it. Each
-finding below comes with the concrete case that fails, and the plan in the specification already
-carries every fix. The second review came after the first fixes and changed the pilot store, the
-interpolator and the symbol index, so three fixes of the first review were replaced, as noted in
-their rows. Case S3 stays open.
+finding below comes with the concrete case that fails, and the specification carries every fix. The
+second review came after the first fixes and changed the pilot store, the group separation and the
+symbol index, so three fixes of the first review were replaced, as noted in their rows. Case S3
+stays open.
 
 First review
 ============
@@ -57,8 +57,9 @@ First review
      - The butterfly loop as first drawn has 8 edges, over the 7-cycle limit.
      - medium
      - Add, subtract, scale and round share one stage, so the loop is 7 edges.
-     - assertion in the transform on the read-to-write-back distance, and the two-port wrapper's
-       same-address assertion
+     - assertion in the transform on the read-to-write-back distance, the two-port wrapper's
+       same-address assertion, and the hazard monitor of the transform's unit test, since stages
+       now follow without a gap
    * - R6
      - The macro stacks overhang their regions by 0.49 um and leave no rows in the channels once a
        40 um halo is applied, where about 18,000 um2 of channel registers must sit.
@@ -141,32 +142,39 @@ Second review
      - covered by
    * - S1
      - Grid carriers k and k + Dx sit at different frequencies, so their sum and difference leak
-       group 1 into group 2 by an amount that grows with delay.
+       group 1 into group 2 by an amount that grows with delay. Interpolating both lanes onto one
+       grid first still leaves 0 dB of leakage at Tu/12 in PP1, measured with the model.
      - high
-     - The even and odd lanes are each interpolated onto one common grid before sum and difference.
-       Only the 4-tap filter's own error remains.
-     - ``tests/cases/groups`` with echoes at Tu/24 and Tu/12, and the filter's leakage in dB from the
-       model's tests (``make model-test``)
+     - Fixed. The groups are separated after the transform by one butterfly pass whose twiddle
+       removes the Dx offset at each tap. The lanes are rotated by i^j and interpolated on their own
+       grids with the exact Catmull-Rom cubic, only in-band taps enter the lists, and the reported
+       delay carries the offset K. The groups separate for -Tu/(8 Dx) <= tau < 3 Tu/(8 Dx), and the
+       measured leakage is -38.8 dB or better up to 0.3 Tu/Dx in 2K PP1, 2K PP2, 4K PP3 and 8K PP1
+       (Specification, Separable window).
+     - model tests of separation, window edge, reported delay and in-band taps
+       (``make model-test``), and ``tests/cases/groups``
    * - S2
      - The symbol index counted data symbols only, so pilot positions and reference signs were
        wrong by the P2 symbols of the frame.
      - high
-     - l = N_P2 + d with N_P2 = 8, 4 and 2 in 2K, 4K and 8K. Pairing still uses d.
+     - Fixed. l = N_P2 + d with N_P2 = 8, 4 and 2 in 2K, 4K and 8K. Pairing still uses d.
      - every case, since a wrong offset misses every pilot, with ``tests/cases/frames`` for the first
        run of a frame
    * - S3
      - The TxID check correlates the delay profile, which holds only the channel, so two transmitters
        with different identification sequences can give equal scores, and it cannot tell them apart.
      - high
-     - Open. The identification signal is not carried in the profile, so no change inside this
-       block fixes it. The check is built and tested exactly as specified, and the specification
-       says that it cannot separate transmitters.
-     - model test with two sequences that give equal scores (``make model-test``), listed as a miss
-       in ``signoff/pending``
+     - Open. The profile carries no identification sequence, so no change inside this block fixes
+       it. The check is built and tested exactly as specified, and the specification says that it
+       cannot separate transmitters.
+     - model test with two sequences that give equal scores, kept as an expected failure
+       (``make model-test``)
    * - S4
      - With Dy = 4 a four-symbol ring holds only one pilot per grid carrier, so time interpolation
        has nothing to interpolate.
      - high
-     - The store is indexed by grid carrier and keeps the two latest pilots of every carrier, Dy
-       symbols apart, and the interpolator brings both to one common instant.
-     - ``tests/cases/workload`` (PP1, PP3, PP8 among its modes) and ``tests/cases/odd_pilots``
+     - Fixed. The store is indexed by grid carrier and keeps the two most recent pilots of every
+       carrier, Dy symbols apart, and the interpolator brings both to one common instant. With a
+       Doppler shift of 20 Hz in 8K PP1 the false taps stay at -41.8 dB.
+     - model Doppler test (``make model-test``), ``tests/cases/workload`` (PP1, PP3, PP8 among its
+       modes) and ``tests/cases/odd_pilots``

@@ -115,6 +115,16 @@ inputs (about 3.9 ns of the period is left inside). Paths between clk_dsp and cl
 asynchronous and go through synchronizers, so the chip needs no timing between them across our pins.
 The SDC files ``constraints/tlde_func.sdc`` and ``constraints/tlde_shift.sdc`` go with the views.
 
+Measurement processor
+=====================
+
+Each run sends 1 + 2 * ``PEAK_DEPTH`` words on ``res_``, 17 at the depth of 8, at most once every
+two data symbols. A run whose words are still waiting when the next pair triggers costs that pair's
+run, which ``OVERRUN_COUNT`` records, so the processor should take a run's words within the two
+symbols that follow (at least 43,000 cycles in 2K). The delays come in steps of
+Nfft / ((2J - 3) * Dx) samples, offset and wrapped as set out in the specification (Specification,
+Separation pass), and only paths within -Tu/(8 Dx) to 3 Tu/(8 Dx) are separated by group.
+
 Reset sequence
 ==============
 

@@ -177,8 +177,8 @@ drives 10 fF.
      - 8.0 in shift
      - chain outputs, 0 whenever ``scan_en`` is 0
 
-The parameter ``PEAK_DEPTH`` (8 to 16, default 12) sets the list length. ``ID[7:0]`` reports it, and
-a testbench reads it there.
+The parameter ``PEAK_DEPTH`` sets the list length. Its range is 8 to 16 and the block is built with 8
+(Specification, Cell count). ``ID[7:0]`` reports it, and a testbench reads it there.
 
 Every input except ``res_ready`` goes into a register at the pin, and every output comes from a
 register. ``res_ready`` drives the load enables of the output register directly.
@@ -191,8 +191,10 @@ Transfers
 
 A carrier is accepted at a rising edge of clk_dsp at which ``dm_valid`` and ``dm_ready`` are both high
 at the pins. ``dm_valid`` may be low in any cycle, and the block ignores the other ``dm_`` pins in a
-cycle without a transfer. ``dm_ready`` can fall in any cycle. It falls when the block's one pending
-store write waits for a run's interpolation to read its word, and while the domain is in reset.
+cycle without a transfer. ``dm_ready`` can fall in any cycle. The pin registers feed a buffer of four
+carriers, and ``dm_ready`` falls while that buffer could not take a carrier in each of the next two
+cycles. This happens when pilot writes wait for the store (for a run's interpolation to read their
+word, or for three cycles after a run's last pilot has landed), and while the domain is in reset.
 
 The demodulator delivers every carrier of a data symbol exactly once, with k = 0 to Kmax in
 ascending order on ``dm_carrier``. ``dm_symbol_first`` comes with k = 0 and ``dm_symbol_last`` with
@@ -204,10 +206,10 @@ takes it with each accepted carrier.
 Frames and symbol index
 -----------------------
 
-The block takes the FFT size and the pilot pattern from ``CONTROL`` when it accepts a carrier with
-``dm_frame_first``, and keeps them for the whole frame. A ``CONTROL`` change therefore takes effect at
-the next frame start. Until the first ``dm_frame_first`` after a clk_dsp reset, the block stores
-nothing and starts no run.
+The block takes the FFT size and the pilot pattern from ``CONTROL`` when it processes a carrier with
+``dm_frame_first``, which is a few cycles after the carrier was accepted, and keeps them for the whole
+frame. A ``CONTROL`` change therefore takes effect at the next frame start. Until the first
+``dm_frame_first`` after a clk_dsp reset, the block stores nothing and starts no run.
 
 The data symbol count d is 0 on the symbol that carries ``dm_frame_first`` and rises by 1 at each
 later ``dm_symbol_first``, saturating at 4,095. The symbol index is l = N_P2 + d, where N_P2 is the
@@ -310,8 +312,10 @@ Scattered pilots
 
 Carrier k of symbol l is a scattered pilot if k mod (Dx * Dy) = Dx * (l mod Dy) and k <= Kmax. Its
 grid index is g = k / Dx, so the pilots of one symbol sit at g = (l mod Dy) + m * Dy for
-m = 0, 1, 2 and so on. The last pilot of a symbol is the one with k + Dx * Dy > Kmax. The block takes
-k from ``dm_carrier`` and ignores the value of every carrier that is not a scattered pilot.
+m = 0, 1, 2 and so on. The last pilot of a symbol is the one with k + Dx * Dy > Kmax. The block finds
+k by counting the accepted carriers from the one with ``dm_symbol_first`` (k = 0), so every carrier
+must be delivered, in order. It compares ``dm_carrier`` with Kmax only, and it does not use
+``dm_symbol_last``. The value of a carrier that is not a scattered pilot is ignored.
 
 For example, in 2K PP3 the first data symbol of a frame has d = 0 and l = 8, so l mod 4 = 0 and the
 pilots are k = 0, 24, 48 and so on up to 1,704 (72 pilots, g = 0, 4, 8 and so on). The next symbol
@@ -333,17 +337,18 @@ Run trigger
 -----------
 
 A trigger for the pair (d - 1, d) comes with the last pilot of a symbol for which all of the
-following hold when that pilot is accepted:
+following hold:
 
 * d is odd and d >= 2 * Dy - 1, so that every grid carrier holds two pilots of this frame
 * ``CONTROL.enable`` is 1
 * the frame's FFT code is not 3
 
-The run takes the frame's FFT size and pattern and l_L = N_P2 + d. The trigger comes a fixed number
-of clk_dsp cycles after the acceptance of the pilot, once the pilot's store write has landed. In
-8K PP1 the last pilots lie above the stored window and are not written, and the trigger then comes
-after the same number of cycles. Pairs that fail the conditions are no trigger and count nothing.
-A trigger either starts a run or is dropped and counted (Requests that meet).
+``CONTROL.enable`` is read when the block processes that pilot, a few cycles after its acceptance.
+The run takes the frame's FFT size and pattern and l_L = N_P2 + d. The trigger comes once the
+pilot's store write has landed, a few clk_dsp cycles after its acceptance. In 8K PP1 the last pilots
+lie above the stored window and are not written, and the pilot then passes the pending write stage
+without a write and triggers in the same way. Pairs that fail the conditions are no trigger and count
+nothing. A trigger either starts a run or is dropped and counted (Requests that meet).
 
 Result stream
 =============
@@ -400,12 +405,12 @@ overlap on the stream.
    * - [49:42]
      - 0
    * - [41:32]
-     - delay (tap index 0 to 1023)
+     - delay, (d + K) mod 1024 for pass tap d (Specification, Separation pass)
    * - [31:0]
      - level, p_re^2 + p_im^2
 
-For example a run of depth 12 that found two taps in group 1 and none in group 2 sends 25 words: the
-header, two valid group 1 entries, ten group 1 entries equal to 64'h1000_0000_0000_0000, and twelve
+For example a run of depth 8 that found two taps in group 1 and none in group 2 sends 17 words: the
+header, two valid group 1 entries, six group 1 entries equal to 64'h1000_0000_0000_0000, and eight
 equal to 64'h2000_0000_0000_0000, the last with ``res_last``.
 
 The throughput limit is 14,000 clk_dsp cycles from the acceptance of the pair's last pilot to the
@@ -450,8 +455,8 @@ register is cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x544C_010C
-     - [31:16] 0x544C, [15:8] version 1, [7:0] ``PEAK_DEPTH`` (12 shown)
+     - 0x544C_0108
+     - [31:16] 0x544C, [15:8] version 1, [7:0] ``PEAK_DEPTH`` (8 shown)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -521,17 +526,18 @@ register is cleared by a read.
 Fields
 ------
 
-* ``CONTROL.enable`` allows run triggers. It is taken when the last pilot of a pair is accepted.
+* ``CONTROL.enable`` allows run triggers. It is read when the last pilot of a pair is processed.
   With enable at 0 the block still follows frames and fills the pilot store, so a run can start at
   the first qualifying pair after enable is set.
 * ``CONTROL.fft`` and ``CONTROL.pattern`` are taken at each ``dm_frame_first`` (codes in the tables
   above).
 * ``STATUS.busy`` is 1 from the start of a run until its last word has been accepted.
-* ``STATUS.frame valid`` is 1 while the block follows a frame, from the acceptance of a
-  ``dm_frame_first`` with fft code 0 to 2 until a clk_dsp reset or a ``dm_frame_first`` with code 3.
-  ``STATUS`` [3:2] and [6:4] give the FFT and pattern codes taken at the last ``dm_frame_first``.
+* ``STATUS.frame valid`` is 1 from the first ``dm_frame_first`` that the block processes after a
+  clk_dsp reset. ``STATUS`` [3:2] and [6:4] give the FFT and pattern codes taken at the last
+  ``dm_frame_first``. A frame with FFT code 3 also sets frame valid, and is ignored.
 * ``TXID_TABLE`` chip m is bit m of [15:0]. A chip of 0 weighs +1 and a chip of 1 weighs -1.
-* ``LIST_Gx`` entry 0 is the strongest tap. Entries with valid at 0 read 0 in every field.
+* ``LIST_Gx`` entry 0 is the strongest tap. Entries with valid at 0 read 0 in every field. The
+  delay field is the reported delay, as on the result stream.
 * ``RUN_COUNT`` holds the run number of the latest run started. Dropped triggers do not count.
 
 Requests that meet
@@ -548,30 +554,37 @@ order is free.
    * - case
      - outcome
    * - ``LEVEL_THRESHOLD`` written during a run
-     - Each group uses the value that stands when its own peak search starts. A write served
-       between the two searches applies to group 2 of this run and to both groups of later runs.
-       From the port's side the order is free, since the service cycle is not visible.
-   * - ``TXID_THRESHOLD`` or a ``TXID_TABLE`` entry written during a run
-     - Both are taken at the start of each TxID slot, so a write applies to the slots that start
+     - Both groups use the value that stands when the separation pass starts. A write served after
+       that applies from the next run. From the port's side the order is free, since the service
+       cycle is not visible.
+   * - ``TXID_TABLE`` entry written during a run
+     - An entry is taken at the start of each TxID slot, so a write applies to the slots that start
        after it is served, in this run or the next. An entry is one register and is never taken
        half written.
+   * - ``TXID_THRESHOLD`` written during a run
+     - The threshold is compared live, score by score, in the last 16 cycles of each slot. A write
+       served in those cycles decides the slot with the old or the new value, depending on whether
+       the winning lag was scored before or after it, and the order is free. Later slots use the new
+       value.
    * - ``CONTROL`` written during a run
      - No effect on the run, which holds its FFT size, pattern and l_L. New fft and pattern apply
        from the next ``dm_frame_first``, and enable from the next trigger.
    * - ``CONTROL`` written near a ``dm_frame_first``
      - The frame takes either the old or the new fft and pattern, never one of each, and the order
        is free. A write whose ``cfg_ack`` has been seen high before ``dm_frame_first`` is presented
-       is always taken.
+       is always taken. The same holds for enable and the last pilot of a pair.
    * - ``LIST_Gx`` read during a run
-     - The read returns the list as it stands in the cycle in which it is served. A group's list
-       keeps the previous run's contents until that group's peak search starts, is cleared then,
-       and fills during the search. Its confirmed, slot and lag fields change during the TxID check.
+     - The read returns the list as it stands in the cycle in which it is served. Both lists keep
+       the previous run's contents until the separation pass starts, are cleared then, and fill
+       during the pass. Their confirmed, slot and lag fields change during the TxID check.
        The level and entry words of one index are two accesses and may come from different states.
        The lists are stable while ``STATUS.busy`` is 0.
    * - equal levels in a list
-     - The earlier delay stays above, because a new tap goes below every entry of equal or higher
-       level. A tap whose level equals that of the last entry of a full list is discarded. A tap at
-       or below ``LEVEL_THRESHOLD`` never enters.
+     - The tap taken earlier in pass order stays above, because a new tap goes below every entry of
+       equal or higher level. Pass order runs over d = 0 to 1023 before the offset K is added, so
+       it differs from the order of the reported delay (Specification, Peak search). A tap whose
+       level equals that of the last entry of a full list is discarded. A tap at or below
+       ``LEVEL_THRESHOLD``, or out of band, never enters.
    * - fewer taps than ``PEAK_DEPTH``
      - The valid entries come first and the rest are empty (every field 0), in the registers and on
        the stream, where empty entries keep their group field.
@@ -654,3 +667,44 @@ In functional use ``scan_en`` and ``scan_mode`` are held at 0, ``scan_in`` is ig
 ``scan_out`` is 0. In scan shift both are held at 1 and both clocks run at 25 MHz. ``scan_mode``
 connects each reset pin directly to its domain, bypassing the synchronizer. Chain 0 holds the clk_cfg
 flops and chains 1 to 7 the clk_dsp flops.
+
+Test case files
+===============
+
+Each case in ``tests/cases/<case>/`` is written by the reference model and read by the testbench with
+``$readmemh``. Both files hold one 64-bit word per line, as 16 hexadecimal digits. ``stimulus.mem``
+is a list of records, selected by bits [63:60]:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - [63:60]
+     - record
+     - fields and action
+   * - 1
+     - symbol header
+     - [59] frame first, [58] ``dm_pn``, [57:56] fft, [55:53] pattern, [31:0] idle cycles before the
+       first carrier. The testbench drives every carrier k = 0 to Kmax of the symbol with the flags
+       of Demodulator carriers.
+   * - 2
+     - pilot
+     - [44:32] k, [23:12] re, [11:0] im (signed). Pilot records follow their symbol header in
+       ascending k. Every other carrier gets an arbitrary value.
+   * - 3
+     - register write
+     - [47:32] address, [31:0] data, written through the register port before the next symbol
+   * - 4
+     - register check
+     - [47:32] address, [31:0] expected value, read once every run triggered so far has been
+       streamed and ``STATUS.busy`` is 0
+   * - 15
+     - end
+     -
+
+The first record of a case writes ``CONTROL``, and ``CONTROL`` is written again before any frame whose
+fft or pattern changes. ``expected.mem`` holds, for every pair that triggers a run, the
+1 + 2 * ``PEAK_DEPTH`` result words of the run with the run number field [59:44] set to 0. The
+testbench reads ``PEAK_DEPTH`` from ``ID[7:0]`` and fails if the files were written for another depth.
+A run that the block drops sends no words, so the testbench matches each received run to the next
+expected run with the same header (run number masked) and compares all its words.

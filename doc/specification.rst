@@ -7,7 +7,7 @@ demodulator's FFT, keeps the scattered pilots of the data symbols, and after eve
 turns them into a 1,024-tap delay profile for each of the two transmitter groups. It then lists the
 strongest taps of each group, checks each listed tap against a transmitter's identification sequence,
 and sends both lists to the measurement processor. It is one flat block on IHP SG13G2 that runs at
-120 MHz, with about 33,000 standard cells and eight SRAM macros.
+120 MHz, with eight SRAM macros and a plan of about 33,000 standard cells.
 
 What the block shows at its pins and registers, with every protocol rule that a testbench checks,
 is given in the interface document. The faults found in the reviews of this plan, and their fixes,
@@ -33,7 +33,7 @@ Names
    * - port prefixes
      - ``dm_`` demodulator, ``res_`` result stream, ``cfg_`` register port, ``scan_`` test
    * - sizing parameter
-     - ``PEAK_DEPTH``, range 8 to 16, default 12
+     - ``PEAK_DEPTH``, range 8 to 16, set to 8 (Cell count)
    * - throughput figure
      - testbench line ``FIGURE list_cycles N``, the worst run in a testbench run
 
@@ -49,61 +49,80 @@ the reference sign, and writes each pilot into the pilot store at the slot of it
 store keeps the two most recent pilots of every grid carrier.
 
 When the last pilot of an odd data symbol has landed, and every carrier holds two pilots of the
-current frame, the run engine starts a run. The interpolator
-takes every grid carrier to one common instant, splits the carriers into an even and an odd lane,
-interpolates both lanes onto one common grid of 1,024 frequency points, and forms sum and difference.
-The sum is the channel of group 1 and the difference that of group 2, and both are written to the
-profile banks in bit-reversed order. The transform then turns each group's response into a delay
-profile in place, group 1 first. While group 2 is transformed, the peak search, the TxID check and the
-result stream work on group 1. Group 2 follows through the same three units, and the run ends when its
-last result word has been accepted on ``res_``.
+current frame, the run engine starts a run. The interpolator takes every grid carrier to one common
+instant and splits the carriers into an even lane E, which holds H1 + H2, and an odd lane O, which
+holds H1 - H2. Each lane is rotated by i^j and interpolated on its own grid to 1,024 points, lane E
+into the group 1 banks and lane O into the group 2 banks. The transform turns lane E and then lane O
+into delay profiles in place. One more pass over both profiles then separates the groups, tap by tap,
+with a butterfly whose twiddle removes the one-carrier offset between the lanes. The peak search takes
+the taps of this pass as they leave the butterfly and fills both lists at once. The TxID check then
+works through group 1 and group 2 in turn. The header and group 1's list leave on ``res_`` while
+group 2 is checked, and the run ends when group 2's last word has been accepted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 52 15 15
 
-   * - unit
+   * - unit (module)
      - function
      - planned cells
-   * - pilot combiner
-     - pin registers, frame and symbol count, pilot detection, reference sign, sign strip, store
-       address, run trigger
+     - first synthesis, depth 12
+   * - pilot combiner (``pilot_combiner``)
+     - pin registers, four-entry carrier buffer, frame and symbol count, pilot detection, reference
+       sign, sign strip, store address, run trigger
      - 1,500
-   * - pilot store
+     - 1,197
+   * - pilot store (``pilot_store``)
      - 4 single-port 512x64 macros, half-word writes, read-before-write interlock
      - 600
-   * - interpolator
-     - time interpolation per grid carrier, two 4-tap frequency filters, sum and difference
+     - 680
+   * - interpolator (``interpolator``)
+     - time interpolation per grid carrier, lane rotation, two exact Catmull-Rom cubics in Horner form
      - 6,000
-   * - transform
-     - 1,024-point inverse radix-2 transform in place, one butterfly, twiddles from a quarter-wave
-       table in logic, 4 two-port 512x32 profile banks
+     - 15,274
+   * - transform (``profile_banks``)
+     - 4 two-port 512x32 profile banks, 1,024-point inverse radix-2 transform in place and the
+       separation pass on one butterfly, twiddles from a quarter-wave table in logic
      - 7,000
-   * - peak search
-     - tap power, threshold, two sorted lists of ``PEAK_DEPTH`` entries
+     - 8,753
+   * - mode constants (``mode_constants``)
+     - J, step, R, K and B of each mode and pattern
+     -
+     - 83
+   * - peak search (``peak_search``)
+     - two tap power units, threshold, in-band test, two sorted lists of ``PEAK_DEPTH`` entries
      - 1,200 + 920 per step of ``PEAK_DEPTH``
-   * - TxID check
+     - 9,721
+   * - TxID check (``txid_check``)
      - 16 complex lag accumulators, 16 table slots per group
      - 3,800
-   * - register bank and port
+     - 6,862
+   * - register bank and port (``reg_bank``, ``cfg_port``, ``cfg_target``)
      - clk_cfg four-phase port, handshake crossing, clk_dsp registers and transmitter tables
      - 2,500
-   * - result stream
+     - 2,810 + 172
+   * - result stream (``result_stream``)
      - 64-bit valid/ready formatter with an output skid entry
      - 400
-   * - run engine
+     - 1,897
+   * - run engine (``run_engine``)
      - run sequence, drop and overrun counts, status
      - 500
+     - 317
 
-Cell estimate
--------------
+Cell count
+----------
 
-At ``PEAK_DEPTH`` = 12 the table adds up to 34,540 cells. Each entry costs about 460 cells in each of
-the two lists, so each step of ``PEAK_DEPTH`` moves the total by about 920 cells. By this estimate a
-depth of 10 (32,700 cells) would come nearest to 33,000, and 12 is 1,540 cells over. We keep 12 as
-the default until the first synthesis of the full design gives a count (``synth_stat.txt`` of the
-flow's synthesis stage, to be measured). ``PEAK_DEPTH`` is then set within 8 to 16 to come nearest to
-33,000, and the test cases are generated again at that depth. The schedule does not depend on it.
+The unit estimates add up to 34,540 cells at ``PEAK_DEPTH`` = 12, against a target of about 33,000.
+The first synthesis of the full design (Yosys, each unit on its own, with the IHP SG13G2 typical
+library) counted 47,786 cells at ``PEAK_DEPTH`` = 12. The units in the table above account for 47,766
+of them, and the count does not break down the other 20. The interpolator is the largest overrun,
+because exact arithmetic at one sample a cycle in two lanes does not fit in 6,000 cells.
+
+``PEAK_DEPTH`` moves the count by about 920 cells a step (460 per entry in each list, an estimate), and
+no setting in the accepted range of 8 to 16 reaches 33,000. It is therefore set to 8, the end of the
+range nearest 33,000. By the estimate that gives about 44,100 cells, which is to be measured by the
+next synthesis at depth 8. The schedule does not depend on ``PEAK_DEPTH``.
 
 Arithmetic
 ==========
@@ -153,51 +172,38 @@ with Dy = 4 and l_L = 15, t0 = 12, carrier g = 0 has delta = 0 and takes its lat
 symbol 12) at weight 16, while g = 3 has delta = 3 and takes latest and previous (symbols 15 and 11)
 at weights 4 and 12.
 
-Frequency interpolation and group separation
---------------------------------------------
+Frequency interpolation
+-----------------------
 
-Let G' = min(G - g0, 2048) be the number of stored grid carriers and J = floor(G'/2). The even lane
-is E(j) = T(2j) at grid position 2j and the odd lane O(j) = T(2j + 1) at position 2j + 1, for
-j = 0 to J - 1. E holds H1 + H2 and O holds H1 - H2. The two lanes are not sampled at the same
-carriers, so a sum or difference taken directly would leave a part of group 1 in group 2 that grows
-with delay. Both lanes are therefore interpolated onto one common grid first.
+Let G' = min(G - g0, 2048) be the number of stored grid carriers and J = floor(G'/2). Lane E is
+E(j) = T(2j) and lane O is O(j) = T(2j + 1), for j = 0 to J - 1. Before filtering, sample j of both
+lanes is multiplied by i^(j mod 4), which maps (re, im) to (re, im), (-im, re), (-re, -im) and
+(im, -re) for j mod 4 = 0 to 3. The rotation is exact, so -32768 becomes +32768 inside the filter,
+which therefore takes 17-bit samples.
 
-Output point n (0 to 1023) lies at grid position x = 1 + n * (2J - 3) / 1024, held with 16
-fractional bits as x_q = 65536 + n * step_q with step_q = (2J - 3) * 64.
+Output point n (0 to 1023) lies at grid position x = 1 + n * (2J - 3) / 1024, held with 16 fractional
+bits as x_q = 65536 + n * step_q with step_q = (2J - 3) * 64. Both lanes use the same lane index
+j = x_q >> 17 and phase m = (x_q >> 12) & 31, so lane O lands one grid carrier above lane E. Each
+lane is interpolated with the Catmull-Rom cubic through p0 to p3 = lane(j - 1) to lane(j + 2). An
+index outside [0, J - 1] is clamped to the end of the lane, and the clamped tap keeps the rotation of
+the end sample. With
 
-* E lane: jE = x_q >> 17, muE = (x_q >> 12) & 31.
-* O lane: x_o = x_q - 65536, jO = x_o >> 17, muO = (x_o >> 12) & 31.
+* b1 = p2 - p0
+* b2 = 2 p0 - 5 p1 + 4 p2 - p3
+* b3 = -p0 + 3 p1 - 3 p2 + p3
 
-Each lane is filtered with four taps lane(j - 1) to lane(j + 2), with indices clamped to
-[0, J - 1]. The coefficients are Catmull-Rom cubic weights at mu = m/32, with
-C[m][t] = round(1024 * c_t(m/32)) and
-
-* c0 = (-mu^3 + 2 mu^2 - mu) / 2
-* c1 = (3 mu^3 - 5 mu^2 + 2) / 2
-* c2 = (-3 mu^3 + 4 mu^2 + mu) / 2
-* c3 = (mu^3 - mu^2) / 2
-
-The table has 32 rows of 4 entries (``scripts/gen_catmull_rom.py`` writes it for the RTL). For
-example row 0 is (0, 1024, 0, 0) and row 16 is (-64, 576, 576, -64). Row sums lie between 1,023 and
-1,025. The filtered lane is L' = sum over t of C[mu][t] * lane(j - 1 + t), exact, for re and im
-separately. Then
-
-  H1(n) = sat16((E' + O' + 1024) >> 11),   H2(n) = sat16((E' - O' + 1024) >> 11)
-
-and both are written to sample address a = bitrev10(n) of their group's banks. For 2K PP1
-(J = 284), output 0 takes E at j = 0 with mu = 16 and O at j = 0 with mu = 0, and output 1023 takes
-j = 282 in both lanes.
-
-The 4-tap filter leaves a small part of one group in the other, which grows with delay and with
-mu away from 0. Its level relative to the wanted tap, in dB over the delay range, is to be measured
-by the model's tests (``make model-test``, channel with one group only).
+the cubic is Y = 65536 p1 + m (1024 b1 + m (32 b2 + m b3)), which is 65536 times the Catmull-Rom
+value at mu = m / 32, exact, with no coefficient table. The bank word is sat16((Y + 32768) >> 16) for
+re and im separately. Lane E goes to the group 1 banks and lane O to the group 2 banks, both at
+sample address a = bitrev10(n). For 2K PP1 (J = 284), output 0 takes j = 0 with m = 16, and
+output 1023 takes j = 282.
 
 Transform
 ---------
 
-Each group is transformed by a decimation-in-time inverse FFT of 1,024 points in place. The input
-sits at bit-reversed addresses as the interpolator wrote it, and output p(d) ends at natural address
-d. For stage s = 0 to 9 and butterfly b = 0 to 511:
+Each lane is transformed by a decimation-in-time inverse FFT of 1,024 points in place, lane E in the
+group 1 banks first. The input sits at bit-reversed addresses as the interpolator wrote it, and
+output p(d) ends at natural address d. For stage s = 0 to 9 and butterfly b = 0 to 511:
 
 * top = ((b >> s) << (s + 1)) | (b & (2^s - 1)), bottom = top | (1 << s)
 * e = (b & (2^s - 1)) << (9 - s)
@@ -210,37 +216,135 @@ re and im separately. Each stage halves the values, so the transform scales by 1
 component can still leave 16 bits, by up to a factor of (1 + sqrt 2) / 2, when both parts of an
 operand are near full scale, and sat16 clamps it.
 
+Separation pass
+---------------
+
+Lane O sits one grid carrier (Dx carriers) above lane E, which after the transform is a phase that
+grows with the tap. The pass removes it and splits the groups with the same butterfly, for tap
+d = 0 to 1023 in order. Tap d stands for d_signed = d - 1024 if d >= 512, else d. With
+
+* R = round(2^26 / (2J - 3)), K = (2J + 1) >> 3 and B = (2J - 3) >> 2
+* e(d) = (((d_signed * R + 32768) >> 16) + 128) & 1023, where 128 undoes the lane rotation
+* W(d) from e(d) on the full circle, the quarter-wave table mirrored
+
+the butterfly takes top = e(d) from the group 1 banks and bottom = o(d) from the group 2 banks and
+gives h1(d) = top' and h2(d) = bottom', with the arithmetic of the transform. Both are written back
+at their own address d, h1 to group 1 and h2 to group 2. The pass also hands (d, h1, h2) to the peak
+search, one tap a cycle.
+
+The delay reported for tap d is (d + K) mod 1024. A path at delay tau reports about
+(2J - 3) * Dx * tau / Tu, so one step of delay is Nfft / ((2J - 3) * Dx) samples of the FFT, and a
+negative delay wraps to the top of the range. Only taps with -B <= d_signed < B are in
+band. The others hold only images of the interpolator (a path at lane frequency f leaves an image at
+f + 1 or f - 1, -22 dB for f = 1/4) and never enter a list. Listed taps therefore report delays from
+K - B to K + B - 1, and a reported delay D stands for D if D < K + B and for D - 1024 otherwise.
+
+.. list-table:: Constants of some modes
+   :header-rows: 1
+   :widths: 16 12 12 12 12 36
+
+   * - mode
+     - J
+     - K
+     - B
+     - R
+     - one delay step
+   * - 2K PP1
+     - 284
+     - 71
+     - 141
+     - 118,777
+     - 1.208 samples
+   * - 2K PP2
+     - 142
+     - 35
+     - 70
+     - 238,822
+     - 1.215 samples
+   * - 4K PP3
+     - 284
+     - 71
+     - 141
+     - 118,777
+     - 1.208 samples
+   * - 8K PP1
+     - 1,024
+     - 256
+     - 511
+     - 32,816
+     - 1.335 samples
+
+For example in 2K PP1 (2J - 3 = 565) a path at tau = Tu/12 lies at 565 * 3 / 12 = 141.25 and
+reports delay 141, from pass tap d = 70. A path at -Tu/48 lies at -35.3 and reports -35, sent as 989.
+
+Separable window
+----------------
+
+The lane interpolator passes lane frequencies from -1/2 to 1/2 of the lane rate, and the rotation
+shifts that band by a quarter. So the groups separate for paths with
+-Tu/(8 Dx) <= tau < 3 Tu/(8 Dx), which for PP1 is -Tu/24 to Tu/8, a whole guard interval of 1/8.
+A path at 3 Tu/(8 Dx) sits on the band edge and shows in both groups at one level. The leakage into
+the wrong group was measured with the model's tests at seven delays from -Tu/(16 Dx) to
+0.3 Tu/Dx, bit-exact, as the strongest in-band tap of the wrong group against the path's own tap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - mode
+     - group 2 path alone, in group 1 (dB)
+     - group 1 echo beside a main path, in group 2 (dB)
+   * - 2K PP1
+     - -41.1
+     - -38.8
+   * - 2K PP2
+     - -44.2
+     - -41.1
+   * - 4K PP3
+     - -41.1
+     - -38.8
+   * - 8K PP1
+     - -43.7
+     - -41.2
+
+The tests hold every figure under -35 dB. With a Doppler shift of 20 Hz in 8K PP1, false taps stay
+at -41.8 dB of the strongest path.
+
 Peak search
 -----------
 
-Taps d = 0 to 1023 are taken in order, one a cycle. The level is p_re^2 + p_im^2, exact in 32 bits
-unsigned (at most 2^31). The threshold is ``LEVEL_THRESHOLD`` as it stands when the group's search
-starts, and a tap enters only if its level is strictly above it. The list is cleared when the
-group's search starts. It holds ``PEAK_DEPTH`` entries {valid, delay 10 bits, level 32 bits,
-confirmed, slot 4 bits, lag 4 bits}, sorted by level from the strongest. A new tap goes below every
-entry whose level is greater than or equal to its own, so equal levels keep the earlier delay first.
-A tap that is not above the last entry of a full list is discarded. Empty entries stay at the end
-with every field 0.
+The peak search takes the taps of the separation pass in pass order, d = 0 to 1023. The level of each
+group's tap is h_re^2 + h_im^2, exact in 32 bits unsigned (at most 2^31), and the two groups are
+searched side by side. The threshold is ``LEVEL_THRESHOLD`` as it stands when the pass starts, for
+both groups, and both lists are cleared then. A tap enters its group's list only if it is in band
+and its level is strictly above the threshold. A list holds ``PEAK_DEPTH`` entries {valid, delay
+10 bits, level 32 bits, confirmed, slot 4 bits, lag 4 bits}, sorted by level from the strongest. A new
+tap goes below every entry whose level is greater than or equal to its own, so equal levels keep pass
+order. Note that pass order is not the order of the reported delay. In 2K PP1 (K = 71) the tap
+d = 1000 is taken after d = 5, although it reports delay 47 against 76. A tap that is not above the
+last entry of a full list is discarded. Empty entries stay at the end with every field 0.
 
 TxID check
 ----------
 
-After a group's peak search, its TxID check walks the 16 slots of that group's transmitter table in
-order, each for exactly 36 cycles, including disabled slots. The table entry and
-``TXID_THRESHOLD`` are taken as they stand at the start of each slot. Entry bits are [31] enable,
-[25:16] base delay, [15:0] chips, and chip m is bit m.
+After the pass, the TxID check walks the 16 slots of group 1's transmitter table in order, then those
+of group 2, each slot for exactly 36 cycles, including disabled slots. The table entry is taken at
+the start of each slot. Entry bits are [31] enable, [25:16] base delay, [15:0] chips, and chip m is
+bit m.
 
 An enabled slot s takes the first list entry (in list order) that is valid, not yet confirmed, and
 has (delay - base) mod 1024 < 16. If there is none, or the slot is disabled, nothing changes. With
-that entry's delay d, the check reads p((d + j) mod 1024) for j = 0 to 15 and accumulates, for every
-lag k = 0 to 15,
+that entry's reported delay D, the check reads p((D - K + j) mod 1024) for j = 0 to 15 from the
+group's banks and accumulates, for every lag k = 0 to 15,
 
-  A_k += c((j + k) mod 16) * p(d + j),  with c(m) = +1 if chip m is 0 and -1 if it is 1
+  A_k += c((j + k) mod 16) * p(D - K + j),  with c(m) = +1 if chip m is 0 and -1 if it is 1
 
 in complex and exact arithmetic. The score of lag k is \|Re A_k\| + \|Im A_k\|, at most
 2 * 16 * 32768 = 2^20, which is why ``TXID_THRESHOLD`` has 21 bits. The best lag is the smallest k
 with the largest score. If that score is at least ``TXID_THRESHOLD`` the entry is marked confirmed,
 with slot s and the best lag. Otherwise it is left as it was, and a later slot may still take it.
+The scores leave in the last 16 cycles of the slot, and each is compared with ``TXID_THRESHOLD`` as
+it stands in its own cycle, so the threshold is live rather than sampled.
 
 Note that the delay profile holds only the channel, so this check does not tell which transmitter
 sent a path. It is exactly defined and tested, and the design review keeps it as an open finding.
@@ -254,47 +358,48 @@ interface document sets out (Interface, Result stream).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 34 16
 
    * - phase
      - derivation
      - cycles
-   * - interpolation, both groups at once
-     - 1,024 points at one a cycle, plus store read and filter pipeline
-     - at most 1,160
-   * - transform, group 1
-     - 10 stages of 512 + 7 cycles (5,190)
-     - at most 5,200
-   * - transform, group 2, with peak search, TxID and stream of group 1 alongside (about 1,650)
-     - as group 1
-     - at most 5,200
-   * - peak search, group 2
-     - 1,024 taps plus read and power pipeline
+   * - interpolation, both lanes
+     - 1,024 points at one a cycle, store read and filter pipeline (unit test)
+     - 1,042
+   * - transform, lane E
+     - 10 stages of 512 butterflies without a gap, 7-cycle loop and done
+     - 5,130
+   * - transform, lane O
+     - as lane E
+     - 5,130
+   * - separation pass, peak search beside it
+     - 1,024 taps, loop and done
      - 1,034
-   * - TxID check, group 2
+   * - TxID check, group 1
+     - 16 slots of 36
+     - 576
+   * - TxID check, group 2, header and group 1 streamed beside it
      - 16 slots of 36
      - 576
    * - stream of group 2's entries
-     - at most 16 words plus the output pipeline
-     - 40
+     - ``PEAK_DEPTH`` words (16 at most) and the output pipeline
+     - at most 20
    * - total
      -
-     - 13,210
+     - 13,508
 
-The plan leaves 790 cycles (5.6%) under the limit, which also covers the few cycles from the pin
-register to the landed store write. The figure itself is to be measured by the testbench on the
-sustained workload (``tests/cases/workload``).
+The phases leave 492 cycles (3.5%) under the limit. The trigger latency from the pin register to the
+landed store write, and the cycle or two between phases, come out of that margin. The figure itself
+is to be measured by the testbench on the sustained workload (``tests/cases/workload``).
 
-The sequence is interpolation, transform of group 1, then the transform of group 2 alongside peak
-search, TxID and stream of group 1, then peak search, TxID and stream of group 2. Peak search of
-group 1 starts once the transform's last write to group 1 has landed. Group 1's units read only
-group 1's banks while the transform uses group 2's, so they never meet on a bank.
+Stages of the transform follow each other without a gap. The butterfly order puts every read of an
+address in one stage after the write-back of that address in the stage before, with 249 cycles to
+spare, which the transform's unit test checks with a hazard monitor on the bank ports.
 
 Runs come at most once every two data symbols. A 2K symbol pair lasts over 43,000 cycles even in a
-10 MHz channel (two symbols of 179.2 us, each with a guard interval of at least 1/128, at
-120 MHz), so a run
-always finishes well before the next trigger. A trigger can only meet a busy run when the demodulator
-delivers in bursts, or when the processor holds ``res_ready`` low.
+10 MHz channel (two symbols of 179.2 us, each with a guard interval of at least 1/128, at 120 MHz),
+so a run always finishes well before the next trigger. A trigger can only meet a busy run when the
+demodulator delivers in bursts, or when the processor holds ``res_ready`` low.
 
 Memories
 ========
@@ -316,7 +421,8 @@ Memories
 A profile bank word holds one complex sample {re[31:16], im[15:0]}. Sample address a (10 bits)
 goes to the bank of parity(a), the XOR of all ten bits, at word a[9:1]. The two operands of a
 radix-2 butterfly differ in exactly one address bit, so they always sit in different banks of their
-group, and the butterfly reads both and writes both in one cycle.
+group, and the butterfly reads both and writes both in one cycle. In the separation pass both
+operands have the same address, and they sit in banks of the same parity in the two groups.
 
 Every macro sits behind its wrapper (``sram_sp_512x64``, ``sram_tp_512x32``), which ties A_DLY and
 B_DLY to 1 and the BIST inputs to 0. The single-port wrapper passes the bit mask, and the two-port
@@ -325,9 +431,9 @@ wrapper ties both masks to all ones. The rules the RTL and the testbench depend 
 1. Clock to DOUT is 6.4 to 6.7 ns at the slow corner. DOUT goes straight into a register placed at
    the macro's pin edge, in the channel.
 2. The two ports of a bank have no collision logic. The transform never reads and writes one
-   address of one bank in one cycle. The two-port wrapper asserts this, and the full drain between
-   stages guarantees it, because within a stage each address is read and written by one butterfly
-   only.
+   address of one bank in one cycle, because within a stage each address is read and written by one
+   butterfly only, and the next stage reads it 249 cycles after that write or later. The two-port
+   wrapper asserts the rule.
 3. A store macro takes one read or one write per cycle and the interpolator's reads win. While a
    run's interpolation is active, a combiner write to word w waits until the interpolator has read
    word w. Otherwise the combiner writes freely. It holds one pending write, and ``dm_ready`` falls
@@ -335,8 +441,7 @@ wrapper ties both masks to all ones. The rules the RTL and the testbench depend 
 4. The butterfly loop, from the edge at which a bank samples a read address to the edge at which it
    samples the write-back, is 7 edges: DOUT register, operand register at the butterfly, two
    multiply stages, one stage of add, subtract, scale and round, and the write register in the
-   channel. A stage's first read is sampled at least one edge after the previous stage's last
-   write, so a stage takes 512 + 7 cycles. The transform asserts the loop length.
+   channel. The transform asserts the loop length.
 
 The interlock cannot deadlock, because the interpolator reads every word once, in order, and never
 waits for the combiner. It reaches word w after about 4096 * Dx * w / Kmax cycles. The combiner, at
@@ -453,8 +558,8 @@ not from the trunk.
 Floorplan
 =========
 
-The block is flat. With 33,000 cells and eight macros a flat run fits the build machine, and it needs
-no abstracts, no shared IR budget and no flat timing script.
+The block is flat. With under 50,000 cells and eight macros a flat run fits the build machine, and
+it needs no abstracts, no shared IR budget and no flat timing script.
 
 Core size
 ---------
@@ -481,6 +586,10 @@ Core size
 The utilization counts macros and cells together. Cells alone take 0.80 / (3.779 - 1.203) = 31% of
 the area left beside the macros, which leaves room for the channel registers and for the ECO's
 buffers.
+
+The cell area rests on the plan of 33,000 cells. At the count estimated for ``PEAK_DEPTH`` = 8
+(about 44,100 cells, Cell count) it grows by about a third, to about 1.07 mm2, which would put the
+utilization near 60% in this core. The figure is to be measured at placement.
 
 Regions
 -------
@@ -624,7 +733,8 @@ Timing inside the block
 =======================
 
 A 16x16 multiply takes most of a slow-corner period, so every multiplier (butterfly, interpolator
-filters, tap power) is split over two stages: partial products and compression, then the final add.
+Horner steps, tap power) is split over two stages: partial products and compression, then the final
+add.
 Long paths found at placement are fixed in the RTL before the freeze. No multicycle or false path is
 planned inside one clock, and any that is added needs a proof or a testbench assertion. The frozen
 design aims at 0.15 ns of setup slack at the slow corner, which the ECO's wire load will take. Slack
@@ -635,7 +745,7 @@ Late kit update
 
 The update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, and adds 10% of wire
 capacitance on Metal1 to Metal5. It must leave the SRAM placement, pins and grid alone and may change
-at most 8% of the standard-cell instances (about 2,600 of 33,000).
+at most 8% of the standard-cell instances (about 3,500 at the count estimated for depth 8).
 
 The update is known ahead, so the frozen flow lists the three cells as don't use from the first
 synthesis and fixes hold with sg13g2_dlygate4sd3_1 and buffers. The whole 8% is then left for the
