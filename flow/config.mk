@@ -39,3 +39,7 @@ export SYNTH_HIERARCHICAL = 1
 # The speed script gives slow logic on this kit, and the area script maps for delay as well.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# The twiddle and mode tables are constant case statements that Yosys first infers as ROMs (7,680 bits
+# each) before mapping them to logic; no RAM is inferred anywhere else.
+export SYNTH_MEMORY_MAX_BITS = 16384

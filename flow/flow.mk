@@ -10,6 +10,10 @@ export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export PLATFORM_DIR TLDE_ROOT
 export THREADS = 8
 
+# ABC inside Yosys can hang when TERM is unset or dumb and TMPDIR is long
+export TMPDIR = /tmp
+export TERM = xterm
+
 OPENROAD = cd $(TLDE_ROOT) && openroad -no_init -no_splash -threads $(THREADS) -exit
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TLDE_ROOT)/flow/config.mk \
        WORK_HOME=$(FLOW_BUILD)/orfs VERILOG_FILES="$(VERILOG_FILES)" NUM_CORES=$(THREADS)

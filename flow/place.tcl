@@ -22,6 +22,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Metal1 carries the cell pins and rails, and TopMetal1 and up belong to the grid and the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Clock gates
+# They are dont_touch from the floorplan on, but the resizer can't buffer or tie a pin of a dont_touch instance,
+# and timing-driven placement repairs as it goes. So the flag is lifted here and set again after the repairs.
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+unset_dont_touch $clock_gates
+
 # Global placement
 global_placement -timing_driven -density 0.60
 
@@ -36,6 +42,7 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 estimate_parasitics -placement
 buffer_ports
 repair_design
+set_dont_touch $clock_gates
 
 # Detailed placement
 detailed_placement
