@@ -14,3 +14,51 @@ sdc = ["constraints/tlde_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tlde_shift.sdc"]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/3_place.odb"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["port.request_level", "target.acknowledge_level"]
+reason = "the register port's request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port.held_address", "port.held_data", "port.held_write"]
+reason = "held from the request's rise until the acknowledge returns; clk_dsp reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.read_data"]
+to = ["port.cfg_rdata"]
+reason = "read data is held while the acknowledge level is high; clk_cfg loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n"]
+to = ["dsp_reset_sync.stages"]
+modes = ["func"]
+reason = "outside reset pin, asserted and released through the clk_dsp reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["cfg_reset_sync.stages"]
+modes = ["func"]
+reason = "outside reset pin, asserted and released through the clk_cfg reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers during shift, and the tester holds the resets inactive"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low until then"
