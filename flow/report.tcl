@@ -27,8 +27,23 @@ check_setup -verbose > $reports/check_setup.rpt
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 
 # Layout picture
-# save_image fails without a display here, so klayout draws the DEF instead.
-write_def $reports/place.def
+# save_image needs a display, so we dump die, core, macro, cell and pin boxes and let klayout draw them.
+set boxes $reports/place_boxes.txt
+set stream [open $boxes w]
+set block [ord::get_db_block]
+puts $stream "dbu [$block getDefUnits]"
+foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    puts $stream "$kind tlde [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach inst [$block getInsts] {
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
+    set box [$inst getBBox]
+    puts $stream "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    puts $stream "pin [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $stream
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-exec $python flow/picture.py $reports/place.def $reports/place.png \
-    $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) >@ stdout 2>@ stderr
+exec $python flow/picture.py $boxes $reports/place.png >@ stdout 2>@ stderr
