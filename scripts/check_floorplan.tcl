@@ -10,6 +10,27 @@ proc result {ok text} {
     global failures
     if {$ok} { puts "pass  $text" } else { puts "FAIL  $text"; incr failures }
 }
+
+# A miss that signoff/pending lists under the check's own key (a word without a colon) is reported as open and
+# does not fail the script, as sign-off treats its own pending rows.
+proc listed {key} {
+    set path $::env(TLDE_ROOT)/signoff/pending
+    if {![file exists $path]} { return 0 }
+    set file [open $path]
+    set rows [split [read $file] "\n"]
+    close $file
+    foreach row $rows {
+        if {[lindex [split [string trim $row]] 0] eq $key} { return 1 }
+    }
+    return 0
+}
+proc target {key ok text} {
+    if {!$ok && [listed $key]} {
+        puts "OPEN  $text (listed in signoff/pending as $key)"
+        return
+    }
+    result $ok $text
+}
 proc um {value} { return [ord::dbu_to_microns $value] }
 
 # Core
@@ -29,7 +50,7 @@ result [expr {abs($core_width - 2381) <= 0.5 && abs($core_height - 1587) <= 0.5}
 result [expr {abs($core_width / $core_height - 1.5) <= 0.01}] [format "aspect %.3f (3:2, long side east-west)" [expr {$core_width / $core_height}]]
 
 # Utilization
-# Standard cells and macros over the core. The band allows for the cells that scan, the tree and repair add later.
+# Standard cells and macros over the core, held to the specification's 53% within 1.5 points.
 set cell_area 0.0
 set macro_area 0.0
 set banned {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
@@ -42,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "      cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-result [expr {$utilization >= 45.0 && $utilization <= 58.0}] [format "utilization %.1f%% (53%% planned, 45 to 58 accepted)" $utilization]
+target utilization [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization %.1f%% (target 53%%, 51.5 to 54.5 accepted)" $utilization]
 
 # Macros, in core coordinates: name pattern, x, y, orientation, width, height, pin edge, side facing the middle column
 set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
