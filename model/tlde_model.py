@@ -40,7 +40,7 @@ Cycles of one run, from the trigger to the last result word (res_ready held high
 
 import math
 
-PEAK_DEPTH = 12
+PEAK_DEPTH = 8
 ID_VALUE = 0x544C_0100
 
 KMAX = {0: 1704, 1: 3408, 2: 6816}

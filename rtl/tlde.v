@@ -1,6 +1,6 @@
 // DVB-T2 MISO per-transmitter level and delay estimator
 module tlde #(
-    parameter PEAK_DEPTH = 12
+    parameter PEAK_DEPTH = 8
 ) (
     input  wire        clk_dsp,
     input  wire        rst_dsp_n,

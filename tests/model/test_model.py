@@ -415,13 +415,13 @@ def test_result_words():
     entry = {"valid": 1, "delay": 0x3A5, "level": 0xDEADBEEF, "confirmed": 1, "slot": 0xC, "lag": 0x6}
     assert model.entry_word(2, entry) == 0x2F18_03A5_DEADBEEF
     assert model.header_word(7, 0x123, 2, 5) == (0xA << 60) | (7 << 44) | (0x123 << 32) | (2 << 30) | (5 << 27) \
-        | (12 << 22)
+        | (8 << 22)
     assert model.entry_register(entry) == (1 << 31) | (1 << 30) | (0xC << 26) | (0x6 << 22) | 0x3A5
 
 
 def test_register_masks():
     registers = model.Registers()
-    assert registers.read(model.ADDR_ID) == 0x544C010C
+    assert registers.read(model.ADDR_ID) == 0x544C0108
     registers.write(model.ADDR_CONTROL, 0xFFFFFFFF)
     registers.write(model.ADDR_TXID_THRESHOLD, 0xFFFFFFFF)
     registers.write(model.ADDR_TXID_TABLE[2] + 60, 0xFFFFFFFF)
