@@ -154,11 +154,11 @@ module interpolator (
         end
     end
 
-    // Schedule delay to the store data, three cycles, then two more to the window
+    // Schedule delay to the store data, three cycles, then three more to the window
     reg [2:0] column_delay [0:1];
     reg [1:0] column_low;
-    reg [2:0] control_delay [0:4];
-    reg [4:0] fraction_delay [0:4];
+    reg [2:0] control_delay [0:5];
+    reg [4:0] fraction_delay [0:5];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -167,12 +167,14 @@ module interpolator (
             control_delay[2] <= 3'd0;
             control_delay[3] <= 3'd0;
             control_delay[4] <= 3'd0;
+            control_delay[5] <= 3'd0;
         end else begin
             control_delay[0] <= {running, shift, filling || fresh};
             control_delay[1] <= control_delay[0];
             control_delay[2] <= control_delay[1];
             control_delay[3] <= control_delay[2];
             control_delay[4] <= control_delay[3];
+            control_delay[5] <= control_delay[4];
         end
     end
 
@@ -185,6 +187,7 @@ module interpolator (
         fraction_delay[2] <= fraction_delay[1];
         fraction_delay[3] <= fraction_delay[2];
         fraction_delay[4] <= fraction_delay[3];
+        fraction_delay[5] <= fraction_delay[4];
     end
 
     // Time interpolation of the scheduled column, carrier i = 2 * column + lane
@@ -219,6 +222,27 @@ module interpolator (
         latest_high_odd <= symbol_half ^ (symbol_mod < age_odd);
     end
 
+    // Column half, registered
+    // We register the half select on its own because its select fans out to the outputs of all four
+    // store macros, which leaves too little of the cycle for the time step behind it.
+    reg [47:0] even_pilots;
+    reg [47:0] odd_pilots;
+    reg [3:0]  weight_even_selected;
+    reg [3:0]  weight_odd_selected;
+    reg        latest_high_even_selected;
+    reg        latest_high_odd_selected;
+    reg [1:0]  quarter_selected;
+
+    always @(posedge clk) begin
+        even_pilots <= {even_word[59:48], even_word[43:32], even_word[27:16], even_word[11:0]};
+        odd_pilots <= {odd_word[59:48], odd_word[43:32], odd_word[27:16], odd_word[11:0]};
+        weight_even_selected <= weight_even;
+        weight_odd_selected <= weight_odd;
+        latest_high_even_selected <= latest_high_even;
+        latest_high_odd_selected <= latest_high_odd;
+        quarter_selected <= column_low[1:0];
+    end
+
     // Latest pilot and change to the previous one, then the weighted sum in the next stage
     function [24:0] time_pair;
         input [11:0] low;
@@ -239,13 +263,13 @@ module interpolator (
     reg [1:0]  quarter;
 
     always @(posedge clk) begin
-        pair <= {time_pair(even_word[27:16], even_word[59:48], latest_high_even),
-                 time_pair(even_word[11:0], even_word[43:32], latest_high_even),
-                 time_pair(odd_word[27:16], odd_word[59:48], latest_high_odd),
-                 time_pair(odd_word[11:0], odd_word[43:32], latest_high_odd)};
-        weight_even_held <= weight_even;
-        weight_odd_held <= weight_odd;
-        quarter <= column_low[1:0];
+        pair <= {time_pair(even_pilots[23:12], even_pilots[47:36], latest_high_even_selected),
+                 time_pair(even_pilots[11:0], even_pilots[35:24], latest_high_even_selected),
+                 time_pair(odd_pilots[23:12], odd_pilots[47:36], latest_high_odd_selected),
+                 time_pair(odd_pilots[11:0], odd_pilots[35:24], latest_high_odd_selected)};
+        weight_even_held <= weight_even_selected;
+        weight_odd_held <= weight_odd_selected;
+        quarter <= quarter_selected;
     end
 
     function [15:0] time_sample;
@@ -285,9 +309,9 @@ module interpolator (
     end
 
     // Tap window, entry 0 is column j - 1; beyond the last column the last one repeats
-    wire       window_running = control_delay[4][2];
-    wire       window_shift = control_delay[4][1];
-    wire       window_fresh = control_delay[4][0];
+    wire       window_running = control_delay[5][2];
+    wire       window_shift = control_delay[5][1];
+    wire       window_fresh = control_delay[5][0];
     reg [67:0] window [0:3];
     reg [4:0]  fraction;
 
@@ -298,7 +322,7 @@ module interpolator (
             window[2] <= window[3];
             window[3] <= window_fresh ? column : window[3];
         end
-        fraction <= fraction_delay[4];
+        fraction <= fraction_delay[5];
     end
 
     // Frequency filters, seven cycles from the window to the bank word

@@ -72,11 +72,27 @@ module txid_check #(
         end
     end
 
+    // Table entries of the coming slot
+    // The entry is taken from the table a cycle before its slot starts, to keep the 16:1 table
+    // selection out of the window compare. A table write landing in that cycle takes effect in the next run.
+    wire [3:0] next_slot = slot_end ? slot + 4'd1 : 4'd0;
+
+    reg [26:0] next_entry_g1;
+    reg [26:0] next_entry_g2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_entry_g1 <= 27'd0;
+            next_entry_g2 <= 27'd0;
+        end else begin
+            next_entry_g1 <= {table_g1[next_slot*32 + 31], table_g1[next_slot*32 +: 26]};
+            next_entry_g2 <= {table_g2[next_slot*32 + 31], table_g2[next_slot*32 +: 26]};
+        end
+    end
+
     // Entry selection
     wire                     current_group = start ? group : run_group;
-    wire [26:0]              entry_g1 = {table_g1[slot*32 + 31], table_g1[slot*32 +: 26]};
-    wire [26:0]              entry_g2 = {table_g2[slot*32 + 31], table_g2[slot*32 +: 26]};
-    wire [26:0]              table_entry = current_group ? entry_g2 : entry_g1;
+    wire [26:0]              table_entry = current_group ? next_entry_g2 : next_entry_g1;
     wire                     table_enable = table_entry[26];
     wire [9:0]               base_delay = table_entry[25:16];
     wire [15:0]              table_chips = table_entry[15:0];
@@ -85,7 +101,8 @@ module txid_check #(
     wire [PEAK_DEPTH-1:0]    list_confirmed = current_group ? list_confirmed_g2 : list_confirmed_g1;
 
     // The previous slot's confirm lands at the end of this cycle, so its entry is masked here
-    wire [PEAK_DEPTH-1:0] candidate;
+    wire [PEAK_DEPTH-1:0]    candidate;
+    wire [PEAK_DEPTH*10-1:0] list_address;
 
     genvar i;
     generate
@@ -93,24 +110,25 @@ module txid_check #(
             wire [9:0] offset = list_delay[i*10 +: 10] - base_delay;
             wire       marked = list_confirmed[i] || (confirm_write && confirm_index == i);
             assign candidate[i] = list_valid[i] && !marked && offset < 10'd16;
+            assign list_address[i*10 +: 10] = list_delay[i*10 +: 10] - delay_offset;
         end
     endgenerate
 
     reg       selected_found;
     reg [3:0] selected_index;
-    reg [9:0] selected_delay;
+    reg [9:0] selected_address;
 
     integer n;
 
     always @* begin
         selected_found = 1'b0;
         selected_index = 4'd0;
-        selected_delay = 10'd0;
+        selected_address = 10'd0;
         for (n = PEAK_DEPTH - 1; n >= 0; n = n - 1) begin
             if (candidate[n]) begin
                 selected_found = 1'b1;
                 selected_index = n[3:0];
-                selected_delay = list_delay[n*10 +: 10];
+                selected_address = list_address[n*10 +: 10];
             end
         end
         selected_found = selected_found && table_enable;
@@ -146,7 +164,7 @@ module txid_check #(
             if (slot_start) begin
                 read_request <= selected_found;
                 read_group <= current_group;
-                read_address <= selected_delay - delay_offset;
+                read_address <= selected_address;
             end else if (read_request) begin
                 read_request <= count != 6'd16;
                 read_address <= read_address + 10'd1;
