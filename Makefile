@@ -6,6 +6,7 @@ export PYTHON
 include model/model.mk
 include tests/unit/transform.mk tests/unit/front.mk tests/unit/lists.mk tests/unit/control.mk
 include tb/bench.mk
+include tests/four_state/four_state.mk
 include flow/flow.mk
 
 .PHONY: ci units function early check-floorplan signoff
