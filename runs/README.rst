@@ -29,7 +29,43 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - -0.313
      - not routed
      - not routed
-     - 0.93
+     - 0.94
      - 56.6%
      - 0
      - r04_first_placement.rst
+   * - r05, PEAK_DEPTH 8
+     - 2f38c5e
+     - detailed placement
+     - -0.483
+     - -1.53
+     - -0.316
+     - not routed
+     - not routed
+     - 0.87
+     - 55.0%
+     - 0
+     - r05_placement_depth8.rst
+   * - r06, fences
+     - 2f38c5e
+     - detailed placement
+     - -0.528
+     - -6.06
+     - not read
+     - not routed
+     - not routed
+     - 0.88
+     - 55.1%
+     - 0
+     - r06_placement_fences.rst
+   * - r07, RTL path fixes
+     - 08cd5d4
+     - detailed placement
+     - -0.072
+     - -0.072
+     - -0.313
+     - not routed
+     - not routed
+     - 0.89
+     - 55.4%
+     - 0
+     - r07_placement_rtl_fixes.rst

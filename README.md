@@ -8,7 +8,7 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Placed tlde, cells colored by unit](runs/r05_place.png)
+![Placed tlde, cells colored by unit](runs/r07_place.png)
 
 **Status: not signed off.** The RTL, model, testbench, constraints and the flow through
 placement are in place. Scan, clock tree, routing, the whole sign-off run and the ECO are not
@@ -18,11 +18,11 @@ done yet. Every open item is listed in `signoff/pending` and below.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.333 ns, OCV 5%, uncertainty 0.25 ns | TBD | placement, runs/r05 |
-| hold, fast corner | met | not repaired before the clock tree | placement, runs/r05 |
-| throughput | both lists within 14,000 cycles | 13,511 cycles, worst pair | bench run workload |
+| clk_dsp setup, slow corner | 8.333 ns, OCV 5%, uncertainty 0.25 ns | WNS -0.072 ns at placement, ideal clocks, one endpoint | runs/r07 |
+| hold, fast corner | met | -0.313 ns at placement, not repaired before the clock tree | runs/r07 |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload at 856fa55 |
 | size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
-| utilization | 53% | TBD | placement, runs/r05 |
+| utilization | 53% | 55.4% at placement (open) | runs/r07 |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8 | runs/r03 |
 | group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
 | clk_dsp insertion delay, skew | 2.7 ns, 0.6 ns | no clock tree yet | |
