@@ -25,7 +25,7 @@ step() {
 # A step that depends on an earlier one is still run, so that a missing input shows as its own failure
 step model make model-test
 step units make units
-step function signoff run signoff/tlde.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/tlde.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make place
 step early make early
 step floorplan make check-floorplan
