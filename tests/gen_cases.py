@@ -330,20 +330,97 @@ def case_odd_pilots():
     return case
 
 
+def path_at_delay(fft, pattern, delay, gain, phase):
+    """A path whose tap lands at reported delay (fractional, may be negative) of the given mode."""
+    _, _, stored = model.grid_window(fft, pattern)
+    span = 2 * (stored // 2) - 3
+    return Path(window_delay(pattern, delay / span), gain * complex_phase(phase))
+
+
+def lone_window(entries, index):
+    """Base of a 16-tap window that holds entry index and no other listed entry."""
+    delay = entries[index]["delay"]
+    others = [entry["delay"] for position, entry in enumerate(entries) if entry["valid"] and position != index]
+    for base in ((delay - shift) % 1024 for shift in range(16)):
+        if all((other - base) % 1024 >= 16 for other in others):
+            return base
+    return None
+
+
+def edge_tables(run, generator):
+    """The usual slots, plus one whose window holds only the last list entry and one based at 512 or
+    more over the band-edge echo."""
+    tables = txid_tables(run, generator)
+    special = {}
+    for group in (1, 2):
+        table = tables[group]
+        entries = run["lists"][group]
+        free = [slot for slot in range(16) if not table[slot]]
+        last = model.PEAK_DEPTH - 1
+        base = lone_window(entries, last)
+        assert entries[last]["valid"] and base is not None, "registers: no lone window for the last entry"
+        table[free[-1]] = (1 << 31) | (base << 16) | generator.getrandbits(16)
+        high = [entry for entry in entries if entry["valid"] and entry["delay"] >= 512 + 16]
+        assert high, "registers: no listed tap at a delay of 512 or more in group %d" % group
+        table[free[-2]] = (1 << 31) | ((high[0]["delay"] - generator.randrange(0, 16)) << 16) \
+            | generator.getrandbits(16)
+        special[group] = (free[-1], free[-2])
+    return tables, special
+
+
+def slot_score(run, group, value):
+    """Best lag score of the entry that an enabled slot takes first."""
+    base = (value >> 16) & 0x3FF
+    entry = next(entry for entry in run["lists"][group] if entry["valid"] and (entry["delay"] - base) % 1024 < 16)
+    return max(model.txid_scores(run["profiles"][group], entry["delay"], value & 0xFFFF, run["offset"]))
+
+
+def check_edge_run(run, special):
+    """Full lists, a listed tap within 4 of the band edge, and both special slots confirming."""
+    lane_length = len(run["carriers"]) // 2
+    bound = (2 * lane_length - 3) >> 2
+    for group in (1, 2):
+        entries = run["lists"][group]
+        assert all(entry["valid"] for entry in entries), "registers: group %d list not full" % group
+        taps = [model.to_signed(entry["delay"] - run["offset"], 10) for entry in entries]
+        edge = [tap for tap in taps if bound - 4 <= tap < bound or -bound <= tap < 4 - bound]
+        assert edge, "registers: no listed tap near the band edge in group %d" % group
+        last_slot, high_slot = special[group]
+        assert entries[-1]["confirmed"] and entries[-1]["slot"] == last_slot, \
+            "registers: last entry of group %d not confirmed by its slot" % group
+        assert any(entry["confirmed"] and entry["slot"] == high_slot and entry["delay"] >= 512 for entry in entries), \
+            "registers: slot above delay 512 in group %d confirms nothing" % group
+
+
 def case_registers():
+    """2K PP2 with full lists, an echo at the lower band edge (delay above 512) and TxID slots over the
+    last entry and over that echo."""
     case = Case("registers")
     generator = random.Random(5)
-    group1 = random_paths(generator, 1, 4, 0.55)
-    group2 = random_paths(generator, 1, 4, 0.4)
+    fft, pattern = 0, 1
+    group1 = [path_at_delay(fft, pattern, delay, gain, phase) for delay, gain, phase in
+              [(3, 0.55, 0.1), (-33.4, 0.3, 1.0), (21, 0.35, 2.0), (44, 0.28, 3.0), (62, 0.22, 4.0),
+               (79, 0.16, 5.0)]]
+    group2 = [path_at_delay(fft, pattern, delay, gain, phase) for delay, gain, phase in
+              [(2.5, 0.4, 0.5), (-33.0, 0.25, 1.5), (30, 0.3, 2.5), (55, 0.2, 3.5), (70, 0.15, 4.5)]]
     seed = hash_seed(case.name, 1)
-    case.write(model.ADDR_CONTROL, control_value(0, 1))
+    case.write(model.ADDR_CONTROL, control_value(fft, pattern))
     case.check(model.ADDR_ID)
     case.check(model.ADDR_RUN_COUNT)
-    level_threshold, txid_threshold, tables = tuned_settings(0, 1, group1, group2, seed, generator)
+
+    first = trial_run(fft, pattern, group1, group2, seed)
+    level_threshold = threshold_for(first, low=model.PEAK_DEPTH + 1, high=4 * model.PEAK_DEPTH)
+    listed = trial_run(fft, pattern, group1, group2, seed, level_threshold)
+    tables, special = edge_tables(listed, generator)
+    # Both special slots of each group confirm, weaker slots may not
+    txid_threshold = min(slot_score(listed, group, tables[group][slot]) for group in (1, 2)
+                         for slot in special[group]) * 7 // 8
     case.settings(level_threshold, txid_threshold, tables)
     case.check(model.ADDR_LEVEL_THRESHOLD)
     case.check(model.ADDR_TXID_TABLE[2] + 4 * 15)
-    case.frame(0, 1, 6, group1, group2, seed=seed)
+    case.frame(fft, pattern, 6, group1, group2, seed=seed)
+    for run in case.block.runs:
+        check_edge_run(run, special)
     case.check(model.ADDR_RUN_COUNT)
     case.check(model.ADDR_DROP_COUNT, 0)
     case.check(model.ADDR_OVERRUN_COUNT, 0)
