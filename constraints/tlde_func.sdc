@@ -11,7 +11,8 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test pins
 # Functional operation never shifts scan chains or bypasses the reset synchronizers, so both test controls stay low.
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Each scan_in reaches its chain only through an AND with scan_en, so it is held as well and has no budget here.
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -49,15 +50,10 @@ set_output_delay {*}$cfg_reference -max 9.0 $register_outputs
 set_output_delay {*}$cfg_reference -min 0.0 $register_outputs
 
 # Test ports
-# Chain 0 holds the clk_cfg flops and chains 1 to 7 the clk_dsp flops. The shift budget also stands in this mode.
-set_input_delay {*}$cfg_reference -max 8.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$cfg_reference -min 0.0 [get_ports {scan_in[0]}]
+# Chain 0 holds the clk_cfg flops and chains 1 to 7 the clk_dsp flops. The outputs keep their shift budget here.
 set_output_delay {*}$cfg_reference -max 8.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$cfg_reference -min 0.0 [get_ports {scan_out[0]}]
-set dsp_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set dsp_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$dsp_reference -max 8.0 $dsp_scan_inputs
-set_input_delay {*}$dsp_reference -min 0.0 $dsp_scan_inputs
 set_output_delay {*}$dsp_reference -max 8.0 $dsp_scan_outputs
 set_output_delay {*}$dsp_reference -min 0.0 $dsp_scan_outputs
 

@@ -27,7 +27,19 @@ source flow/macros.tcl
 cut_rows
 source flow/pins.tcl
 
-# Scan insertion goes here, ahead of the power grid, because scan_replace crashes on IHP once the grid exists.
+# Scan flops
+# scan_replace crashes on IHP once the power grid exists, so every flop takes its scan twin here. The chains are
+# stitched by placement in the next stage.
+scan_replace
+set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] connect $scan_enable
+        incr scan_flops
+    }
+}
+puts "scan flops: $scan_flops"
 
 source flow/pdn.tcl
 

@@ -31,6 +31,12 @@ unset_dont_touch $clock_gates
 # Global placement
 global_placement -timing_driven -density 0.60
 
+# Scan chains
+# scan_en is left free through the repairs below. Held low, as the functional SDC has it, its net of some 7,300 scan
+# enables would be a constant that neither buffer_ports nor repair_design buffers.
+source flow/scan.tcl
+unset_case_analysis [get_ports scan_en]
+
 # Tie cells
 # Synthesis shares one tie cell among all loads of a constant, including every SRAM's BIST pins. Each load gets its own.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
@@ -42,6 +48,10 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 estimate_parasitics -placement
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+# Setting the case analysis again drops the tie cells that repair_tie_fanout added from the logic constants, and
+# their loads then show as unconstrained. A rebuilt timing graph finds them again.
+sta::network_changed_non_sdc
 set_dont_touch $clock_gates
 
 # Detailed placement

@@ -240,6 +240,120 @@ foreach net_name {VDD VSS} {
 }
 result $supply_pins_ok "VDD and VSS block pins on TopMetal1 only"
 
+# Scan chains
+# Each chain is traced from its scan_in port through buffers, inverters and its AND gates, from Q to the SCD pin of
+# the next flop, to its scan_out port. Clocks and scan enables are found by walking back through the buffers.
+proc pass_through {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} { return {A X 0} }
+    if {[string match sg13g2_inv_* $master]} { return {A Y 1} }
+    if {[regexp {^scan_(in|out)_gate_[0-7]$} [$inst getName]]} { return [list A X 0] }
+    if {$master eq "sg13g2_slgcp_1"} { return [list CLK GCLK 0] }
+    return {}
+}
+proc driving_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { return [$term getName] } }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} { return "" }
+        set hop [pass_through [$driver getInst]]
+        if {$hop eq ""} { return "" }
+        set net [[[$driver getInst] findITerm [lindex $hop 0]] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+# Loads of a net that continue a chain: SCD pins and ports, reached through pass-through cells, with inversions
+proc chain_loads {net} {
+    set found {}
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry current parity
+        foreach term [$current getBTerms] {
+            if {[string match scan_out* [$term getName]]} { lappend found [list port [$term getName] $parity] }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                lappend found [list flop [$inst getName] $parity]
+                continue
+            }
+            set hop [pass_through $inst]
+            if {$hop eq "" || $pin ne [lindex $hop 0] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+            set next [[$inst findITerm [lindex $hop 1]] getNet]
+            if {$next ne "NULL"} { lappend pending [list $next [expr {$parity ^ [lindex $hop 2]}]] }
+        }
+    }
+    return $found
+}
+set all_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_sdf* [$master getName]]} { incr all_flops } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} { incr plain_flops }
+}
+result [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops without a scan twin)"
+set enables {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SCE] getNet]
+    set source [expr {$net eq "NULL" ? "" : [driving_port $net]}]
+    dict incr enables [expr {$source eq "" ? "other" : $source}]
+}
+result [expr {[dict keys $enables] eq "scan_en"}] "every scan enable on scan_en ($enables)"
+set stitched {}
+set chain_lengths {}
+set chain_errors {}
+for {set i 0} {$i < 8} {incr i} {
+    set term [$block findBTerm "scan_in\[$i\]"]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    set length 0
+    set clocks {}
+    set last ""
+    set ended 0
+    while {$net ne "NULL"} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_errors "chain $i breaks after $length flops ([llength $loads] next elements)"
+            break
+        }
+        lassign [lindex $loads 0] kind name parity
+        if {$parity} { lappend chain_errors "chain $i inverts after $length flops" }
+        if {$kind eq "port"} {
+            if {$name ne "scan_out\[$i\]"} { lappend chain_errors "chain $i ends at $name" }
+            set ended 1
+            break
+        }
+        if {[dict exists $stitched $name]} {
+            lappend chain_errors "chain $i loops back to $name"
+            break
+        }
+        dict set stitched $name $i
+        incr length
+        set last $name
+        set inst [$block findInst $name]
+        dict incr clocks [driving_port [[$inst findITerm CLK] getNet]]
+        set net [[$inst findITerm Q] getNet]
+    }
+    if {!$ended && [llength $chain_errors] == 0} { lappend chain_errors "chain $i has no end" }
+    lappend chain_lengths $length
+    set expected [expr {$i == 0 ? "clk_cfg" : "clk_dsp"}]
+    result [expr {$ended && [dict keys $clocks] eq $expected}] "chain $i: $length flops on [dict keys $clocks] (expected $expected only)"
+    result [expr {$last ne "" && ![regexp {/(first_stage|stages\\\[[0-9]\\\])} $last]}] "chain $i does not end on a synchronizer stage ($last)"
+}
+foreach text [lrange $chain_errors 0 9] { puts "      $text" }
+result [expr {[llength $chain_errors] == 0}] "eight chains from scan_in to scan_out ([llength $chain_errors] faults)"
+result [expr {[dict size $stitched] == $all_flops}] "every scan flop on one chain ([dict size $stitched] of $all_flops)"
+set dsp_lengths [lrange $chain_lengths 1 end]
+set shortest [tcl::mathfunc::min {*}$dsp_lengths]
+set longest [tcl::mathfunc::max {*}$dsp_lengths]
+set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+result [expr {$spread <= 5.0}] [format "clk_dsp chains %s within 5%% (%.2f%%)" $dsp_lengths $spread]
+
 # Don't use
 set config [open $::env(TLDE_ROOT)/flow/config.mk]
 set dont_use {}
