@@ -2,7 +2,7 @@
 UNIT_CONTROL_DIR := build/unit_control
 UNIT_CONTROL_RTL := rtl/sync_2ff.v rtl/reset_sync.v rtl/clock_gate.v rtl/cfg_port.v rtl/cfg_target.v \
 	rtl/reg_bank.v rtl/run_engine.v
-UNIT_CONTROL_MODELS := tests/unit/sg13g2_slgcp_1.v
+UNIT_CONTROL_MODELS := tb/models/sg13g2_slgcp_1.v
 
 .PHONY: unit-control
 
