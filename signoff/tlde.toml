@@ -1,4 +1,4 @@
-include = "signoff/tlde.limits.toml"
+include = ["signoff/tlde.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [[macro]]
@@ -17,7 +17,8 @@ sdc = ["constraints/tlde_shift.sdc"]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # Clock-domain crossings
 [[crossing]]
