@@ -6,7 +6,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
 finding below comes with the concrete case that fails, and the specification carries every fix. The
 second review came after the first fixes and changed the pilot store, the group separation and the
 symbol index, so three fixes of the first review were replaced, as noted in their rows. Case S3
-stays open.
+stays open, and the rework that followed the second review has not been reviewed (L1).
 
 First review
 ============
@@ -44,8 +44,11 @@ First review
      - high
      - The interlock applies only while a run's interpolation holds the store and releases each word
        on its read.
-     - ``tests/cases/burst`` (2K PP2 with no idle cycles, dropped triggers, ``dm_ready`` recovery
-       and ``DROP_COUNT``)
+     - No deadlock and the counts are right. In ``tests/cases/burst`` (2K PP2 with no idle cycles)
+       5 of 7 triggers are dropped, ``DROP_COUNT`` and ``RUN_COUNT`` match, and ``dm_ready`` never
+       fell with a carrier waiting in any of the nine bench runs, because the interpolator always
+       reads a word before the combiner reaches it. The interlock itself holds writes only in the
+       front unit test, whose monitor checks that no word is written before it is read.
    * - R4
      - A pin register on ``res_ready`` repeats a word at the first transfer or loses one when ready
        falls.
@@ -74,15 +77,20 @@ First review
      - high
      - All 12 SRAM clock pins on one branch taken before the center tap, 1.1 to 1.4 ns early at the
        slow corner and matched within 100 ps.
-     - signoff hold slack on the SRAM inputs at both corners, and the pin offsets in the flow's clock
-       report
+     - Clock report after the tree, placement estimate: the 12 pins 1.175 to 1.205 ns ahead of the
+       flop mean, spread 0.030 ns (1.170 to 1.210 ns, 0.040 ns with the current tree stage).
+       Signoff hold slack on the SRAM inputs at both corners follows on the routed database.
    * - R8
      - The clock structure costs 2.6 to 2.9 ns at the slow corner, over the 2.7 ns limit, and more
        after the ECO.
      - high
      - Six regional taps, clock gates just above the leaves, a stage budget of 2.37 ns and a frozen
-       aim of 2.4 ns.
-     - signoff ``clock_latency_ns`` and ``clock_skew_ns`` on the routed database, frozen and ECO
+       aim of 2.4 ns. As built, the stock builder replaces the regional taps, and the gates are
+       cloned down to the leaves (Specification, Clock tree).
+     - Clock report after the tree, placement estimate: maximum 2.602 ns, mean 2.298 ns, skew
+       0.546 ns. The current tree stage gives 2.765 ns, over the limit, and neither leaves the ECO's
+       10%, so this stays open. Routed figures (signoff ``clock_latency_ns`` and ``clock_skew_ns``,
+       frozen and ECO) follow.
    * - R9
      - Banned cells in the frozen design (450 to 580 sg13g2_mux4_1 and small delay cells for hold)
        use up the ECO's 8% change budget before the wire-load repair.
@@ -112,8 +120,11 @@ First review
      - In ``func`` each ``scan_out`` is driven by a functional flop with no output delay, so 8
        endpoints are unconstrained.
      - medium
-     - Each ``scan_out`` is ANDed with ``scan_en``.
-     - signoff constraint check in ``func``, and the scan shift simulation through every chain
+     - Each ``scan_out`` is ANDed with ``scan_en``, and so is each ``scan_in``, which ``func`` then
+       holds at 0 with the test pins.
+     - Early signoff on the placed design with scan: 0 unconstrained endpoints in ``func``. The
+       scan shift simulation passes 512 bits through each of the 8 chains and sees ``scan_out`` at
+       0 with ``scan_en`` low (commit a2698d9).
    * - R13
      - Symbols with an odd scattered-pilot count (2K PP1, 8K PP8) leave a pilot without a partner,
        and the trigger never fires or comes a symbol late.
@@ -178,3 +189,27 @@ Second review
        Doppler shift of 20 Hz in 8K PP1 the false taps stay at -41.8 dB.
      - model Doppler test (``make model-test``), ``tests/cases/workload`` (PP1, PP3, PP8 among its
        modes) and ``tests/cases/odd_pilots``
+
+Changes not yet reviewed
+========================
+
+The separation rework that answered S1 and S4 changed the architecture: the pilot store by grid
+carrier, the separation pass after the transform, the lane rotation, the in-band rule and the delay
+offset K. It has had no independent review. It is covered only by the tests written with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - None known. The rework has not been reviewed by anyone outside it, so no failing case has
+       been looked for.
+     - open
+     - A review of the rework against the requirements and the specification is still to be
+       held, as for the plan.
+     - model tests (``make model-test``), ``tests/cases/groups`` and ``tests/cases/workload``

@@ -44,18 +44,18 @@ Clocking
 
 clk_dsp comes from the chip's clock generator at the southwest corner, on the same root as the
 demodulator. The block's own tree runs from the ``clk_dsp`` pin to its registers with an insertion
-delay of at most 2.7 ns at the slow corner (aim 2.4 ns in the frozen design, 2.37 ns planned) and a
-skew of at most 0.6 ns (0.35 ns planned). The port budgets count from the mean arrival at our
-registers, so the chip must balance the demodulator's registers to that mean. In practice the
-demodulator's registers should see the clock about 2.4 ns after the root's edge reaches our
-``clk_dsp`` pin, and the final figure is the one signoff measures on our routed database
-(``clock_latency_ns``). After the ECO's wire load
-the insertion can grow by up to 10%, still under 2.7 ns, and the chip must balance to the ECO
-database's figure if it takes that one.
+delay of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns. The port budgets count
+from the mean arrival at our registers, so the chip must balance the demodulator's registers to
+that mean. The tree after the clock tree stage, from placement estimates, has a mean arrival of
+2.298 ns, a maximum of 2.602 ns and a skew of 0.546 ns, and the current tree stage gives a mean of
+2.526 ns and a maximum of 2.765 ns, over the limit (Specification, Clock tree). So the demodulator's
+registers should for now see the clock about 2.3 to 2.5 ns after the root's edge reaches our
+``clk_dsp`` pin. The figure to balance to is the one signoff measures on our routed database
+(``clock_latency_ns``), for the frozen design or the ECO, whichever the chip takes.
 
 The block contains its own early branch to the 12 SRAM clock pins, which arrive 1.1 to 1.4 ns before
-the register mean. This branch leaves the trunk inside the block and needs nothing from the chip.
-No port register sits on it.
+the register mean (1.175 to 1.205 ns measured). This branch leaves the trunk inside the block and
+needs nothing from the chip. No port register sits on it.
 
 clk_cfg (50 MHz) is asynchronous to clk_dsp and has its own small tree. Its insertion delay is to be
 measured by signoff and is built into the Liberty view.
@@ -63,17 +63,20 @@ measured by signoff and is built into the Liberty view.
 Power
 =====
 
-The supply pins are the TopMetal1 stripes, which run north-south over the whole core. VDD and VSS
-alternate at a pitch of 100 um per pair, and each stripe is 10 um wide. The chip's TopMetal2 straps
-run east-west and connect to our stripes with TopVia2 where they cross. We assume straps of each net
-every 100 um, which gives feed points on a 100 um grid, about 380 per net.
+The supply pins are the TopMetal1 stripes, which run north-south over the whole core. Each stripe is
+2.2 um wide, a VDD and a VSS stripe sit 2 um apart, and the pairs repeat every 75.6 um, 32 pairs in
+all. The chip's TopMetal2 straps run east-west and connect to our stripes with TopVia2 where they
+cross. We assume straps of each net every 100 um, the first 50 um above the core's south edge, which
+gives 16 straps and 512 feed points per net. ``scripts/power_sources.tcl`` reads the stripes from the
+routed grid and writes these points to ``signoff/power_sources.toml``, which signoff's IR check
+uses, so the file must be generated again whenever the grid or the strap model changes.
 
 The static IR limit is 3% of 1.2 V (36 mV) per rail, and the whole of it is measured inside the block
 from these feed points. The chip's own drop down to the feed points adds to ours, so it must be held
 in the chip's share of its supply budget. If the chip spaces its straps wider than 100 um, our IR
 figure no longer holds and must be measured again at the chip's pitch. The estimated power is about
-60 mW at 120 MHz, and the measured figure comes from signoff's power check on the workload's
-activity. The SRAM supplies VDD! and VDDARRAY! both connect to VDD.
+60 mW at 120 MHz, from the plan's cell count, and the measured figure comes from signoff's power
+check on the workload's activity, which has not been run yet. The SRAM supplies VDD! and VDDARRAY! both connect to VDD.
 
 Timing model
 ============
@@ -146,38 +149,68 @@ repeats. The outcome of each case is in the interface document (Interface, Reset
 Scan
 ====
 
-The block has full scan with 8 chains. Chain 0 holds the clk_cfg flops and chains 1 to 7 hold the
-clk_dsp flops, balanced within 5%. In shift both clocks run at 25 MHz, and ``scan_en`` and
-``scan_mode`` are held at 1. ``scan_mode`` connects each reset pin straight to its domain, so both
-reset pins must be held high during shift and capture, unless the test means to reset. The clock
-gates pass the clock while ``scan_en`` is high. In functional use ``scan_en`` and ``scan_mode`` must be
-tied or driven to 0, and ``scan_out`` is then 0. The chain lengths are to be measured at scan
-insertion and are given with the views.
+The block has full scan with 8 chains through all 7,253 flops (sg13g2_sdfrbpq_1). The tester shifts
+at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` held at 1. ``scan_mode`` connects each
+reset pin straight to its domain, so both reset pins must be held high during shift and capture,
+unless the test means to reset. The clock gates pass the clock while ``scan_en`` is high. Chain 0
+runs on clk_cfg and chains 1 to 7 on clk_dsp, so the tester must pulse both clocks for every shift
+cycle. The chains are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - chain
+     - clock
+     - flops
+     - pins
+   * - 0
+     - clk_cfg
+     - 135
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 7
+     - clk_dsp
+     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017
+     - ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
+
+A full load therefore takes 1,020 shift cycles, about 41 us at 25 MHz. The chains are stitched by
+placement, so these lengths belong to the current database, and the flow lists every chain with its
+flops in order (``scan_chains.txt`` in the flow's build folder). In functional use ``scan_en`` and
+``scan_mode`` must be tied or driven to 0. ``scan_in`` is then ignored and ``scan_out`` is 0, because
+both pass through an AND with ``scan_en``.
 
 Hand-off views
 ==============
 
-The Makefile builds these from the routed and signed-off databases, once for the frozen design and
-once for the ECO:
+``make views`` builds the views from the final routed database into ``build/views/`` and then reads
+every one back with the tools (``flow/views.mk``). It is built once for the frozen design and once
+for the ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - full layout with the SRAM macros merged
-   * - LEF
-     - abstract with pins, TopMetal1 supply pins and obstructions on Metal1 to Metal5 and TopMetal1
-   * - Liberty
+   * - ``tlde.gds``
+     - full layout with the SRAM macros merged, as the flow streamed it
+   * - ``tlde.lef``
+     - abstract with the signal pins and the TopMetal1 supply pins. Every layer that carries metal is
+       one obstruction over the whole block, so the chip routes over it on TopMetal2 only.
+   * - ``tlde.v``
+     - final netlist with scan and the tree, without cells that have supply pins only
+   * - ``tlde_power.v``
+     - the same netlist with supply connections
+   * - ``tlde.spef``
+     - parasitics of the routed layout from the kit's extraction rules. A database that is not fully
+       routed is refused.
+   * - ``tlde_slow.lib``, ``tlde_typ.lib``, ``tlde_fast.lib``
      - timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
-   * - Verilog
-     - final netlist, with scan and the tree
-   * - SPEF
-     - parasitics at the slow and fast corners
-   * - SDC
+   * - ``tlde.sdc``, ``tlde_shift.sdc``
      - the ``func`` and ``shift`` constraints the block was signed off with
+   * - ``pins.txt``
+     - every pin with its edge, order along the edge, direction, layer, center and size
 
 Until the README says that both configurations pass sign-off, the views come from the best routed
-database and carry its open items.
+database and carry its open items. At present no routed database has been completed, so no view
+set has been handed off.

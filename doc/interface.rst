@@ -169,7 +169,8 @@ drives 10 fF.
      - 8
      - both
      - 8.0 in shift
-     - chain inputs, chain 0 on clk_cfg, chains 1 to 7 on clk_dsp
+     - chain inputs, chain 0 on clk_cfg, chains 1 to 7 on clk_dsp, ignored whenever ``scan_en``
+       is 0
    * - ``scan_out``
      - out
      - 8
@@ -538,7 +539,10 @@ Fields
 * ``TXID_TABLE`` chip m is bit m of [15:0]. A chip of 0 weighs +1 and a chip of 1 weighs -1.
 * ``LIST_Gx`` entry 0 is the strongest tap. Entries with valid at 0 read 0 in every field. The
   delay field is the reported delay, as on the result stream.
-* ``RUN_COUNT`` holds the run number of the latest run started. Dropped triggers do not count.
+* ``RUN_COUNT`` counts the runs started and holds the run number of the latest one. Dropped
+  triggers do not count, so once the stream is idle ``RUN_COUNT`` equals the triggers less
+  ``DROP_COUNT`` and ``OVERRUN_COUNT`` (mod 65,536), which the testbench checks at the end of
+  every run. A write to it is ignored.
 
 Requests that meet
 ==================
@@ -558,9 +562,10 @@ order is free.
        that applies from the next run. From the port's side the order is free, since the service
        cycle is not visible.
    * - ``TXID_TABLE`` entry written during a run
-     - An entry is taken at the start of each TxID slot, so a write applies to the slots that start
-       after it is served, in this run or the next. An entry is one register and is never taken
-       half written.
+     - Each slot's entry is taken in the cycle before the slot starts. A write served before that
+       cycle applies to that slot in this run. A write served in that cycle, or later, applies from
+       the next run. An entry is one register and is never taken half written. From the port's side
+       the order is free, since the service cycle is not visible.
    * - ``TXID_THRESHOLD`` written during a run
      - The threshold is compared live, score by score, in the last 16 cycles of each slot. A write
        served in those cycles decides the slot with the old or the new value, depending on whether
@@ -612,14 +617,21 @@ Resets
 ======
 
 Each reset pin is sampled by its own clock through a three-flop synchronizer, so the clock must run
-while the reset is low, and the reset must stay low for at least three cycles of its clock. The
-handshake outputs of the domain (``dm_ready`` and ``res_valid``, or ``cfg_ack``) fall right after the
-third rising edge of the domain's clock, counting the first edge that samples the pin low (one edge
-later if that sample falls close to the pin's change). The rest of the domain is reset one cycle
-later. On release the logic leaves reset in the same order, and a port opens no earlier than the
-cycle in which the logic behind it leaves reset. Both edges come from registers on the domain's own
-clock, so a neighbour never sees a handshake output change between edges. A transfer has happened
-exactly if both valid and ready were high at an edge, during a reset too.
+while the reset is low, and the reset must stay low for at least three cycles of its clock. Count
+the rising edges of the domain's clock from the first one after the reset pin changes. The handshake
+outputs of the domain (``dm_ready`` and ``res_valid``, or ``cfg_ack``) fall right after the 3rd edge
+after the pin falls, so the port is closed at every edge from the 4th edge after the pin falls up
+to and including the 3rd edge after it rises. A transfer at the first three edges after the fall
+completes as usual. The rest of the domain is reset one cycle after the port, and on release it
+leaves reset in the same order, so a port opens no earlier than the cycle in which the logic
+behind it leaves reset. Both edges come from registers on
+the domain's own clock, so a neighbour never sees a handshake output change between edges. A
+transfer has happened exactly if both valid and ready were high at an edge, during a reset too.
+
+For example, with ``rst_dsp_n`` falling between edges 10 and 11 and rising between edges 30 and 31,
+a carrier can still be taken at edge 13, and none is taken at edges 14 to 33. The testbench checks
+exactly this window for both domains, and checks an access or a carrier presented in the first
+cycle after the reset pin rises.
 
 clk_dsp reset alone
 -------------------
@@ -663,10 +675,31 @@ clock. The SRAM contents are not cleared and are never read before a frame has w
 Test ports
 ==========
 
-In functional use ``scan_en`` and ``scan_mode`` are held at 0, ``scan_in`` is ignored and
-``scan_out`` is 0. In scan shift both are held at 1 and both clocks run at 25 MHz. ``scan_mode``
-connects each reset pin directly to its domain, bypassing the synchronizer. Chain 0 holds the clk_cfg
-flops and chains 1 to 7 the clk_dsp flops.
+In functional use ``scan_en`` and ``scan_mode`` are held at 0. Each ``scan_in`` reaches its chain
+through an AND with ``scan_en`` and each ``scan_out`` leaves through another, so ``scan_in`` is
+ignored and ``scan_out`` is constant 0, from reset onwards and whatever the chains hold. The testbench
+checks ``scan_out`` at every clk_dsp edge.
+
+In scan shift both are held at 1 and both clocks run at 25 MHz. ``scan_mode`` connects each reset
+pin directly to its domain, bypassing the synchronizer, and the clock gates pass the clock while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - chain
+     - clock
+     - flops from ``scan_in`` to ``scan_out``
+   * - 0
+     - clk_cfg
+     - 135
+   * - 1 to 7
+     - clk_dsp
+     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017
+
+The lengths are those of the current placement. They follow the flop order along the die and can
+change by a few flops from one placement to the next, and the flow writes them with the chains.
 
 Test case files
 ===============

@@ -66,7 +66,7 @@ group 2 is checked, and the run ends when group 2's last word has been accepted.
    * - unit (module)
      - function
      - planned cells
-     - first synthesis, depth 12
+     - unit alone, depth 12
    * - pilot combiner (``pilot_combiner``)
      - pin registers, four-entry carrier buffer, frame and symbol count, pilot detection, reference
        sign, sign strip, store address, run trigger
@@ -114,15 +114,17 @@ Cell count
 ----------
 
 The unit estimates add up to 34,540 cells at ``PEAK_DEPTH`` = 12, against a target of about 33,000.
-The first synthesis of the full design (Yosys, each unit on its own, with the IHP SG13G2 typical
-library) counted 47,786 cells at ``PEAK_DEPTH`` = 12. The units in the table above account for 47,766
-of them, and the count does not break down the other 20. The interpolator is the largest overrun,
-because exact arithmetic at one sample a cycle in two lanes does not fit in 6,000 cells.
+Each unit synthesized on its own with the typical library gives the right-hand column above, 47,786
+cells in all. The flow's synthesis of the whole design counts more, 64,693 cells at depth 12 and
+60,229 at depth 8 (run r03), of which about 4,000 are buffers that ABC leaves. The interpolator is
+the largest overrun, because exact arithmetic at one sample a cycle in two lanes does not fit in
+6,000 cells. The peak search needs two power units since the groups are separated after the
+transform, and the stream and the register bank each carry a full list-selection mux.
 
 ``PEAK_DEPTH`` moves the count by about 920 cells a step (460 per entry in each list, an estimate), and
 no setting in the accepted range of 8 to 16 reaches 33,000. It is therefore set to 8, the end of the
-range nearest 33,000. By the estimate that gives about 44,100 cells, which is to be measured by the
-next synthesis at depth 8. The schedule does not depend on ``PEAK_DEPTH``.
+range nearest 33,000. The schedule does not depend on ``PEAK_DEPTH``. Nothing was taken out of the
+function to reach the plan, and the cost is the utilization miss (Floorplan, Core size).
 
 Arithmetic
 ==========
@@ -328,13 +330,15 @@ TxID check
 ----------
 
 After the pass, the TxID check walks the 16 slots of group 1's transmitter table in order, then those
-of group 2, each slot for exactly 36 cycles, including disabled slots. The table entry is taken at
-the start of each slot. Entry bits are [31] enable, [25:16] base delay, [15:0] chips, and chip m is
-bit m.
+of group 2, each slot for exactly 36 cycles, including disabled slots. Entry bits are [31] enable, [25:16] base
+delay, [15:0] chips, and chip m is bit m. Each slot's entry is registered one cycle before the slot
+starts, which keeps the 16:1 table selection out of the window compare. A table write that lands in
+that cycle therefore misses the slot and applies from the next run (Interface, Requests that meet).
 
 An enabled slot s takes the first list entry (in list order) that is valid, not yet confirmed, and
-has (delay - base) mod 1024 < 16. If there is none, or the slot is disabled, nothing changes. With
-that entry's reported delay D, the check reads p((D - K + j) mod 1024) for j = 0 to 15 from the
+has (delay - base) mod 1024 < 16. If there is none, or the slot is disabled, nothing changes. The
+profile read address D - K of every list entry is formed in parallel before this pick, so the pick
+only selects a finished address. With that entry's reported delay D, the check reads p((D - K + j) mod 1024) for j = 0 to 15 from the
 group's banks and accumulates, for every lag k = 0 to 15,
 
   A_k += c((j + k) mod 16) * p(D - K + j),  with c(m) = +1 if chip m is 0 and -1 if it is 1
@@ -364,8 +368,9 @@ interface document sets out (Interface, Result stream).
      - derivation
      - cycles
    * - interpolation, both lanes
-     - 1,024 points at one a cycle, store read and filter pipeline (unit test)
-     - 1,042
+     - 1,024 points at one a cycle, store read, a register on the selected store half, and the
+       filter pipeline (unit test)
+     - 1,043
    * - transform, lane E
      - 10 stages of 512 butterflies without a gap, 7-cycle loop and done
      - 5,130
@@ -386,11 +391,15 @@ interface document sets out (Interface, Result stream).
      - at most 20
    * - total
      -
-     - 13,508
+     - 13,509
 
-The phases leave 492 cycles (3.5%) under the limit. The trigger latency from the pin register to the
-landed store write, and the cycle or two between phases, come out of that margin. The figure itself
-is to be measured by the testbench on the sustained workload (``tests/cases/workload``).
+The phases leave 491 cycles (3.5%) under the limit. The trigger latency from the pin register to the
+landed store write, and the cycle or two between phases, come out of that margin. The testbench
+measures the worst pair of the sustained workload (``tests/cases/workload``) at 13,512 cycles
+(commit 856fa55).
+
+The register on the store half was added after placement, because the half select fanned out to
+all four store outputs and took about 4.8 ns of buffers once placed. It costs one cycle a run.
 
 Stages of the transform follow each other without a gap. The butterfly order puts every read of an
 address in one stage after the write-back of that address in the stage before, with 249 cycles to
@@ -492,22 +501,54 @@ bypasses both synchronizers. Synchronizers and port registers sit on ungated clo
 Modes
 -----
 
-``func`` times clk_dsp at 8.333 ns and clk_cfg at 20 ns as asynchronous clocks, with ``scan_en`` and
-``scan_mode`` held at 0. ``shift`` runs both clocks at 40 ns (25 MHz) with ``scan_en`` and
+``func`` times clk_dsp at 8.333 ns and clk_cfg at 20 ns as asynchronous clocks, with ``scan_en``,
+``scan_mode`` and ``scan_in`` held at 0. ``scan_in`` is held too, because the scan flop's setup check
+on its scan data input does not depend on the scan enable, and the shift budget of 8 ns cannot fit
+the functional period. ``shift`` runs both clocks at 40 ns (25 MHz) with ``scan_en`` and
 ``scan_mode`` held at 1, and all ports at 8 ns in and out. The reset bypass is a path of its own in
 shift and is constrained there.
 
 Scan
 ----
 
-Full scan uses 8 chains. Chain 0 holds the clk_cfg flops (about 140) and chains 1 to 7 hold the
-clk_dsp flops, balanced within 5% of each other, stitched in placement order, and never ending on a
-synchronizer's first stage. Each ``scan_out`` is ANDed with ``scan_en`` so that it is constant in
-``func``. The RTL ties ``scan_out`` low until scan insertion. Clock gates are only the ``clock_gate``
-wrapper around sg13g2_slgcp_1, with its test enable on ``scan_en``. The platform lists that cell as
-don't use, so the flow keeps it by name (dont_touch). Gates are used where a wide register bank loads
-rarely: the transmitter tables, the lists, the lag accumulators and the held register-port fields.
-The flop count per chain is to be measured at scan insertion (the flow's scan report).
+Every flop is an sg13g2_sdfrbpq_1, 7,253 in all. The floorplan stage swaps each flop for its scan
+twin before the power grid is built, because the swap fails on IHP once the grid exists. After
+global placement our own script (``flow/scan.tcl``) stitches 8 chains. Chain 0 takes every clk_cfg
+flop, and the clk_dsp flops are ordered along a Hilbert curve over the core and cut into seven runs
+of equal length, so that neighbours in a chain are neighbours on the die. The stages of each
+synchronizer stay together and in order, and the last plain flop of a chain is moved to its end so
+that no chain ends on a synchronizer. The chain lengths from run a2698d9 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - clk_cfg
+     - 135
+   * - 1 to 7
+     - clk_dsp
+     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017 (within 0.6%)
+
+Each ``scan_in`` reaches its first flop through an AND with ``scan_en``, and the last flop reaches
+``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is 0.
+The 16 gates stand by their pins. The ``scan_en`` net reaches some 7,300 loads, so it is released from
+case analysis while the placement repair builds its buffer tree. Falling-edge flops and latches would
+need lockup latches, and the scan stage stops if it finds any.
+
+Clock gates are only the ``clock_gate`` wrapper around sg13g2_slgcp_1, with its test enable on
+``scan_en``, so the gates pass the clock in shift. The platform lists that cell as don't use, so the
+flow keeps it by name (dont_touch) and lifts the flag only while the resizer works. Gates are used
+where a wide register bank loads rarely: the transmitter tables, the lists, the lag accumulators
+and the held register-port fields. The RTL has 66 of them.
+
+The floorplan check traces every chain in the database, and the scan shift simulation
+(``scripts/scan_shift_sim.sh``) writes the netlist, checks that ``scan_out`` is 0 with ``scan_en``
+low, and shifts 512 random bits through every chain with both clocks at 25 MHz. It passes on the
+placed design (4,096 bits) and fails on a chain length off by one and on a broken stitch.
 
 Port budgets
 ============
@@ -551,9 +592,8 @@ the block is the period less the outside delay and the setup uncertainty of 0.25
 ``res_ready`` is the one input that drives logic directly. A pin register on it would repeat a word
 at the first transfer or lose one when it falls. Its fanout is about 130 enables, so it is buffered
 as a small tree placed under the north pins. Port registers stay within 250 ps of the mean clock
-arrival at every corner. The ``dm_`` registers sit next
-to the clock root, so they take their clock from the lower west regional tap like any other register,
-not from the trunk.
+arrival at every corner. The ``dm_`` registers sit next to the clock root, but they take their clock
+from the tree below the center tap like any other register, not from the trunk.
 
 Floorplan
 =========
@@ -583,13 +623,17 @@ Core size
    * - core, 3:2 with the long side east-west
      - 2,381 x 1,587 um = 3.779 mm2, a 10 um margin to the die edge
 
-The utilization counts macros and cells together. Cells alone take 0.80 / (3.779 - 1.203) = 31% of
-the area left beside the macros, which leaves room for the channel registers and for the ECO's
-buffers.
+The utilization counts macros and cells together. At the plan, cells alone take
+0.80 / (3.779 - 1.203) = 31% of the area left beside the macros, which leaves room for the channel
+registers and for the ECO's buffers.
 
-The cell area rests on the plan of 33,000 cells. At the count estimated for ``PEAK_DEPTH`` = 8
-(about 44,100 cells, Cell count) it grows by about a third, to about 1.07 mm2, which would put the
-utilization near 60% in this core. The figure is to be measured at placement.
+The design as built is over this target. The placed cells took 0.890 mm2 before scan, a
+utilization of 55.4% (run r07), and the scan flops add 13.3%, so the placement with scan is at
+58.5% with about 1.01 mm2 of cells (commit a2698d9). The cause is the cell count, 60,229 after
+synthesis against the plan's 33,000 (Cell count). Reaching 53% with these cells would take a core of
+(1.203 + 1.01) / 0.53 = 4.17 mm2, about 2,501 x 1,668 um, and every macro, channel and pin position
+below would move. The core is kept at the planned size, and the miss is listed as open for
+sign-off. Cells still take 39% of the area beside the macros.
 
 Regions
 -------
@@ -649,18 +693,15 @@ Clock tree
 ==========
 
 clk_dsp enters at the southwest corner, and most sinks lie east: the profile banks, the butterfly
-and the TxID accumulators. A designed trunk of sg13g2_buf_16 repeaters on double-width Metal4 and
-Metal5 runs from the pin to a center tap in the middle column. From there an H-tree feeds six
-regional taps (lower west, west channels, middle south, middle north, east channels, lower east), and
-clock tree synthesis builds leaf clusters of at most 8 sinks under each, since the kit's fanout limit
-of 8 binds clock nets too. Clock gates sit just above the leaf buffers, in place of one, so gated and
-free branches see the same number of stages and an enable keeps most of the period.
+and the TxID accumulators. The plan was a designed trunk to a center tap in the middle column, an
+H-tree to six regional taps, and leaf clusters of at most 8 sinks below them, with clock gates just
+above the leaves, for 2.37 ns of insertion delay at the slow corner:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - stage, slow corner
+   * - planned stage, slow corner
      - ns
      - sum
    * - input buffer
@@ -682,20 +723,90 @@ free branches see the same number of stages and an enable keeps most of the peri
      - 0.75
      - 2.37
 
-The limit is 2.7 ns of insertion delay. The frozen design aims at 2.4 ns at most. The ECO adds 10%
-to wire capacitance, and even if the whole insertion delay grew by 10% it would reach 2.64 ns, still
-under the limit. Skew over all clk_dsp flops and clock gates must stay at most 0.6 ns, and the plan
-is 0.35 ns. Both are to be measured by signoff (``clock_latency_ns`` and ``clock_skew_ns`` on the
-routed database, frozen and ECO). clk_cfg has about 140 sinks in the middle south and uses the stock
-tree.
+The limit is 2.7 ns of insertion delay and 0.6 ns of skew over all clk_dsp flops and clock gates.
+The frozen design aims at 2.4 ns and 0.35 ns, so that the 10% of wire capacitance that the ECO
+adds cannot take the insertion delay over the limit.
+
+The tree as built (``flow/cts.tcl``) keeps the trunk and the gates at the leaves, but the stock
+builder takes the place of the H-tree and the regional taps:
+
+1. Trunk. An input buffer and a chain of sg13g2_buf_16, one about every 600 um, run east along the
+   south edge and then north up the middle column to the center tap, which is placed at the mean
+   position of the sinks (1,215, 839 um, after 4 trunk buffers).
+2. Early SRAM branch. The 12 SRAM clock pins are taken off the net before the tree is built, so
+   the builder neither balances nor clusters them. Their branch leaves the trunk right after the
+   input buffer and follows it with a buf_16 about every 1,000 um to a split point in the middle
+   column at y = 1,040 um. One arm goes into each of the four SRAM channels, where a buf_8 drives
+   the channel's two or four clock pins.
+3. Gates cloned down to the leaves. A gate that drives a whole register bank sits high in the tree,
+   and its clock pin then arrives up to 0.9 ns before the flops. So each clk_dsp gate is cloned
+   until every copy serves one cluster of at most 8 flops, and each copy drives its cluster through
+   one sg13g2_buf_4, because the gate alone gives 1.3 ns of slew. The 65 clk_dsp gates of the RTL
+   become 340.
+4. Stock builder below the center tap. OpenROAD's clock tree synthesis builds the rest from the
+   center tap with sg13g2_buf_4, buf_8 and buf_16, in leaf clusters of 8 sinks within 60 um, since
+   the kit's fanout limit of 8 binds clock nets too. It also builds the clk_cfg tree.
+5. Balance buffers. The builder gives the gates a tree of their own, some levels shallower than the
+   flops' tree. Buffers go ahead of that tree's root while the skew over flops and gates falls.
+   Then the SRAM offset is brought into 1.15 to 1.3 ns, with buffers at the head of the SRAM branch
+   when it is too early, or on the trunk just after the branch leaves when it is too late.
+
+Clock nets are routed on Metal3 to Metal5, and before routing they are estimated with the mean wire
+resistance and capacitance of Metal3 and Metal4, which came closest to the arrivals after global
+routing. The clock report (``scripts/clock_report.tcl``, ``make clock-report``) measures the tree at
+the slow corner on 7,118 flops and 340 clock gates. Two builds of the tree stage have been measured,
+both from placement estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - clk_dsp, slow corner
+     - plan
+     - limit
+     - earlier tree stage
+     - current ``flow/cts.tcl``
+   * - insertion delay, max (ns)
+     - 2.37, aim 2.4
+     - 2.7
+     - 2.602
+     - 2.765
+   * - insertion delay, mean (ns)
+     -
+     -
+     - 2.298
+     - 2.526
+   * - skew (ns)
+     - 0.35
+     - 0.6
+     - 0.546
+     - 0.541
+   * - SRAM pins ahead of the flop mean (ns)
+     - 1.1 to 1.4
+     -
+     - 1.175 to 1.205
+     - 1.170 to 1.210
+   * - SRAM pin spread (ns)
+     - 0.1
+     -
+     - 0.030
+     - 0.040
+
+In the current build the stock tree came out at a mean of 2.253 ns, a maximum of 2.494 ns and a skew
+of 0.759 ns, with the SRAM pins only 0.889 ns ahead. Three buffers ahead of the gate tree brought the
+skew to 0.542 ns, and the trunk buffers that then raised the SRAM offset to 1.186 ns delayed every
+flop by the same 0.3 ns, which puts the maximum over the limit. The earlier build met both limits,
+but it too leaves no room for the ECO (2.602 ns plus 10% is 2.86 ns). The insertion delay is
+therefore an open item until the routed figures, which signoff measures on the routed database
+(``clock_latency_ns`` and ``clock_skew_ns``), frozen and ECO. clk_cfg has about 140 sinks in the
+middle south and uses the stock tree.
 
 SRAM clock branch
 -----------------
 
-The 12 SRAM clock pins (A_CLK of each store macro, A_CLK and B_CLK of each bank) get their own
-branch. It leaves the trunk before the center tap and reaches the pins 1.1 to 1.4 ns before the
-register mean (0.97 to 1.27 ns after the clock pin at the slow corner), with the 12 pins matched
-within 100 ps. This offset serves two paths:
+The 12 SRAM clock pins (A_CLK of each store macro, A_CLK and B_CLK of each bank) are on the early
+branch, which must reach them 1.1 to 1.4 ns before the register mean at the slow corner, with the
+12 pins matched within 100 ps. This offset serves two paths:
 
 * Hold at the SRAM inputs. The macro's slow Liberty asks for about 1.0 to 1.07 ns of hold on data,
   mask and address inputs at sharp input slews, so about 1.07 ns is planned with the hold
@@ -709,43 +820,72 @@ within 100 ps. This offset serves two paths:
 
 The write path into the macros loses the same offset and still has about 6.7 ns for a register, a
 short wire and the macro's setup. These pins are left out of the skew figure and are reported on their
-own. The hold and setup slack on the SRAM pins are to be measured by signoff at both corners, and the
-pin offsets by the flow's clock report (``flow/report.tcl``).
+own, with the offsets in the table above. After the tree stage's hold repair the worst hold slack of
+the whole design at the fast corner is 0.014 ns (placement estimate). The hold and setup slack on the
+SRAM pins are to be measured by signoff at both corners on the routed database.
 
 Power grid
 ==========
 
-The grid has Metal1 follow-pin rails under every row, vertical TopMetal1 stripes over the whole core
-with via stacks down to the rails, and horizontal Metal5 stripes over the macros only, which strap
-the macros' Metal4 pins (VDD!, VDDARRAY! and VSS!) up to TopMetal1. TopMetal2 belongs to the chip.
-The TopMetal1 stripes are the block's supply pins. We plan them as VDD and VSS pairs at a 100 um
-pitch, 10 um wide, which gives 24 pairs across the core.
+The grid (``flow/pdn.tcl``) has Metal1 follow-pin rails, 0.44 um wide, under every row, and vertical
+TopMetal1 stripes over the whole core with via stacks down to the rails. The TopMetal1 stripes are
+the block's supply pins. They are 2.2 um wide, in VDD and VSS pairs 2 um apart, at a pitch of
+75.6 um, which gives 32 pairs across the core. The plan had 10 um stripes at a pitch of 100 um.
+TopMetal2 belongs to the chip.
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) stand upright on Metal4, and some VDD! pins reach
+only 39 um up from the pin edge. Horizontal Metal5 straps, 2 um wide every 20 um, run over the macros
+only, cross all of these pins and rise to the TopMetal1 stripes. VDD! and VDDARRAY! both connect to
+VDD. The stage fails on any supply pin left unconnected.
 
 The static IR limit is 3% per rail, 36 mV of 1.2 V, and the block is one level, so the whole 3% is
 measured from the feed points. The feed points are the crossings of our TopMetal1 stripes with the
-chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). That gives about
-24 x 16 = 380 feed points per rail. The power estimate is about 60 mW, or 50 mA per rail, which is
-about 0.13 mA per feed point, so most of the drop is in the rails and via stacks between feed points,
-and the margin to 36 mV is wide. The drop is to be measured by signoff (static IR with the workload's
-activity).
+chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). With 32 stripes of each
+net and 16 straps that gives 512 feed points per net, which ``scripts/power_sources.tcl`` reads from
+the grid into ``signoff/power_sources.toml``. The power estimate from the plan is about 60 mW, or
+50 mA per rail, about 0.1 mA per feed point, so most of the drop is in the rails and via stacks
+between feed points. The drop is to be measured by signoff (static IR with the workload's activity)
+and has not been run yet.
 
 Timing inside the block
 =======================
 
 A 16x16 multiply takes most of a slow-corner period, so every multiplier (butterfly, interpolator
 Horner steps, tap power) is split over two stages: partial products and compression, then the final
-add.
-Long paths found at placement are fixed in the RTL before the freeze. No multicycle or false path is
-planned inside one clock, and any that is added needs a proof or a testbench assertion. The frozen
-design aims at 0.15 ns of setup slack at the slow corner, which the ECO's wire load will take. Slack
-at each corner is to be measured by signoff.
+add. No multicycle or false path is planned inside one clock, and any that is added needs a proof
+or a testbench assertion. The frozen design aims at 0.15 ns of setup slack at the slow corner, which
+the ECO's wire load will take.
+
+Long paths found at placement are fixed in the RTL. The first placement at depth 8 missed by
+0.483 ns on the TxID read address and the interpolator's store-half select (run r05), and the
+changes in TxID check and Schedule and throughput cut that to 0.072 ns on one endpoint (run r07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - stage, slow corner setup
+     - WNS (ns)
+     - from
+   * - placement, ideal clocks
+     - -0.072
+     - run r07
+   * - placement with scan, ideal clocks
+     - +0.107
+     - commit a2698d9
+   * - after the tree and its repair, placement estimate
+     - +0.125
+     - tree stage, no run record yet
+
+Slack at each corner on the routed database is to be measured by signoff.
 
 Late kit update
 ===============
 
 The update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, and adds 10% of wire
 capacitance on Metal1 to Metal5. It must leave the SRAM placement, pins and grid alone and may change
-at most 8% of the standard-cell instances (about 3,500 at the count estimated for depth 8).
+at most 8% of the standard-cell instances (about 4,800 of the 60,229 cells counted at synthesis, a
+little more once scan, the tree and the repair buffers are in).
 
 The update is known ahead, so the frozen flow lists the three cells as don't use from the first
 synthesis and fixes hold with sg13g2_dlygate4sd3_1 and buffers. The whole 8% is then left for the
