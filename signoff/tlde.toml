@@ -63,3 +63,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low until then"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[62]"]
+reason = "bit 62 belongs to the word-type field, whose codes (header 0xA, group 1 0x1, group 2 0x2) all have it at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["dm_symbol_last"]
+reason = "the combiner finds a symbol's last pilot from the mode's last carrier index, so the end-of-symbol flag carries nothing it needs"
