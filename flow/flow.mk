@@ -77,3 +77,63 @@ early: $(FLOW_BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Clock tree, routing and final views
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
+PYTHON_EXE ?= python3
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+# The SRAM layouts leave their bit-cell kit cells empty, as the platform allows.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: cts route final clock-report
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final.png
+
+# Clock tree and timing repair after it
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_place.odb
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+# Global route, antenna repair and detailed route
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
+	$(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
+
+# Fill, final database, DEF and netlist
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
+
+# GDS
+# The technology file names its LEFs by absolute path, because KLayout reads relative ones from the DEF's folder and
+# silently drops the vias when they miss.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(FLOW_BUILD)/6_final.tmp.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_final_gds.log 2>&1
+	mv $(FLOW_BUILD)/6_final.tmp.gds $@
+
+# Picture of the routed layout, drawn from the GDS with the kit's layer colors
+$(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.gds
+	mkdir -p $(@D)
+	$(PYTHON_EXE) -c "import sys, klayout.lay as lay; view = lay.LayoutView(); view.load_layout(sys.argv[1]); \
+	    view.load_layer_props(sys.argv[2]); view.max_hier(); view.zoom_fit(); view.save_image(sys.argv[3], 1600, 1080)" \
+	    $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+# clk_dsp insertion delay, skew and SRAM offsets on a database with the tree (CLOCK_DB, the final one by default)
+clock-report: $(CLOCK_DB)
+	mkdir -p $(FLOW_BUILD)/reports
+	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    -log $(FLOW_BUILD)/reports/clock_report.log scripts/clock_report.tcl

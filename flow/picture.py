@@ -21,8 +21,9 @@ UNITS = [
     ("engine", 0x9A6324),
     ("port", 0x008080),
     ("top", 0x505050),
+    ("clock", 0x000000),
 ]
-LEGEND_NAMES = {"port": "port/target", "top": "top level"}
+LEGEND_NAMES = {"port": "port/target", "top": "top level", "clock": "clock tree"}
 UNIT_OF_PREFIX = {"target": "port", "cfg_reset_sync": "top", "dsp_reset_sync": "top", "run_mode": "top"}
 MACRO_LABELS = {
     "store/store_0/macro": "S0",
@@ -37,6 +38,9 @@ MACRO_LABELS = {
 
 
 def unit_of(name):
+    # Tree buffers are named after the net they drive, escaped slashes and all
+    if name.startswith(("clkbuf", "clk_dsp_", "clk_cfg_")):
+        return "clock"
     if "/" not in name:
         return "top"
     prefix = name.split("/")[0]
@@ -56,6 +60,9 @@ def read_boxes(path):
             if fields[:1] == ["dbu"] and len(fields) == 2:
                 dbu = int(fields[1])
             elif fields[:1] and fields[0] in records and len(fields) == 6:
+                # Fill cells after routing would cover the whole core
+                if fields[0] == "cell" and fields[1].startswith("FILLER"):
+                    continue
                 records[fields[0]].append((fields[1], *map(int, fields[2:6])))
             else:
                 fail(f"{path}:{number}: unexpected line")
