@@ -8,6 +8,7 @@ include tests/unit/transform.mk tests/unit/front.mk tests/unit/lists.mk tests/un
 include tb/bench.mk
 include tests/four_state/four_state.mk
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: ci units function early check-floorplan signoff
 
@@ -18,3 +19,15 @@ units: unit-transform unit-front unit-lists unit-control
 
 function:
 	signoff run signoff/tlde.toml --only lock,design,bench,gatesim,coverage,mutants --out build/signoff_function
+
+# Whole sign-off
+# Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the
+# final database. It takes hours, so CI runs only its function checks and the flow to placement.
+signoff: final views
+	status=0; \
+	signoff run signoff/tlde.toml --out build/signoff/tlde || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb || status=1; \
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
