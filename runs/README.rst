@@ -69,3 +69,40 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 55.4%
      - 0
      - r07_placement_rtl_fixes.rst
+   * - r08, scan
+     - a2698d9
+     - detailed placement
+     - +0.107
+     - 0
+     - -0.274
+     - not routed
+     - not routed
+     - 1.01
+     - 58.5%
+     - 0
+     - r08_scan.rst
+   * - r09, clock tree and routing
+     - 8114ddc
+     - GDS
+     - -0.715
+     - -21.97
+     - +0.002
+     - 0
+     - 0
+     - 1.07
+     - 60.4%
+     - 0
+     - r09_clock_route_final.rst
+   * - r10, first sign-off
+     - 8114ddc
+     - sign-off run
+     - -1.291
+     - -133.3
+     - -0.030
+     - 0
+     - 0 (KLayout deck)
+     - 1.07
+     - 60.4%
+     - 0
+     - r10_first_signoff.rst
+

@@ -8,27 +8,35 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Placed tlde, cells colored by unit](runs/r07_place.png)
+![Routed tlde, cells colored by unit](runs/r09_final.png)
 
-**Status: not signed off.** The RTL, model, testbench, constraints and the flow through
-placement are in place. Scan, clock tree, routing, the whole sign-off run and the ECO are not
-done yet. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The design has been taken from RTL to a routed database and GDS,
+and the whole `signoff` run has been made on it (runs/r10_first_signoff.rst). Timing,
+electrical limits, antennas and clock-pin slew still fail, utilization is over its target, and
+the ECO for the kit update has not started. Every open item stands in `signoff/pending`.
+
+The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
+a review or a failing test, given in its commit message.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.333 ns, OCV 5%, uncertainty 0.25 ns | WNS -0.072 ns at placement, ideal clocks, one endpoint | runs/r07 |
-| hold, fast corner | met | -0.313 ns at placement, not repaired before the clock tree | runs/r07 |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload at 856fa55 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -1.291 ns, 354 endpoints (open) | sign-off, runs/r10 |
+| hold, fast corner | met | func met; shift -0.030 ns on scan_in[7] (open) | sign-off, runs/r10 |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload |
 | size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
-| utilization | 53% | 55.4% at placement (open) | runs/r07 |
-| PEAK_DEPTH | 8 to 16, planned 12 | 8 | runs/r03 |
+| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | runs/r03 |
+| utilization | 53% | 58.5% with scan (open) | runs/r08 |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.564 ns max, routed | scripts/clock_report.tcl, runs/r09 |
+| clk_dsp skew | at most 0.6 ns | 0.585 ns, routed | scripts/clock_report.tcl, runs/r09 |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.193 to 1.236 ns | scripts/clock_report.tcl, runs/r09 |
+| static IR drop | 3% per rail | passes sign-off's ir check | sign-off, runs/r10 |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,014 to 1,020 flops | runs/r08 |
 | group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
-| clk_dsp insertion delay, skew | 2.7 ns, 0.6 ns | no clock tree yet | |
-| static IR drop | 3% per rail | not run | |
 | banned cells (kit update) | none | 0 | floorplan check |
-| sign-off | SIGNOFF PASS | not run on a routed database | |
+| DRC, LVS | clean | pass | sign-off, runs/r10 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, first run | sign-off, runs/r10 |
 
 ## Tools
 
@@ -46,13 +54,18 @@ tests need Python 3 with NumPy and pytest.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make units` | unit testbenches of the four RTL groups |
 | `make bench` | the top-level testbench runs, as sign-off runs them |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved under `build/flow/` |
+| `make four-state` | Icarus run in which no control output may be unknown after reset |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each saved under `build/flow/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | sign-off's function group: bench, gate simulation, coverage, mutants |
+| `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
+| `make signoff` | the whole chain to GDS, then the `signoff` command and our own scripts |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
-reruns when the content of its inputs changes.
+reruns when the content of its inputs changes. CI runs the model tests, the unit tests,
+sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the
+early sign-off on the placed database and the floorplan check, in about ten minutes.
 
 ## Layout of the repository
 
@@ -60,9 +73,10 @@ reruns when the content of its inputs changes.
 |---|---|
 | `rtl/` | the Verilog, one module per file |
 | `model/` | the bit-exact reference model and the channel generator |
-| `tb/`, `tests/` | the top-level testbench, unit testbenches, model tests and generated cases |
+| `tb/`, `tests/` | the top-level testbench, unit testbenches, model tests, the four-state run and generated cases |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
+| `scripts/` | our own checks and generators |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
