@@ -27,11 +27,11 @@ a review or a failing test, given in its commit message.
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload |
 | size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | runs/r03 |
-| utilization | 53% | 58.5% with scan (open) | runs/r08 |
+| utilization | 53% | 58.5% placed with scan, 60.4% final (open) | runs/r08, sign-off runs/r10 |
 | clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.564 ns max, routed | scripts/clock_report.tcl, runs/r09 |
 | clk_dsp skew | at most 0.6 ns | 0.585 ns, routed | scripts/clock_report.tcl, runs/r09 |
 | SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.193 to 1.236 ns | scripts/clock_report.tcl, runs/r09 |
-| static IR drop | 3% per rail | passes sign-off's ir check | sign-off, runs/r10 |
+| static IR drop | 3% per rail | 0.154% (1.8 mV) at 53.0 mW | sign-off, runs/r10 |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,014 to 1,020 flops | runs/r08 |
 | group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
 | banned cells (kit update) | none | 0 | floorplan check |
