@@ -62,3 +62,11 @@ The failures and their causes, each listed in ``signoff/pending``:
 - ``record``: no runs/signoff.csv exists yet.
 
 Not run: no ECO yet, and none of the kit update.
+
+Our own scripts on the same routed database: the clock report passes (``r09``), the
+four-state simulation passes on the RTL, and the scan shift simulation of the routed
+netlist passes (``SCAN SHIFT PASS: 8 chains, lengths 135 1020 1014 1017 1016 1017 1017
+1017, 4096 bits checked``). The floorplan check finds no banned cell, but it counts
+fill into utilization (96.6%) and loses chains 4 and 5 after their last flop, where
+repair added a cell that the tracer does not pass through; both are faults of the
+check on a routed database, listed in ``signoff/pending``.
