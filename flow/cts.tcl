@@ -6,11 +6,11 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/tlde_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 # Clock nets are routed on Metal3 to Metal5. Their estimates take the mean of Metal3 and Metal4, which put the tree's
 # arrivals closest to those after global routing.
-set_wire_rc -clock -resistance 1.09e-3 -capacitance 1.75e-4
+corner_rc set_wire_rc {-clock -resistance 1.09e-3 -capacitance 1.75e-4}
 set banned_cells {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set_dont_use $banned_cells
 

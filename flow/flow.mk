@@ -23,7 +23,7 @@ FUNC_SDC = $(TLDE_ROOT)/constraints/tlde_func.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) $(FUNC_SDC) $(TLDE_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FUNC_SDC) \
                    $(addprefix $(TLDE_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/place.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/place.tcl $(TLDE_ROOT)/flow/scan.tcl $(TLDE_ROOT)/flow/rc.tcl
 
 .PHONY: synth floorplan place report check-floorplan early clean-flow FORCE
 
@@ -79,8 +79,8 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # Clock tree, routing and final views
-CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl
-ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl $(TLDE_ROOT)/flow/rc.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl $(TLDE_ROOT)/flow/rc.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)

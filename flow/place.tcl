@@ -17,7 +17,7 @@ read_sdc constraints/tlde_func.sdc
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_counted ::sta::sta_warn
 if {$::sdc_warnings} { error "the SDC gave $::sdc_warnings warnings, such as names that match nothing" }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 # Metal1 carries the cell pins and rails, and TopMetal1 and up belong to the grid and the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -5,7 +5,7 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/tlde_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 set reports $::env(FLOW_BUILD)/reports
 

@@ -7,7 +7,7 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
 read_sdc constraints/tlde_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports

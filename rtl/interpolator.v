@@ -52,18 +52,22 @@ module interpolator (
     wire        launch;
 
     reg [10:0] lane_length;
-    reg [17:0] step;
+    reg [10:0] step_high;
     reg [2:0]  symbol_shift;
     reg [4:0]  symbol_low;
 
     always @(posedge clk) begin
         if (launch) begin
             lane_length <= lane_length_start;
-            step <= {lane_length_start, 1'b0, 6'd0} - 18'd192;
+            step_high <= lane_length_start - 11'd2;
             symbol_shift <= dy_shift;
             symbol_low <= run_symbol[4:0];
         end
     end
+
+    // The step is 128 * lane_length - 192, whose low seven bits are always 1000000, so only the bits above are held.
+    // A register loaded with a constant and never reset would start free in simulation but be a constant in the netlist.
+    wire [17:0] step = {step_high, 1'b1, 6'd0};
 
     // Position and column schedule
     localparam STATE_IDLE = 2'd0;

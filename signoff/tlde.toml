@@ -15,10 +15,14 @@ sdc = ["constraints/tlde_func.sdc"]
 name = "shift"
 sdc = ["constraints/tlde_shift.sdc"]
 
+# The layout under judgment; the flow's repair stage points it at the routed database to take sign-off's parasitics.
+[vars]
+layout = "build/flow/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # Clock-domain crossings
 [[crossing]]

@@ -1,0 +1,34 @@
+# Wire parasitics by corner
+
+# Sign-off extracts the slow corner with the kit's rules about 12% over nominal and the fast corner about 11% under,
+# so every estimate scales the platform's layer and wire values by the same factors. Unscaled, the routed slow
+# corner read 0.6 ns better in the flow than at sign-off.
+set ::rc_factors {slow 1.12 fast 0.89}
+
+proc corner_rc {command arguments} {
+    foreach {corner factor} $::rc_factors {
+        set scaled {}
+        set scale 0
+        foreach word $arguments {
+            if {$scale} {
+                lappend scaled [expr {$word * $factor}]
+                set scale 0
+            } else {
+                lappend scaled $word
+                set scale [expr {$word in {-resistance -capacitance}}]
+            }
+        }
+        $command {*}$scaled -corner $corner
+    }
+}
+
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines 0
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command arguments]} {
+        corner_rc $command $arguments
+        incr rc_lines
+    }
+}
+close $rc_file
+if {$rc_lines < 10} { error "read only $rc_lines RC settings from the platform" }
