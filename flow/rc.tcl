@@ -1,9 +1,9 @@
 # Wire parasitics by corner
 
-# Sign-off extracts the slow corner with the kit's rules about 12% over nominal and the fast corner about 11% under,
-# so every estimate scales the platform's layer and wire values by the same factors. Unscaled, the routed slow
+# Sign-off's extraction scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of
+# its SPEF files), and leaves resistance nominal. The estimates take the same factors. Unscaled, the routed slow
 # corner read 0.6 ns better in the flow than at sign-off.
-set ::rc_factors {slow 1.12 fast 0.89}
+set ::rc_factors {slow 1.12 fast 0.88}
 
 proc corner_rc {command arguments} {
     foreach {corner factor} $::rc_factors {
@@ -15,7 +15,7 @@ proc corner_rc {command arguments} {
                 set scale 0
             } else {
                 lappend scaled $word
-                set scale [expr {$word in {-resistance -capacitance}}]
+                set scale [expr {$word eq "-capacitance"}]
             }
         }
         $command {*}$scaled -corner $corner
