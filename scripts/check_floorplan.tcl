@@ -50,13 +50,14 @@ result [expr {abs($core_width - 2381) <= 0.5 && abs($core_height - 1587) <= 0.5}
 result [expr {abs($core_width / $core_height - 1.5) <= 0.01}] [format "aspect %.3f (3:2, long side east-west)" [expr {$core_width / $core_height}]]
 
 # Utilization
-# Standard cells and macros over the core, held to the specification's 53% within 1.5 points.
+# Standard cells and macros over the core, held to the specification's 53% within 1.5 points. Fill cells don't count.
 set cell_area 0.0
 set macro_area 0.0
 set banned {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set banned_found 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
     if {[$master getName] in $banned} { incr banned_found }
@@ -247,7 +248,8 @@ proc pass_through {inst} {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(buf|dlygate)} $master]} { return {A X 0} }
     if {[string match sg13g2_inv_* $master]} { return {A Y 1} }
-    if {[regexp {^scan_(in|out)_gate_[0-7]$} [$inst getName]]} { return [list A X 0] }
+    # Timing repair may swap the AND gate's inputs, so the chain can enter on either.
+    if {[regexp {^scan_(in|out)_gate_[0-7]$} [$inst getName]]} { return {{A B} X 0} }
     if {$master eq "sg13g2_slgcp_1"} { return [list CLK GCLK 0] }
     return {}
 }
@@ -259,7 +261,7 @@ proc driving_port {net} {
         if {$driver eq ""} { return "" }
         set hop [pass_through [$driver getInst]]
         if {$hop eq ""} { return "" }
-        set net [[[$driver getInst] findITerm [lindex $hop 0]] getNet]
+        set net [[[$driver getInst] findITerm [lindex $hop 0 0]] getNet]
         if {$net eq "NULL"} { return "" }
     }
     return ""
@@ -283,7 +285,7 @@ proc chain_loads {net} {
                 continue
             }
             set hop [pass_through $inst]
-            if {$hop eq "" || $pin ne [lindex $hop 0] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+            if {$hop eq "" || $pin ni [lindex $hop 0] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
             set next [[$inst findITerm [lindex $hop 1]] getNet]
             if {$next ne "NULL"} { lappend pending [list $next [expr {$parity ^ [lindex $hop 2]}]] }
         }
