@@ -106,3 +106,15 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 0
      - r10_first_signoff.rst
 
+   * - r11, capacitance as sign-off
+     - 0f7d653
+     - detailed placement
+     - -0.424
+     - -12.53
+     - -0.275
+     - not routed
+     - not routed
+     - 1.04
+     - 59.4%
+     - 0
+     - r11_placement_rc_corners.rst

@@ -16,7 +16,17 @@ electrical limits, antennas and clock-pin slew still fail, utilization is over i
 the ECO for the kit update has not started. Every open item stands in `signoff/pending`.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message.
+a review or a failing test, given in its commit message. One such change followed: the
+interpolator's step register now holds only its variable bits, because sign-off's rtl check found
+its constant bit without a reset (commit c8ffdbd). The rtl, equivalence, design and bench checks
+pass on it. The routed figures below come from the netlist before that change, and no layout of
+the changed netlist has been routed yet.
+
+Since the first sign-off run the flow's wire estimates scale capacitance as sign-off's
+extraction does (1.12 at the slow corner, 0.88 at the fast one, `flow/rc.tcl`), so that repair
+aims at sign-off's slack rather than one 0.6 ns more optimistic. The designed six-tap clock
+H-tree, a repair stage on the detailed-routed database with sign-off's parasitics, and a
+placement that keeps unrelated logic out of the macro channels are not in the flow yet.
 
 ## Targets and results
 
