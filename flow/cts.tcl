@@ -1,4 +1,4 @@
-# Clock tree stage: clk_dsp trunk, leaf gates and early SRAM branch, stock tree below, timing repair after the tree
+# Clock tree stage: trunk, H-tree to six regional taps, leaf gates, early SRAM branch, then timing repair
 
 # Design and libraries
 read_db $::env(FLOW_BUILD)/3_place.odb
@@ -77,7 +77,8 @@ foreach iterm $sram_pins { $iterm disconnect }
 # A gate that drives a whole register bank sits high in the tree, and its clock pin then arrives up to 0.9 ns before
 # the flip-flops. Each clk_dsp gate is cloned so that every copy serves one leaf cluster of at most 8 flip-flops, which
 # puts the gates just above the leaves. The clusters come from splitting the sinks in halves along the longer side.
-# The gate itself is too weak for a cluster (1.3 ns of slew at the slow corner), so each drives one leaf buffer.
+# The gate itself is too weak for a cluster (1.3 ns of slew at the slow corner), so each drives one leaf buffer, a buf_8
+# to keep the clock-pin slew at the typical corner under 150 ps.
 proc leaf_clusters {sinks} {
     set count [llength $sinks]
     if {$count <= 8} { return [list $sinks] }
@@ -92,7 +93,7 @@ proc leaf_clusters {sinks} {
 # A dont_touch gate refuses any change to its pins (ODB-0370), so the flag is lifted here and set again after the tree.
 unset_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set clones 0
 foreach iterm [$port_net getITerms] {
     set gate [$iterm getInst]
@@ -155,7 +156,7 @@ foreach iterm $sinks {
 set center [list [expr {$sum_x / [llength $sinks] / 1000.0}] [expr {$sum_y / [llength $sinks] / 1000.0}]]
 set pin_box [[$block findBTerm clk_dsp] getBBox]
 set entry [list 12.0 [expr {[$pin_box yMin] / 1000.0}]]
-set trunk_step 600
+set trunk_step 800
 set sram_step 1000
 set trunk_points [concat [list $entry] [path_points $entry $center $trunk_step]]
 set center_net [buffer_chain $port_net $trunk_points clk_dsp_trunk $big_buffer]
@@ -192,42 +193,141 @@ foreach {channel pins} $channels {
     puts [format "SRAM channel %s: %d pins, arm of %d buffers" $channel [llength $pins] [llength $points]]
 }
 
-# Stock tree below the center tap
-# Leaf clusters of 8 keep the Liberty fanout limit. Only the center tap and clk_cfg's nets are listed, so the builder
-# leaves the trunk, the SRAM branch and the gates' leaf buffers as they are.
-set tree_nets [list [$center_net getName] clk_cfg]
+
+# Regional taps
+# The H-tree splits at the center tap into six arms of buf_16, one to each region's tap: the store stack and its
+# channels on the west, the bank stack and its channels on the east, the logic below each stack, and the middle
+# column cut in two at the median of its sinks. The channel taps stand at the mouths, clear of the macros.
+set store_east 0
+set store_south 1e9
+set bank_west 1e9
+set bank_south 1e9
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        set store_east [expr {max($store_east, [$box xMax] / 1000.0)}]
+        set store_south [expr {min($store_south, [$box yMin] / 1000.0)}]
+    } else {
+        set bank_west [expr {min($bank_west, [$box xMin] / 1000.0)}]
+        set bank_south [expr {min($bank_south, [$box yMin] / 1000.0)}]
+    }
+}
+set middle_ys {}
+foreach iterm [$center_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$x >= [um $store_east] && $x < [um $bank_west]} { lappend middle_ys $y }
+}
+set middle_split [expr {[lindex [lsort -integer $middle_ys] [expr {[llength $middle_ys] / 2}]] / 1000.0}]
+
+proc region_of {x y} {
+    global store_east store_south bank_west bank_south middle_split
+    if {$x < $store_east} { return [expr {$y < $store_south ? "lower_west" : "west_channels"}] }
+    if {$x >= $bank_west - 20} { return [expr {$y < $bank_south ? "lower_east" : "east_channels"}] }
+    return [expr {$y < $middle_split ? "middle_south" : "middle_north"}]
+}
+
+set region_sinks [dict create]
+foreach iterm [$center_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend region_sinks [region_of [expr {$x / 1000.0}] [expr {$y / 1000.0}]] [list $iterm $x $y]
+}
+set arm_step 500
+set tap_nets {}
+set arm_heads {}
+set ::tap_net_of {}
+foreach region {lower_west west_channels middle_south middle_north east_channels lower_east} {
+    set members [dict get $region_sinks $region]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] / 1000.0}]
+    if {$region eq "west_channels"} { set x [expr {$store_east + 30}] }
+    if {$region eq "east_channels"} { set x [expr {$bank_west - 40}] }
+    set points [path_points $center [list $x $y] $arm_step 1]
+    set tap_net [buffer_chain $center_net $points clk_dsp_$region $big_buffer]
+
+    # A channel region's tap sits between its two channels and drives a buffer at each channel's mouth, since one
+    # tree over both channels and the macros between them came out 0.58 ns apart.
+    set groups [list $members]
+    if {[string match *_channels $region]} {
+        set lower {}
+        set upper {}
+        foreach member $members {
+            if {[lindex $member 2] < [um $y]} { lappend lower $member } else { lappend upper $member }
+        }
+        set groups [list $lower $upper]
+    }
+    set index 0
+    foreach group $groups {
+        set net $tap_net
+        if {[llength $groups] > 1} {
+            set mouth_y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group] / 1000.0}]
+            set net [buffer_chain $tap_net [list [list $x $mouth_y]] clk_dsp_${region}_mouth_$index $big_buffer]
+            puts [format "  mouth at %.0f, %.0f um: %d sinks" $x $mouth_y [llength $group]]
+        }
+        foreach member $group {
+            [lindex $member 0] disconnect
+            [lindex $member 0] connect $net
+        }
+        lappend tap_nets [$net getName]
+        incr index
+    }
+    dict set arm_heads $region [$block findInst clk_dsp_${region}_0]
+    dict set ::tap_net_of $region $tap_net
+    puts [format "tap %s at %.0f, %.0f um: %d sinks, arm of %d buffers" $region $x $y [llength $members] [llength $points]]
+}
+
+# Trees below the taps
+# Leaf clusters of 8 keep the Liberty fanout limit. The trunk, the arms, the SRAM branch and the gates' leaf buffers
+# are left as they are.
+set tree_nets [concat $tap_nets clk_cfg]
 foreach iterm [[[$block findBTerm clk_cfg] getNet] getITerms] {
     if {[[$iterm getInst] getMaster] eq $gate_master} { lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName] }
 }
-clock_tree_synthesis -clk_nets $tree_nets -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 300 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -distance_between_buffers 300 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-# Balance by delay buffers
-# The builder gives the gates a tree of their own, some levels shallower than the flip-flops' tree, so the gated
-# flip-flops come early and the gates earlier still. Buffers go ahead of that tree's root while the skew over
-# flip-flops and gates falls. Then the SRAM offset is set, with buffers at the head of the SRAM branch when it is
-# early, or on the trunk just after the branch leaves when it is late.
-proc clock_figures {} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set flops {}
-    foreach pin [all_registers -clock clk_dsp -edge_triggered -clock_pins] {
-        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend flops [rise_arrival $pin] }
+# Fanout of the tree's roots
+# The builder leaves some roots driving 16 or 32 buffers, against the Liberty limit of 8. Each such net gets a level of
+# buf_16, one for every cluster of at most 8 of its sinks, before the tree is balanced.
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
-    set gates [lmap cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
-        rise_arrival [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    }]
-    set gates [lsearch -all -inline -not $gates {}]
-    set sram [lmap pin $::sram_pins { rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] }]
-    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-    set sinks [concat $flops $gates]
-    return [dict create mean $mean max [tcl::mathfunc::max {*}$sinks] \
-        skew [expr {[tcl::mathfunc::max {*}$sinks] - [tcl::mathfunc::min {*}$sinks]}] \
-        offset [expr {$mean - [tcl::mathop::+ {*}$sram] / [llength $sram]}]]
+    if {[llength $sinks] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set index 0
+    foreach cluster [leaf_clusters $sinks] {
+        set xs [lmap sink $cluster { lindex $sink 1 }]
+        set ys [lmap sink $cluster { lindex $sink 2 }]
+        set buffer [odb::dbInst_create $block $big_buffer "[$driver getName]_split_$index"]
+        set output [odb::dbNet_create $block "[$net getName]_split_$index"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach sink $cluster {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $output
+        }
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr split_buffers
+    }
 }
+puts "root fanout split by $split_buffers buffers"
 
+# Clock figures
+# Sinks are flip-flops and gate copies, each counted in the region whose tap it hangs from.
 proc rise_arrival {pin} {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -239,6 +339,51 @@ proc rise_arrival {pin} {
     }
     $paths finish
     return $latest
+}
+
+proc tree_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set found [concat $found [tree_sinks [[$inst findITerm X] getNet]]]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend found "[$inst getName]/CLK"
+            set found [concat $found [tree_sinks [[$inst findITerm GCLK] getNet]]]
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc clock_figures {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set figures [dict create]
+    set all {}
+    foreach {region net} $::tap_net_of {
+        set times [lmap name [tree_sinks $net] { rise_arrival [get_pins $name] }]
+        set times [lsearch -all -inline -not $times {}]
+        dict set figures $region [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        set all [concat $all $times]
+    }
+    set sram [lmap pin $::sram_pins { rise_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] }]
+    dict set figures mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict set figures max [tcl::mathfunc::max {*}$all]
+    dict set figures skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    dict set figures offset [expr {[dict get $figures mean] - [tcl::mathop::+ {*}$sram] / [llength $sram]}]
+    return $figures
+}
+
+proc print_figures {stage figures} {
+    puts [format "%s: mean %.3f, max %.3f, skew %.3f, SRAM offset %.3f ns" $stage [dict get $figures mean] \
+        [dict get $figures max] [dict get $figures skew] [dict get $figures offset]]
+    foreach region [dict keys $::tap_net_of] {
+        puts [format "  %-14s %.3f to %.3f ns" $region {*}[dict get $figures $region]]
+    }
 }
 
 # One buffer of the given master ahead of the input pin of inst, at its place
@@ -262,33 +407,144 @@ set ::sram_pins $sram_pins
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set figures [clock_figures]
-puts [format "tree: mean %.3f, max %.3f, skew %.3f, SRAM offset %.3f ns" {*}[dict values $figures]]
+print_figures "tree" $figures
 
-set gate_root {}
-foreach iterm [$center_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![string match clkbuf_regs* [$inst getName]]} { lappend gate_root $inst }
-}
-if {[llength $gate_root] != 1} { error "expected one gate tree below the center tap, found [llength $gate_root]" }
-set index 0
-while {$index < 8} {
-    set buffer [delay_before $gate_root $big_buffer clk_dsp_gate_delay_$index]
-    set trial [clock_figures]
-    if {[dict get $trial skew] >= [dict get $figures skew]} {
-        set input [[$buffer findITerm A] getNet]
-        set output [[$buffer findITerm X] getNet]
-        [$gate_root findITerm A] disconnect
-        [$gate_root findITerm A] connect $input
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        break
+# Balance by delay buffers
+# Every figure is at the slow corner, from placement estimates. A gate's flip-flops come one gate and one leaf buffer
+# after its clock pin, and both count in the skew, so the free flip-flops of a region should fall between the two.
+# The builder gives the gates subtrees of their own, shallower than the flip-flops', so those subtrees are delayed
+# first. Then whole regions are delayed at the head of their arms until their ranges line up.
+set unit 0.10
+
+proc subtree_kinds {inst} {
+    global kinds_of
+    if {[dict exists $kinds_of $inst]} { return [dict get $kinds_of $inst] }
+    set kinds {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set kinds [concat $kinds [subtree_kinds $sink]]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend kinds gate
+        } else {
+            lappend kinds flop
+        }
     }
-    set figures $trial
-    set gate_root $buffer
-    incr index
+    set kinds [lsort -unique $kinds]
+    dict set kinds_of $inst $kinds
+    return $kinds
 }
-puts [format "gate tree: %d delay buffers, skew %.3f ns" $index [dict get $figures skew]]
 
+# Roots of the subtrees that hold only gates, below one net
+proc gate_roots {net} {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set kinds [subtree_kinds $inst]
+        if {$kinds eq "gate"} {
+            lappend roots $inst
+        } elseif {"gate" in $kinds} {
+            set roots [concat $roots [gate_roots [[$inst findITerm X] getNet]]]
+        }
+    }
+    return $roots
+}
+
+# Arrivals below a net, split into those below the given subtree roots and the rest
+proc split_arrivals {net roots} {
+    set below [dict create]
+    foreach root $roots {
+        foreach name [tree_sinks [[$root findITerm X] getNet]] { dict set below $name 1 }
+    }
+    set moved {}
+    set fixed {}
+    foreach name [tree_sinks $net] {
+        set time [rise_arrival [get_pins $name]]
+        if {$time eq ""} continue
+        if {[dict exists $below $name]} { lappend moved $time } else { lappend fixed $time }
+    }
+    return [list $moved $fixed]
+}
+
+proc range_with_shift {fixed moved shift} {
+    set values [concat $fixed [lmap time $moved { expr {$time + $shift} }]]
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set kinds_of [dict create]
+set gate_delays 0
+foreach {region net} $::tap_net_of {
+    set roots [gate_roots $net]
+    if {![llength $roots]} continue
+    lassign [split_arrivals $net $roots] moved fixed
+    set best 0
+    for {set count 1} {$count <= 4} {incr count} {
+        if {[range_with_shift $fixed $moved [expr {$count * $unit}]] < [range_with_shift $fixed $moved [expr {$best * $unit}]]} {
+            set best $count
+        }
+    }
+    foreach root $roots {
+        set head $root
+        for {set count 0} {$count < $best} {incr count} {
+            set head [delay_before $head $big_buffer clk_dsp_gate_delay_$gate_delays]
+            incr gate_delays
+        }
+    }
+    puts [format "%s: %d gate subtrees, %d delay buffers each" $region [llength $roots] $best]
+}
+set figures [clock_figures]
+print_figures "gate subtrees delayed" $figures
+
+# Region ranges lined up
+# Each region may take up to four buffers at the head of its arm. The choice that gives the smallest skew wins, and
+# of equals the one with the earliest latest arrival.
+proc region_shifts {figures unit} {
+    set regions [dict keys $::tap_net_of]
+    set best ""
+    set combinations [expr {5 ** [llength $regions]}]
+    for {set code 0} {$code < $combinations} {incr code} {
+        set shifts {}
+        set rest $code
+        set low 1e9
+        set high -1e9
+        foreach region $regions {
+            set shift [expr {$rest % 5}]
+            set rest [expr {$rest / 5}]
+            lappend shifts $shift
+            lassign [dict get $figures $region] first last
+            set low [expr {min($low, $first + $shift * $unit)}]
+            set high [expr {max($high, $last + $shift * $unit)}]
+        }
+        set score [list [format %.3f [expr {$high - $low}]] $high]
+        if {$best eq "" || [lindex $score 0] < [lindex $best 0] || \
+            ([lindex $score 0] == [lindex $best 0] && $high < [lindex $best 1])} {
+            set best [concat $score [list $shifts]]
+        }
+    }
+    return [lindex $best 2]
+}
+
+set shifts [region_shifts $figures $unit]
+set region_delays 0
+foreach region [dict keys $::tap_net_of] shift $shifts {
+    set head [dict get $arm_heads $region]
+    for {set count 0} {$count < $shift} {incr count} {
+        set head [delay_before $head $big_buffer clk_dsp_region_delay_$region_delays]
+        incr region_delays
+    }
+    dict set arm_heads $region $head
+}
+puts "region delay buffers: [join $shifts {, }]"
+set figures [clock_figures]
+print_figures "regions lined up" $figures
+
+# SRAM offset
+# Buffers go at the head of the SRAM branch when it is early, or on the trunk just after the branch leaves when it
+# is late.
 set sram_head [$block findInst clk_dsp_sram_0]
 set trunk_head [$block findInst clk_dsp_trunk_1]
 set index 0
@@ -304,7 +560,7 @@ while {$index < 8} {
     set figures [clock_figures]
     incr index
 }
-puts [format "balanced: mean %.3f, max %.3f, skew %.3f, SRAM offset %.3f ns" {*}[dict values $figures]]
+print_figures "balanced" $figures
 
 # Legal places for the tree
 detailed_placement

@@ -35,7 +35,12 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
+if {$routed && [info exists ::env(CLOCK_SPEF)]} {
+    # Sign-off's own extraction, when the caller has one for this database
+    if {![file exists $::env(CLOCK_SPEF)]} { error "no SPEF at $::env(CLOCK_SPEF)" }
+    read_spef $::env(CLOCK_SPEF)
+    set source "sign-off's extraction, [file tail $::env(CLOCK_SPEF)]"
+} elseif {$routed} {
     # The extraction reaches the timer only through a SPEF.
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
