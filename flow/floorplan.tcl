@@ -24,7 +24,9 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 source flow/macros.tcl
-cut_rows
+# Rows stop 4 um short of a macro's side. At the usual 2 um, a cell at the end of the row just below a bank's corner
+# left 1.8 um of p-well to the macro's n-well, which the kit's NW.b1 rule refuses.
+cut_rows -halo_width_x 4
 source flow/pins.tcl
 
 # Scan flops
