@@ -26,7 +26,7 @@ function:
 signoff: final views
 	status=0; \
 	signoff run signoff/tlde.toml --out build/signoff/tlde || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \

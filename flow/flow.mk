@@ -81,7 +81,7 @@ clean-flow:
 # Clock tree, routing and final views
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl $(TLDE_ROOT)/flow/rc.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl $(TLDE_ROOT)/flow/rc.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_3_repair.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
@@ -108,7 +108,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
 # Fill, final database, DEF and netlist
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_repair.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
@@ -135,5 +135,7 @@ $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.gds
 # clk_dsp insertion delay, skew and SRAM offsets on a database with the tree (CLOCK_DB, the final one by default)
 clock-report: $(CLOCK_DB)
 	mkdir -p $(FLOW_BUILD)/reports
-	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    -log $(FLOW_BUILD)/reports/clock_report.log scripts/clock_report.tcl
+
+include $(TLDE_ROOT)/flow/repair.mk

@@ -1,0 +1,243 @@
+# Repair stage on the detailed-routed database, timed with sign-off's parasitics
+
+# Design and libraries
+read_db $::env(FLOW_BUILD)/5_route.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc constraints/tlde_func.sdc
+source flow/rc.tcl
+set banned_cells {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set_dont_use $banned_cells
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+proc report_slack {stage} {
+    puts [format "%s: slow setup WNS %.3f ns, TNS %.3f ns, %d endpoints; fast hold WNS %.3f ns" $stage \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::endpoint_violation_count max] [sta::worst_slack -min -corner fast]]
+}
+
+proc count_violators {} {
+    set counts {}
+    foreach check {slew capacitance fanout} {
+        lappend counts [sta::max_${check}_violation_count]
+    }
+    return $counts
+}
+
+# Routing settings of the route stage
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# Sign-off parasitics
+# Placement estimates are made first, so that the resizer has a source for the nets it changes. Every routed net then
+# takes sign-off's extraction, which reads about 12% more wire capacitance at the slow corner than ours.
+# Global-route estimates can't be used here, because the stored guides of some nets no longer reach every pin after
+# detailed routing (RSZ-0074).
+estimate_parasitics -placement
+set parasitics $::env(REPAIR_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/repair_setup_slow_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical_before.rpt
+report_slack "routed"
+
+# Snapshot of cells and connections
+# Nets whose pins change or move lose their wires before rerouting, so the snapshot is taken ahead of any repair.
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { $iterm getName }]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set nets_before [$net getName] [net_pins $net] }
+}
+
+# Incremental global route
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+unset_dont_touch $clock_gates
+global_route -start_incremental
+
+# Buffers at macro inputs
+# A macro input wired along the pin edge from a register further down the channel reaches the SRAM's 0.595 ns pin
+# limit (0.38 ns at the fast corner) long before a cell limit, and a buffer that repair_design puts somewhere on the
+# net doesn't shorten the last stretch. Each such pin gets a buf_2 12 um out from the pin, just past the 10 um keep-out.
+# The threshold is the extracted slow-corner slew, set low enough to cover the fast corner's limit too.
+set macro_slew_threshold 0.40
+set macro_buffer_offset 12.0
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    set bottom [ord::dbu_to_microns [$outline yMin]]
+    set top [ord::dbu_to_microns [$outline yMax]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {[get_property $pin slew_max] <= $macro_slew_threshold} continue
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        if {$y - $bottom < $top - $y} {
+            set y [expr {$bottom - $macro_buffer_offset}]
+        } else {
+            set y [expr {$top + $macro_buffer_offset}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
+            -buffer_name macro_input_$macro_buffers -net_name macro_input_net_$macro_buffers
+        incr macro_buffers
+    }
+}
+puts "macro input buffers: $macro_buffers"
+
+# Electrical and setup repair
+set start [clock seconds]
+repair_design
+puts "repair_design: [expr {[clock seconds] - $start}] s, slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
+
+# Drivers of detoured nets
+# repair_design buffers by estimated wire length, so a net that the router took round a macro or a crowded area keeps
+# its miss (an o21ai_1 with 4 ns of slew into the profile banks). Each driver still over a slew or capacitance limit
+# gets a buf_8 at its own place to drive the routed wire.
+report_check_types -max_slew -max_capacitance -violators > $reports/repair_electrical_design.rpt
+set drivers [dict create]
+set stream [open $reports/repair_electrical_design.rpt]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { dict set drivers [get_full_name $net] [list $net $inst] }
+    }
+}
+close $stream
+set index 0
+foreach {name entry} $drivers {
+    lassign $entry net inst
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name repair_drive_$index -net_name repair_drive_net_$index
+    incr index
+}
+puts "drive buffers: $index; slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
+
+# Setup repair
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+puts "setup repair: [expr {[clock seconds] - $start}] s"
+
+# Hold repair in func
+# A margin of 0.03 ns left nothing at sign-off, because repaired nets are timed here from placement estimates.
+set start [clock seconds]
+repair_timing -hold -hold_margin 0.08
+report_slack "func repair"
+
+# Hold repair in shift
+# The shift constraints are read over the functional ones. Redefining the clocks drops the clock-to-clock exceptions,
+# but the case analysis on the scan pins and the reset ports' hold exceptions stay and are removed by hand.
+# sta::network_changed_non_sdc is never called here, because it drops the annotated parasitics.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+unset_path_exceptions -hold -from [get_ports {rst_dsp_n rst_cfg_n}]
+read_sdc constraints/tlde_shift.sdc
+puts [format "shift: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]
+repair_timing -hold -hold_margin 0.08
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/repair_hold_shift.rpt
+puts [format "shift repair: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
+read_sdc constraints/tlde_func.sdc
+puts "hold repair: [expr {[clock seconds] - $start}] s"
+report_slack "func again"
+
+# Detailed placement of new and resized cells
+# Every cell that kept its master and place is locked, so only repair cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of changed nets
+# A net loses its wire when it is new, its pin list changed, or one of its cells was added, moved or resized.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} { dict set changed_cells $name 1 }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$changed} break
+        set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "cells added, moved or resized: [dict size $changed_cells]; nets to reroute: $rerouted"
+
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
+global_connect
+set_dont_touch $clock_gates
+foreach cell $banned_cells {
+    set count [llength [get_cells -quiet -hierarchical -filter "ref_name == $cell" *]]
+    if {$count} { error "$count instances of the banned $cell" }
+}
+
+# Detailed route
+set start [clock seconds]
+detailed_route -output_drc $reports/repair_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+write_db $::env(FLOW_BUILD)/5_3_repair_route.odb
+
+# Antennas
+# Rerouted long nets can break a ratio again. Each round adds diodes and routes their nets once more.
+set round 0
+while {[check_antennas -report_file $reports/repair_antenna_$round.rpt] && $round < 2} {
+    incr round
+    repair_antennas -iterations 5 -ratio_margin 10
+    global_connect
+    detailed_route -output_drc $reports/repair_route_drc_$round.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/repair_antenna.rpt]
+global_connect
+write_db $::env(FLOW_BUILD)/5_3_repair.odb.tmp
+set drc_report [expr {$round ? "$reports/repair_route_drc_$round.rpt" : "$reports/repair_route_drc.rpt"}]
+set stream [open $drc_report]
+set drc_count [regexp -all {violation type} [read $stream]]
+close $stream
+
+# Results
+# Nets that the repair made or changed are timed from placement estimates here, the rest from sign-off's extraction.
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/repair_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/repair_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical.rpt
+puts [format "repair: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns; slew, cap, fanout violators %s;\
+    antenna nets %d after %d antenna rounds; routing DRC %d" [sta::worst_slack -max -corner slow] \
+    [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast] [join [count_violators] ", "] \
+    $antenna_nets $round $drc_count]
+
+file rename -force $::env(FLOW_BUILD)/5_3_repair.odb.tmp $::env(FLOW_BUILD)/5_3_repair.odb
