@@ -137,6 +137,28 @@ set start [clock seconds]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 puts "setup repair: [expr {[clock seconds] - $start}] s"
 
+# Buffers at the scan inputs
+# Each scan input meets its chain's AND gate right at the pin, and once repair has taken the buffers off those nets
+# sign-off finds the ports driving logic directly. Each gets a buf_4 beside its pin, ahead of hold repair.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match {scan_in\[*} [$bterm getName]] || $net eq "NULL"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock] && ![string match sg13g2_buf_* [$master getName]]} { set direct 1 }
+    }
+    if {!$direct} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list $x $y] -buffer_name port_input_$port_buffers -net_name port_input_net_$port_buffers
+    incr port_buffers
+}
+puts "input port buffers: $port_buffers"
+
 # Hold repair in func
 # A margin of 0.03 ns left nothing at sign-off, because repaired nets are timed here from placement estimates.
 set start [clock seconds]
