@@ -77,20 +77,19 @@ First review
      - high
      - All 12 SRAM clock pins on one branch taken before the center tap, 1.1 to 1.4 ns early at the
        slow corner and matched within 100 ps.
-     - Clock report after the tree, placement estimate: the 12 pins 1.175 to 1.205 ns ahead of the
-       flop mean, spread 0.030 ns (1.170 to 1.210 ns, 0.040 ns with the current tree stage).
-       Signoff hold slack on the SRAM inputs at both corners follows on the routed database.
+     - Clock report on the routed database of r13 with sign-off's slow extraction: the 12 pins
+       1.258 to 1.294 ns ahead of the flop mean, spread 0.036 ns. Sign-off's hold check on the SRAM
+       inputs passes at both corners on that database.
    * - R8
      - The clock structure costs 2.6 to 2.9 ns at the slow corner, over the 2.7 ns limit, and more
        after the ECO.
      - high
      - Six regional taps, clock gates just above the leaves, a stage budget of 2.37 ns and a frozen
-       aim of 2.4 ns. As built, the stock builder replaces the regional taps, and the gates are
-       cloned down to the leaves (Specification, Clock tree).
-     - Clock report after the tree, placement estimate: maximum 2.602 ns, mean 2.298 ns, skew
-       0.546 ns. The current tree stage gives 2.765 ns, over the limit, and neither leaves the ECO's
-       10%, so this stays open. Routed figures (signoff ``clock_latency_ns`` and ``clock_skew_ns``,
-       frozen and ECO) follow.
+       aim of 2.4 ns. As built, the H-tree reaches the six taps, the builder makes the leaf levels
+       below them, and the gates are cloned down to the leaves (Specification, Clock tree).
+     - Clock report on the routed database of r13 with sign-off's slow extraction: maximum
+       2.645 ns, mean 2.371 ns, skew 0.560 ns, and sign-off's clock checks pass. The limits are met
+       but the aim of 2.4 ns is not, so the ECO's 10% of wire load does not fit and this stays open.
    * - R9
      - Banned cells in the frozen design (450 to 580 sg13g2_mux4_1 and small delay cells for hold)
        use up the ECO's 8% change budget before the wire-load repair.

@@ -727,12 +727,12 @@ The limit is 2.7 ns of insertion delay and 0.6 ns of skew over all clk_dsp flops
 The frozen design aims at 2.4 ns and 0.35 ns, so that the 10% of wire capacitance that the ECO
 adds cannot take the insertion delay over the limit.
 
-The tree as built (``flow/cts.tcl``) keeps the trunk and the gates at the leaves, but the stock
-builder takes the place of the H-tree and the regional taps:
+The tree as built (``flow/cts.tcl``) follows the plan down to the regional taps. Below each tap
+OpenROAD's clock tree synthesis builds the leaf levels:
 
 1. Trunk. An input buffer and a chain of sg13g2_buf_16, one about every 600 um, run east along the
    south edge and then north up the middle column to the center tap, which is placed at the mean
-   position of the sinks (1,215, 839 um, after 4 trunk buffers).
+   position of the sinks (1,216, 831 um, after 4 trunk buffers).
 2. Early SRAM branch. The 12 SRAM clock pins are taken off the net before the tree is built, so
    the builder neither balances nor clusters them. Their branch leaves the trunk right after the
    input buffer and follows it with a buf_16 about every 1,000 um to a split point in the middle
@@ -741,65 +741,78 @@ builder takes the place of the H-tree and the regional taps:
 3. Gates cloned down to the leaves. A gate that drives a whole register bank sits high in the tree,
    and its clock pin then arrives up to 0.9 ns before the flops. So each clk_dsp gate is cloned
    until every copy serves one cluster of at most 8 flops, and each copy drives its cluster through
-   one sg13g2_buf_4, because the gate alone gives 1.3 ns of slew. The 65 clk_dsp gates of the RTL
-   become 340.
-4. Stock builder below the center tap. OpenROAD's clock tree synthesis builds the rest from the
-   center tap with sg13g2_buf_4, buf_8 and buf_16, in leaf clusters of 8 sinks within 60 um, since
-   the kit's fanout limit of 8 binds clock nets too. It also builds the clk_cfg tree.
-5. Balance buffers. The builder gives the gates a tree of their own, some levels shallower than the
-   flops' tree. Buffers go ahead of that tree's root while the skew over flops and gates falls.
-   Then the SRAM offset is brought into 1.15 to 1.3 ns, with buffers at the head of the SRAM branch
-   when it is too early, or on the trunk just after the branch leaves when it is too late.
+   one sg13g2_buf_8, because the gate alone gives 1.3 ns of slew and a buf_4 left the clock pins
+   over the 150 ps slew limit at the typical corner. The 65 clk_dsp gates of the RTL become 340.
+4. H-tree to six regional taps. From the center tap an arm of buf_16 (one about every 500 um) runs
+   to each region's tap. The regions are cut at the macro stacks: the logic below the store stack
+   (lower west), the store channels (west channels), the bank channels (east channels), the logic
+   below the bank stack (lower east), and the middle column split at the median height of its
+   sinks (middle south and middle north). A tap sits at the mean position of its sinks, except
+   that a channel region's tap stands at the stack's edge, level between its two channels, and
+   drives one buf_16 at each channel's mouth. One builder tree over both channels and the macro
+   between them came out 0.58 ns wide.
+5. Builder below the taps. The builder makes leaf clusters of at most 8 sinks within 60 um, since
+   the kit's fanout limit of 8 binds clock nets too, from sg13g2_buf_4, buf_8 and buf_16. It also
+   builds the clk_cfg tree. Where it leaves a root driving 16 or 32 buffers, each group of up to
+   8 of them gets a buf_16 of its own (12 buffers in the current build).
+6. Balance buffers. A gated flop comes one gate and one leaf buffer after its gate's clock pin,
+   about 0.33 ns, and both pins count in the skew. So the free flops of a region should fall
+   between the two. The builder puts the gates on subtrees of their own, and the stage delays those
+   subtrees where that narrows the region (none in the current build). Then whole regions are
+   delayed at the head of their arms until their ranges line up (one buf_16 each on the middle
+   south and middle north arms), and the SRAM offset is brought into 1.15 to 1.3 ns, with buffers
+   at the head of the SRAM branch when it is too early, or on the trunk just after the branch
+   leaves when it is too late (four buffers here).
 
 Clock nets are routed on Metal3 to Metal5, and before routing they are estimated with the mean wire
-resistance and capacitance of Metal3 and Metal4, which came closest to the arrivals after global
-routing. The clock report (``scripts/clock_report.tcl``, ``make clock-report``) measures the tree at
-the slow corner on 7,118 flops and 340 clock gates. Two builds of the tree stage have been measured,
-both from placement estimates:
+resistance and capacitance of Metal3 and Metal4. That estimate reads the tree about 0.3 ns slower
+than the routed database does. The clock report (``scripts/clock_report.tcl``, ``make
+clock-report``) measures the tree at the slow corner on 7,118 flops and 340 clock gates, with
+sign-off's extraction on a routed database:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 17 17
 
-   * - clk_dsp, slow corner
+   * - clk_dsp, slow corner, routed
      - plan
      - limit
-     - earlier tree stage
-     - current ``flow/cts.tcl``
+     - stock tree below the center tap (r12)
+     - six-tap tree (r13)
    * - insertion delay, max (ns)
      - 2.37, aim 2.4
      - 2.7
-     - 2.602
-     - 2.765
+     - 2.605
+     - 2.645
    * - insertion delay, mean (ns)
      -
      -
-     - 2.298
-     - 2.526
+     - 2.299
+     - 2.371
    * - skew (ns)
      - 0.35
      - 0.6
-     - 0.546
-     - 0.541
+     - 0.706
+     - 0.560
    * - SRAM pins ahead of the flop mean (ns)
      - 1.1 to 1.4
      -
-     - 1.175 to 1.205
-     - 1.170 to 1.210
+     - 1.119 to 1.182
+     - 1.258 to 1.294
    * - SRAM pin spread (ns)
      - 0.1
      -
-     - 0.030
-     - 0.040
+     - 0.063
+     - 0.036
 
-In the current build the stock tree came out at a mean of 2.253 ns, a maximum of 2.494 ns and a skew
-of 0.759 ns, with the SRAM pins only 0.889 ns ahead. Three buffers ahead of the gate tree brought the
-skew to 0.542 ns, and the trunk buffers that then raised the SRAM offset to 1.186 ns delayed every
-flop by the same 0.3 ns, which puts the maximum over the limit. The earlier build met both limits,
-but it too leaves no room for the ECO (2.602 ns plus 10% is 2.86 ns). The insertion delay is
-therefore an open item until the routed figures, which signoff measures on the routed database
-(``clock_latency_ns`` and ``clock_skew_ns``), frozen and ECO. clk_cfg has about 140 sinks in the
-middle south and uses the stock tree.
+Both limits are met, and sign-off's own clock checks pass on r13. The aim of 2.4 ns is not: the
+maximum leaves 0.055 ns below the limit, not the 10% that the ECO's wire load may add.
+
+The SRAM branch sets the insertion delay. Its pins are 2,000 to 3,000 um of wire from the clock
+pin, so they are reached no earlier than about 1.4 ns at the slow corner by the placement estimate,
+and the register mean must then stand 1.1 ns later. The trunk buffers that set the offset delay
+every flop by the same amount. clk_cfg has about 140 sinks in the middle south and uses the
+builder's tree.
 
 SRAM clock branch
 -----------------
@@ -820,9 +833,9 @@ branch, which must reach them 1.1 to 1.4 ns before the register mean at the slow
 
 The write path into the macros loses the same offset and still has about 6.7 ns for a register, a
 short wire and the macro's setup. These pins are left out of the skew figure and are reported on their
-own, with the offsets in the table above. After the tree stage's hold repair the worst hold slack of
-the whole design at the fast corner is 0.014 ns (placement estimate). The hold and setup slack on the
-SRAM pins are to be measured by signoff at both corners on the routed database.
+own, with the offsets in the table above. On the repaired routed database (run r14) sign-off
+finds no hold or setup miss on any SRAM pin at any corner, and the worst hold slack of the whole
+design is 0.077 ns at the fast corner.
 
 Power grid
 ==========
@@ -844,8 +857,8 @@ chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). With
 net and 16 straps that gives 512 feed points per net, which ``scripts/power_sources.tcl`` reads from
 the grid into ``signoff/power_sources.toml``. The power estimate from the plan is about 60 mW, or
 50 mA per rail, about 0.1 mA per feed point, so most of the drop is in the rails and via stacks
-between feed points. The drop is to be measured by signoff (static IR with the workload's activity)
-and has not been run yet.
+between feed points. Sign-off's static analysis with the workload's activity gave 52.9 mW and a
+drop of 0.146% (1.7 mV) on the routed current netlist (run r12).
 
 Timing inside the block
 =======================
@@ -876,8 +889,16 @@ changes in TxID check and Schedule and throughput cut that to 0.072 ns on one en
    * - after the tree and its repair, placement estimate
      - +0.125
      - tree stage, no run record yet
+   * - routed, repair at global route only, sign-off's extraction
+     - -0.816
+     - run r13
+   * - routed and repaired with sign-off's parasitics
+     - -0.031
+     - run r14
 
-Slack at each corner on the routed database is to be measured by signoff.
+The last miss is one path from the inverse transform's mode register into a bank write-data
+register. The routed database is repaired by a stage of its own (``flow/repair.tcl``), which
+starts from sign-off's extraction, so that what it repairs is what sign-off will judge.
 
 Late kit update
 ===============

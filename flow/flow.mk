@@ -95,7 +95,7 @@ GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
-final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final.png
+final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/final.png $(FLOW_BUILD)/reports/final_units.png
 
 # Clock tree and timing repair after it
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_place.odb
@@ -131,6 +131,10 @@ $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) -c "import sys, klayout.lay as lay; view = lay.LayoutView(); view.load_layout(sys.argv[1]); \
 	    view.load_layer_props(sys.argv[2]); view.max_hier(); view.zoom_fit(); view.save_image(sys.argv[3], 1600, 1080)" \
 	    $< $(PLATFORM_DIR)/sg13g2.lyp $@
+
+# Picture of the final database with cells colored by unit, as runs/ shows it
+$(FLOW_BUILD)/reports/final_units.png: $(FLOW_BUILD)/6_final.odb $(TLDE_ROOT)/flow/final_picture.tcl $(TLDE_ROOT)/flow/picture.py
+	$(OPENROAD) -log $(FLOW_BUILD)/reports/final_picture.log flow/final_picture.tcl
 
 # clk_dsp insertion delay, skew and SRAM offsets on a database with the tree (CLOCK_DB, the final one by default)
 clock-report: $(CLOCK_DB)

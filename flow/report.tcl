@@ -29,21 +29,7 @@ check_placement -verbose -report_file_name $reports/check_placement.rpt
 # Layout picture
 # save_image needs a display, so we dump die, core, macro, cell and pin boxes and let klayout draw them.
 set boxes $reports/place_boxes.txt
-set stream [open $boxes w]
-set block [ord::get_db_block]
-puts $stream "dbu [$block getDefUnits]"
-foreach {kind box} [list die [$block getDieArea] core [$block getCoreArea]] {
-    puts $stream "$kind tlde [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-foreach inst [$block getInsts] {
-    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "cell"}]
-    set box [$inst getBBox]
-    puts $stream "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    puts $stream "pin [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $stream
+source flow/boxes.tcl
+dump_boxes $boxes
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 exec $python flow/picture.py $boxes $reports/place.png >@ stdout 2>@ stderr

@@ -3,7 +3,7 @@ Runs
 
 One row per flow run that reached a stage. Figures are at the slow corner for setup
 and the fast corner for hold, with ideal clocks before the clock tree, from
-``flow/report.tcl``. Area is the standard-cell area. Banned cells are instances of
+``flow/report.tcl`` before routing and from sign-off after it. Area is the standard-cell area. Banned cells are instances of
 sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
 
 .. list-table::
@@ -118,3 +118,42 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 59.4%
      - 0
      - r11_placement_rc_corners.rst
+
+   * - r12, current netlist routed
+     - eac76da
+     - whole sign-off
+     - -0.443
+     - -14.0
+     - +0.019
+     - 0
+     - 1 (NW.b1)
+     - 1.08
+     - 60.5%
+     - 0
+     - r12_current_netlist_routed.rst
+
+   * - r13, six-tap clock tree
+     - d63f68d
+     - final, sign-off subset
+     - -0.816
+     - -7.53
+     - -0.011
+     - 0
+     - 0 router, deck not run
+     - not measured
+     - not measured
+     - 0
+     - r13_six_tap_tree.rst
+
+   * - r14, repair after routing
+     - 20c7f32
+     - final, sign-off subset
+     - -0.031
+     - -0.03
+     - +0.077
+     - 0
+     - 0 router, deck not run
+     - 1.08
+     - 60.6%
+     - 0
+     - r14_post_route_repair.rst

@@ -8,45 +8,44 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed tlde, cells colored by unit](runs/r09_final.png)
+![Routed and repaired tlde, cells colored by unit](runs/r14_final.png)
 
-**Status: not signed off.** The design has been taken from RTL to a routed database and GDS,
-and the whole `signoff` run has been made on it (runs/r10_first_signoff.rst). Timing,
-electrical limits, antennas and clock-pin slew still fail, utilization is over its target, and
-the ECO for the kit update has not started. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The current netlist has been routed and the whole `signoff` run made
+on it (runs/r12_current_netlist_routed.rst). Since then the flow builds the planned clock H-tree
+to six regional taps (runs/r13_six_tap_tree.rst) and repairs the routed database with sign-off's
+own parasitics (runs/r14_post_route_repair.rst). On that database setup misses by 0.031 ns on one
+endpoint, hold is met in both modes and the clock checks pass. Slew on store macro inputs,
+three capacitance limits, one antenna net, one DRC marker of r12, utilization and the TxID
+check's weakness stay open, each in `signoff/pending`. The ECO for the kit update has not started.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. One such change followed: the
 interpolator's step register now holds only its variable bits, because sign-off's rtl check found
-its constant bit without a reset (commit c8ffdbd). The rtl, equivalence, design and bench checks
-pass on it. The routed figures below come from the netlist before that change, and no layout of
-the changed netlist has been routed yet.
+its constant bit without a reset (commit c8ffdbd). The rtl check passes on it.
 
-Since the first sign-off run the flow's wire estimates scale capacitance as sign-off's
-extraction does (1.12 at the slow corner, 0.88 at the fast one, `flow/rc.tcl`), so that repair
-aims at sign-off's slack rather than one 0.6 ns more optimistic. The designed six-tap clock
-H-tree, a repair stage on the detailed-routed database with sign-off's parasitics, and a
-placement that keeps unrelated logic out of the macro channels are not in the flow yet.
+The flow's wire estimates scale capacitance as sign-off's extraction does (1.12 at the slow
+corner, 0.88 at the fast one, `flow/rc.tcl`). Our own clock report reads sign-off's slow SPEF on
+a routed database.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -1.291 ns, 354 endpoints (open) | sign-off, runs/r10 |
-| hold, fast corner | met | func met; shift -0.030 ns on scan_in[7] (open) | sign-off, runs/r10 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -0.031 ns, 1 endpoint (open) | sign-off, runs/r14 |
+| hold, fast corner | met | +0.077 ns in func and shift | sign-off, runs/r14 |
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload |
 | size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | runs/r03 |
-| utilization | 53% | 58.5% placed with scan, 60.4% final (open) | runs/r08, sign-off runs/r10 |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.564 ns max, routed | scripts/clock_report.tcl, runs/r09 |
-| clk_dsp skew | at most 0.6 ns | 0.585 ns, routed | scripts/clock_report.tcl, runs/r09 |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.193 to 1.236 ns | scripts/clock_report.tcl, runs/r09 |
-| static IR drop | 3% per rail | 0.154% (1.8 mV) at 53.0 mW | sign-off, runs/r10 |
+| utilization | 53% | 60.6% routed and repaired (open) | floorplan check, runs/r14 |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.643 ns max (aim missed) | scripts/clock_report.tcl, runs/r14 |
+| clk_dsp skew | at most 0.6 ns | 0.559 ns | scripts/clock_report.tcl, runs/r14 |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.258 to 1.304 ns, spread 0.046 ns | scripts/clock_report.tcl, runs/r14 |
+| static IR drop | 3% per rail | 0.146% (1.7 mV) at 52.9 mW | sign-off, runs/r12 |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,014 to 1,020 flops | runs/r08 |
 | group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
 | banned cells (kit update) | none | 0 | floorplan check |
-| DRC, LVS | clean | pass | sign-off, runs/r10 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, first run | sign-off, runs/r10 |
+| DRC, LVS | clean | DRC 1 marker (NW.b1, fix not yet measured), LVS pass | sign-off, runs/r12 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off, runs/r12 |
 
 ## Tools
 
@@ -65,7 +64,7 @@ tests need Python 3 with NumPy and pytest.
 | `make units` | unit testbenches of the four RTL groups |
 | `make bench` | the top-level testbench runs, as sign-off runs them |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each saved under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final` | the flow stages, each saved under `build/flow/` |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
