@@ -73,7 +73,9 @@ global_route -start_incremental
 # The threshold is the extracted slow-corner slew, set low enough to cover the fast corner's limit too.
 set macro_slew_threshold 0.40
 set macro_buffer_offset 12.0
-set macro_buffers 0
+# Every pin is judged before any buffer goes in. A buffer changes its net, which then loses the extracted values, so a
+# second macro pin on the same net would read short and be skipped.
+set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set outline [$inst getBBox]
@@ -91,10 +93,15 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {$top + $macro_buffer_offset}]
         }
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
-            -buffer_name macro_input_$macro_buffers -net_name macro_input_net_$macro_buffers
-        incr macro_buffers
+        lappend macro_pins [list $pin $x $y]
     }
+}
+set macro_buffers 0
+foreach entry $macro_pins {
+    lassign $entry pin x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
+        -buffer_name macro_input_$macro_buffers -net_name macro_input_net_$macro_buffers
+    incr macro_buffers
 }
 puts "macro input buffers: $macro_buffers"
 
