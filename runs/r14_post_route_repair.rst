@@ -76,6 +76,7 @@ chain's AND gate at the pin, once repair had taken the buffer off the net. The s
 buffer at each scan input ahead of hold repair (commit 6fe838d). That change and the floorplan fix
 of r12 are not in this database. It still holds the NW.b1 cell of r12 at the bank corner.
 
-On this database our floorplan check passed every item except utilization (60.6%, listed), and
-the clock report passed. Not run here: the rest of sign-off (DRC, LVS, bench and the rest) and the
-four-state run.
+On this database our floorplan check passed every item except utilization (60.6%, listed), the
+clock report passed, and the scan shift simulation passed through all 8 chains (135 and 1,016 to
+1,018 flops, 4,096 bits). The four-state run (on the RTL) passed at the same commit. Not run here:
+the rest of sign-off (DRC, LVS, bench and the rest).
