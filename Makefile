@@ -22,10 +22,11 @@ function:
 
 # Whole sign-off
 # Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the
-# final database. It takes hours, so CI runs only its function checks and the flow to placement.
+# final database. It takes hours, so CI runs only its function checks and the flow to placement. The run writes its
+# figures to runs/signoff.csv, which is committed after a run that moved them.
 signoff: final views
 	status=0; \
-	signoff run signoff/tlde.toml --out build/signoff/tlde || status=1; \
+	signoff run signoff/tlde.toml --record --out build/signoff/tlde || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \

@@ -88,8 +88,9 @@ First review
        aim of 2.4 ns. As built, the H-tree reaches the six taps, the builder makes the leaf levels
        below them, and the gates are cloned down to the leaves (Specification, Clock tree).
      - Clock report on the routed database of r13 with sign-off's slow extraction: maximum
-       2.645 ns, mean 2.371 ns, skew 0.560 ns, and sign-off's clock checks pass. The limits are met
-       but the aim of 2.4 ns is not, so the ECO's 10% of wire load does not fit and this stays open.
+       2.645 ns, mean 2.371 ns, skew 0.560 ns, and sign-off's clock checks pass. The whole run from
+       a clean checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit. The aim of 2.4 ns is
+       missed in both, so the ECO's 10% of wire load does not fit and this stays open.
    * - R9
      - Banned cells in the frozen design (450 to 580 sg13g2_mux4_1 and small delay cells for hold)
        use up the ECO's 8% change budget before the wire-load repair.

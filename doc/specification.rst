@@ -805,8 +805,13 @@ sign-off's extraction on a routed database:
      - 0.063
      - 0.036
 
-Both limits are met, and sign-off's own clock checks pass on r13. The aim of 2.4 ns is not: the
-maximum leaves 0.055 ns below the limit, not the 10% that the ECO's wire load may add.
+Both limits are met on r13, and sign-off's own clock checks pass. The aim of 2.4 ns is not: the
+maximum leaves 0.055 ns below the limit, not the 10% that the ECO's wire load may add. The whole
+run from a clean checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit. There the tree
+stage gave the middle south arm two alignment buffers instead of one, chosen from placement
+estimates, and that region alone spans 0.67 ns from its earliest gate clock pin to its latest
+gated flop. Aligning the regions on routed figures, and narrowing the spread between a gate's
+clock pin and its flops, are the open work.
 
 The SRAM branch sets the insertion delay. Its pins are 2,000 to 3,000 um of wire from the clock
 pin, so they are reached no earlier than about 1.4 ns at the slow corner by the placement estimate,
@@ -833,9 +838,9 @@ branch, which must reach them 1.1 to 1.4 ns before the register mean at the slow
 
 The write path into the macros loses the same offset and still has about 6.7 ns for a register, a
 short wire and the macro's setup. These pins are left out of the skew figure and are reported on their
-own, with the offsets in the table above. On the repaired routed database (run r14) sign-off
-finds no hold or setup miss on any SRAM pin at any corner, and the worst hold slack of the whole
-design is 0.077 ns at the fast corner.
+own, with the offsets in the table above. On the repaired routed databases (runs r14 and r15)
+sign-off finds no hold or setup miss on any SRAM pin at any corner, and the worst hold slack of
+the whole design is 0.077 ns at the fast corner.
 
 Power grid
 ==========
@@ -858,7 +863,8 @@ net and 16 straps that gives 512 feed points per net, which ``scripts/power_sour
 the grid into ``signoff/power_sources.toml``. The power estimate from the plan is about 60 mW, or
 50 mA per rail, about 0.1 mA per feed point, so most of the drop is in the rails and via stacks
 between feed points. Sign-off's static analysis with the workload's activity gave 52.9 mW and a
-drop of 0.146% (1.7 mV) on the routed current netlist (run r12).
+drop of 0.146% (1.7 mV) on the routed current netlist (run r12), and 54.3 mW and 0.092% (1.1 mV)
+in the whole run from a clean checkout (run r15).
 
 Timing inside the block
 =======================
@@ -895,9 +901,13 @@ changes in TxID check and Schedule and throughput cut that to 0.072 ns on one en
    * - routed and repaired with sign-off's parasitics
      - -0.031
      - run r14
+   * - the same flow from a clean checkout
+     - -0.323
+     - run r15
 
-The last miss is one path from the inverse transform's mode register into a bank write-data
-register. The routed database is repaired by a stage of its own (``flow/repair.tcl``), which
+In r14 the last miss was one path from the inverse transform's mode register into a bank
+write-data register. In r15, whose placement differs near the macros, 16 endpoints miss, from a
+peak list's power register into the list entries' confirmed flags. The routed database is repaired by a stage of its own (``flow/repair.tcl``), which
 starts from sign-off's extraction, so that what it repairs is what sign-off will judge.
 
 Late kit update

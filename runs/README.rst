@@ -157,3 +157,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 60.6%
      - 0
      - r14_post_route_repair.rst
+
+   * - r15, make signoff, clean checkout
+     - daf79f5
+     - whole sign-off
+     - -0.323
+     - -2.42
+     - +0.077
+     - 0
+     - 0
+     - 1.09
+     - 60.8%
+     - 0
+     - r15_clean_checkout_signoff.rst

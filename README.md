@@ -8,15 +8,16 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed and repaired tlde, cells colored by unit](runs/r14_final.png)
+![Routed and repaired tlde, cells colored by unit](runs/r15_final.png)
 
-**Status: not signed off.** The current netlist has been routed and the whole `signoff` run made
-on it (runs/r12_current_netlist_routed.rst). Since then the flow builds the planned clock H-tree
-to six regional taps (runs/r13_six_tap_tree.rst) and repairs the routed database with sign-off's
-own parasitics (runs/r14_post_route_repair.rst). On that database setup misses by 0.031 ns on one
-endpoint, hold is met in both modes and the clock checks pass. Slew on store macro inputs,
-three capacitance limits, one antenna net, one DRC marker of r12, utilization and the TxID
-check's weakness stay open, each in `signoff/pending`. The ECO for the kit update has not started.
+**Status: not signed off.** `make signoff` has been run from a clean checkout
+(runs/r15_clean_checkout_signoff.rst). The flow builds the planned clock H-tree to six regional
+taps and repairs the routed database with sign-off's own parasitics. In that run DRC, LVS,
+antennas, the function checks and sign-off's clock checks pass, and hold is met in both modes.
+Setup misses by 0.323 ns on 16 endpoints, 12 slew and 3 capacitance limits are broken, our own
+clock report finds 0.706 ns of skew against 0.6, and utilization (60.8% against 53%) and the
+TxID check's weakness stay open, each in `signoff/pending`. The ECO for the kit update has not
+started.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. One such change followed: the
@@ -31,21 +32,21 @@ a routed database.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -0.031 ns, 1 endpoint (open) | sign-off, runs/r14 |
-| hold, fast corner | met | +0.077 ns in func and shift | sign-off, runs/r14 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -0.323 ns, 16 endpoints (open) | sign-off, runs/r15 |
+| hold, fast corner | met | +0.077 ns in func and shift | sign-off, runs/r15 |
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload |
 | size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | runs/r03 |
-| utilization | 53% | 60.6% routed and repaired (open) | floorplan check, runs/r14 |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.643 ns max (aim missed) | scripts/clock_report.tcl, runs/r14 |
-| clk_dsp skew | at most 0.6 ns | 0.559 ns | scripts/clock_report.tcl, runs/r14 |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.258 to 1.304 ns, spread 0.046 ns | scripts/clock_report.tcl, runs/r14 |
-| static IR drop | 3% per rail | 0.146% (1.7 mV) at 52.9 mW | sign-off, runs/r12 |
+| utilization | 53% | 60.8% (open) | sign-off and floorplan check, runs/r15 |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.687 ns max (aim missed) | scripts/clock_report.tcl, runs/r15 |
+| clk_dsp skew | at most 0.6 ns | 0.706 ns (open; 0.559 in r14) | scripts/clock_report.tcl, runs/r15 |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.176 to 1.195 ns, spread 0.020 ns | scripts/clock_report.tcl, runs/r15 |
+| static IR drop | 3% per rail | 0.092% (1.1 mV) at 54.3 mW | sign-off, runs/r15 |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,014 to 1,020 flops | runs/r08 |
 | group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
 | banned cells (kit update) | none | 0 | floorplan check |
-| DRC, LVS | clean | DRC 1 marker (NW.b1, fix not yet measured), LVS pass | sign-off, runs/r12 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off, runs/r12 |
+| DRC, LVS | clean | pass | sign-off, runs/r15 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off, runs/r15 |
 
 ## Tools
 
