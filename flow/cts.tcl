@@ -8,9 +8,10 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/tlde_func.sdc
 source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
-# Clock nets are routed on Metal3 to Metal5. Their estimates take the mean of Metal3 and Metal4, which put the tree's
-# arrivals closest to those after global routing.
-corner_rc set_wire_rc {-clock -resistance 1.09e-3 -capacitance 1.75e-4}
+# Clock nets are routed on Metal3 to Metal5. Their estimates take what sign-off's extraction gave the routed trunk of
+# run r15 (0.57 ohm and 0.13 fF per um at the slow corner). The earlier mean of Metal3 and Metal4 read the tree up to
+# 0.4 ns slow, and more so on long arms, so regions lined up by it came apart once routed.
+corner_rc set_wire_rc {-clock -resistance 0.6e-3 -capacitance 1.2e-4}
 set banned_cells {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set_dont_use $banned_cells
 
@@ -168,10 +169,13 @@ puts [format "center tap at %.0f, %.0f um after %d trunk buffers" {*}$center [ll
 
 # Early SRAM branch
 # It leaves the trunk right after the input buffer and follows it with longer steps to a split point in the middle
-# column, level with the middle of the stacks, then sends one arm into each SRAM channel. The four arms are within
-# 100 um of each other, and a buf_8 in each channel drives its two or four clock pins.
+# column, level with the mean of the SRAM clock pins, then sends one arm into each SRAM channel. Each arm starts with
+# its own buf_16 at the split and ends in a buf_16 that drives the channel's two or four clock pins. One buffer at the
+# split driving all four arms (0.65 pF) gave 0.3 ns of slew and put the pins 1.35 ns late in run r15, which the
+# offset below then had to add to every flip-flop.
 set branch_net [[[$block findInst clk_dsp_trunk_0] findITerm X] getNet]
-set split [list [lindex $center 0] 1040.0]
+set sram_y [expr {[tcl::mathop::+ {*}[lmap iterm $sram_pins { lindex [$iterm getAvgXY] 2 }]] / [llength $sram_pins] / 1000.0}]
+set split [list [lindex $center 0] $sram_y]
 set split_net [buffer_chain $branch_net [path_points $entry $split $sram_step] clk_dsp_sram $big_buffer]
 set channels {}
 foreach iterm $sram_pins {
@@ -180,15 +184,14 @@ foreach iterm $sram_pins {
     set level [expr {$y < [um [lindex $split 1]] ? "low" : "high"}]
     dict lappend channels ${side}_$level [list $iterm $x $y]
 }
-set driver [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {channel pins} $channels {
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
     set target [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]]
-    set points [path_points $split $target $sram_step 1]
+    set points [concat [list $split] [path_points $split $target $sram_step 1]]
     set arm_net [buffer_chain $split_net [lrange $points 0 end-1] clk_dsp_sram_$channel $big_buffer]
-    set channel_net [buffer_chain $arm_net [lrange $points end end] clk_dsp_sram_${channel}_pins $driver]
+    set channel_net [buffer_chain $arm_net [lrange $points end end] clk_dsp_sram_${channel}_pins $big_buffer]
     foreach pin $pins { [lindex $pin 0] connect $channel_net }
     puts [format "SRAM channel %s: %d pins, arm of %d buffers" $channel [llength $pins] [llength $points]]
 }
@@ -544,7 +547,9 @@ print_figures "regions lined up" $figures
 
 # SRAM offset
 # Buffers go at the head of the SRAM branch when it is early, or on the trunk just after the branch leaves when it
-# is late.
+# is late. The lower bound is the specification's 1.1 ns, since routing puts the flip-flops 0.05 to 0.15 ns later
+# than these estimates and the SRAM branch's long wires about as estimated (run r15), so the routed offset lands
+# above it. Every buffer more adds 0.1 ns to the insertion delay.
 set sram_head [$block findInst clk_dsp_sram_0]
 set trunk_head [$block findInst clk_dsp_trunk_1]
 set index 0
@@ -552,7 +557,7 @@ while {$index < 8} {
     set offset [dict get $figures offset]
     if {$offset > 1.3} {
         set sram_head [delay_before $sram_head $big_buffer clk_dsp_sram_delay_$index]
-    } elseif {$offset < 1.15} {
+    } elseif {$offset < 1.1} {
         set trunk_head [delay_before $trunk_head $big_buffer clk_dsp_trunk_delay_$index]
     } else {
         break

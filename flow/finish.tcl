@@ -1,7 +1,7 @@
 # Final stage: fill, supplies, final database, DEF and netlist, then extracted timing at both corners
 
 # Design and libraries
-read_db $::env(FLOW_BUILD)/5_3_repair.odb
+read_db $::env(FLOW_BUILD)/5_4_repair.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }

@@ -12,8 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 remove_buffers
 
 # Die and core
-# The core is 2,381 x 1,587 um (3:2). Its margins of 10.08 and 11.34 um put its corner on the site grid.
-initialize_floorplan -site CoreSite -die_area {0 0 2401.16 1609.68} -core_area {10.08 11.34 2391.08 1598.34}
+# The core is 2,550.72 x 1,700.4 um (3:2), sized in the specification for 53% utilization at the routed size. Its
+# margins of 10.08 and 11.34 um put its corner on the site grid.
+initialize_floorplan -site CoreSite -die_area {0 0 2570.88 1723.08} -core_area {10.08 11.34 2560.80 1711.74}
 
 # Tracks
 # Metal1 to Metal5 use the cells' own grid (0.48 um across, 0.42 um up). The platform's tracks miss it.

@@ -81,7 +81,7 @@ clean-flow:
 # Clock tree, routing and final views
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl $(TLDE_ROOT)/flow/rc.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl $(TLDE_ROOT)/flow/rc.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/5_3_repair.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_4_repair.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
@@ -108,7 +108,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
 # Fill, final database, DEF and netlist
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_repair.odb
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_4_repair.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 

@@ -40,10 +40,10 @@ if {[llength $store] != 4} { error "expected 4 pilot store macros, found [llengt
 set store_width 784.48
 set store_height 191.34
 set store_rows {
-    3 1395.66 R0
-    2 1084.32 MX
-    1  882.98 R0
-    0  571.64 MX
+    3 1509.06 R0
+    2 1197.72 MX
+    1  996.38 R0
+    0  685.04 MX
 }
 foreach {slot y orient} $store_rows {
     place_at [lindex $store $slot] 0 $y $orient
@@ -55,19 +55,19 @@ foreach {slot y orient} $store_rows {
     keep_out $store_width $y [expr {$store_width + 20}] [expr {$y + $store_height}]
 }
 # The 10 um gap between the backs of slots 2 and 1 is too narrow for useful logic.
-keep_out 0 1074.32 $store_width 1084.32
+keep_out 0 1187.72 $store_width 1197.72
 
 # Profile bank stack
 # 2P macros are 685.49 x 219.77 um, pins on the bottom edge as well. Each group's odd and even banks face one 130 um
 # channel, and the groups sit back to back 10 um apart.
-set bank_x 1695.51
+set bank_x 1865.23
 set bank_width 685.49
 set bank_height 219.77
 set bank_rows {
-    g1_p1 1367.23 R0
-    g1_p0 1017.46 MX
-    g2_p1  787.69 R0
-    g2_p0  437.92 MX
+    g1_p1 1480.63 R0
+    g1_p0 1130.86 MX
+    g2_p1  901.09 R0
+    g2_p0  551.32 MX
 }
 foreach {name y orient} $bank_rows {
     set matches [lsearch -all -inline -regexp [lmap inst [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist] { $inst getName }] "bank_${name}(\\.|/|$)"]
@@ -81,4 +81,4 @@ foreach {name y orient} $bank_rows {
     keep_out [expr {$bank_x - 20}] $y $bank_x [expr {$y + $bank_height}]
 }
 # The 10 um gap between the two groups' backs
-keep_out $bank_x 1007.46 [expr {$bank_x + $bank_width}] 1017.46
+keep_out $bank_x 1120.86 [expr {$bank_x + $bank_width}] 1130.86

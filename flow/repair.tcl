@@ -1,7 +1,10 @@
 # Repair stage on the detailed-routed database, timed with sign-off's parasitics
 
 # Design and libraries
-read_db $::env(FLOW_BUILD)/5_route.odb
+# Each round reads the database that the last one wrote (REPAIR_INPUT) and sign-off's extraction of it.
+set input $::env(FLOW_BUILD)/$::env(REPAIR_INPUT).odb
+set output $::env(FLOW_BUILD)/$::env(REPAIR_OUTPUT)
+read_db $input
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
@@ -10,7 +13,7 @@ read_sdc constraints/tlde_func.sdc
 source flow/rc.tcl
 set banned_cells {sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set_dont_use $banned_cells
-set reports $::env(FLOW_BUILD)/reports
+set reports $::env(FLOW_BUILD)/reports/$::env(REPAIR_OUTPUT)
 file mkdir $reports
 
 proc report_slack {stage} {
@@ -240,7 +243,7 @@ foreach cell $banned_cells {
 set start [clock seconds]
 detailed_route -output_drc $reports/repair_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
-write_db $::env(FLOW_BUILD)/5_3_repair_route.odb
+write_db ${output}_route.odb
 
 # Antennas
 # Rerouted long nets can break a ratio again. Each round adds diodes and routes their nets once more.
@@ -253,7 +256,7 @@ while {[check_antennas -report_file $reports/repair_antenna_$round.rpt] && $roun
 }
 set antenna_nets [check_antennas -report_file $reports/repair_antenna.rpt]
 global_connect
-write_db $::env(FLOW_BUILD)/5_3_repair.odb.tmp
+write_db $output.odb.tmp
 set drc_report [expr {$round ? "$reports/repair_route_drc_$round.rpt" : "$reports/repair_route_drc.rpt"}]
 set stream [open $drc_report]
 set drc_count [regexp -all {violation type} [read $stream]]
@@ -269,4 +272,4 @@ puts [format "repair: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns
     [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast] [join [count_violators] ", "] \
     $antenna_nets $round $drc_count]
 
-file rename -force $::env(FLOW_BUILD)/5_3_repair.odb.tmp $::env(FLOW_BUILD)/5_3_repair.odb
+file rename -force $output.odb.tmp $output.odb

@@ -34,8 +34,8 @@ proc target {key ok text} {
 proc um {value} { return [ord::dbu_to_microns $value] }
 
 # Core
-# The database gives the rows' outline as the core. The core's top is one margin below the die, since 1,587 um is not
-# a whole number of rows.
+# The database gives the rows' outline as the core. The core's top is one margin below the die, since 1,700.4 um is
+# not a whole number of rows.
 set die [$block getDieArea]
 set rows [$block getCoreArea]
 set core_x [um [$rows xMin]]
@@ -45,8 +45,10 @@ set margin_y [expr {$core_y - [um [$die yMin]]}]
 set core_width [expr {[um [$die xMax]] - $margin_x - $core_x}]
 set core_height [expr {[um [$die yMax]] - $margin_y - $core_y}]
 result [expr {abs($margin_x - 10) <= 1.5 && abs($margin_y - 10) <= 1.5}] [format "margins %.2f and %.2f um (about 10, on the site grid)" $margin_x $margin_y]
-result [expr {abs($core_width - 2381) <= 0.5 && abs($core_height - 1587) <= 0.5}] \
-    [format "core %.2f x %.2f um (2,381 x 1,587)" $core_width $core_height]
+result [expr {abs($core_width - 2550.72) <= 0.5 && abs($core_height - 1700.4) <= 0.5}] \
+    [format "core %.2f x %.2f um (2,550.72 x 1,700.4)" $core_width $core_height]
+set die_area [expr {([um [$die xMax]] - [um [$die xMin]]) * ([um [$die yMax]] - [um [$die yMin]])}]
+result [expr {$die_area >= 4300000 && $die_area <= 4550000}] [format "die %.0f um2 (the outlines at 54.5%% and 51.5%%, 4,300,000 to 4,550,000)" $die_area]
 result [expr {abs($core_width / $core_height - 1.5) <= 0.01}] [format "aspect %.3f (3:2, long side east-west)" [expr {$core_width / $core_height}]]
 
 # Utilization
@@ -70,14 +72,14 @@ target utilization [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization
 set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set expected {
-    store 3 0       1395.66 R0 784.48 191.34 bottom east
-    store 2 0       1084.32 MX 784.48 191.34 top    east
-    store 1 0        882.98 R0 784.48 191.34 bottom east
-    store 0 0        571.64 MX 784.48 191.34 top    east
-    bank g1_p1 1695.51 1367.23 R0 685.49 219.77 bottom west
-    bank g1_p0 1695.51 1017.46 MX 685.49 219.77 top    west
-    bank g2_p1 1695.51  787.69 R0 685.49 219.77 bottom west
-    bank g2_p0 1695.51  437.92 MX 685.49 219.77 top    west
+    store 3 0       1509.06 R0 784.48 191.34 bottom east
+    store 2 0       1197.72 MX 784.48 191.34 top    east
+    store 1 0        996.38 R0 784.48 191.34 bottom east
+    store 0 0        685.04 MX 784.48 191.34 top    east
+    bank g1_p1 1865.23 1480.63 R0 685.49 219.77 bottom west
+    bank g1_p0 1865.23 1130.86 MX 685.49 219.77 top    west
+    bank g2_p1 1865.23  901.09 R0 685.49 219.77 bottom west
+    bank g2_p0 1865.23  551.32 MX 685.49 219.77 top    west
 }
 set stores {}
 set banks {}
@@ -93,11 +95,11 @@ set halos {}
 foreach {kind key x y orient width height pin_edge middle_side} $expected {
     if {$kind eq "store"} {
         set inst [lindex $stores $key]
-        set region {0 571.64 784.48 1587}
+        set region {0 685.04 784.48 1700.4}
     } else {
         set inst ""
         foreach entry $banks { if {[regexp "bank_${key}(\\.|/|$)" [lindex $entry 0]]} { set inst [lindex $entry 1] } }
-        set region {1695.51 437.92 2381 1587}
+        set region {1865.23 551.32 2550.72 1700.4}
     }
     if {$inst eq ""} { result 0 "macro $kind $key found"; continue }
     set box [$inst getBBox]
@@ -141,10 +143,10 @@ result [expr {$intruders == 0}] "no standard cell in a macro halo ($intruders fo
 # The row grid starts at the core's bottom edge, so a 100 um pilot store channel holds 25 whole rows (26 would fit
 # off the grid) and the lower 110 um profile bank channel 28.
 set channels {
-    "pilot store, slots 3 and 2"      0       784.48 1285.66 1385.66 25
-    "pilot store, slots 1 and 0"      0       784.48  772.98  872.98 25
-    "profile banks, group 1"          1695.51 2381   1247.23 1357.23 29
-    "profile banks, group 2"          1695.51 2381    667.69  777.69 28
+    "pilot store, slots 3 and 2"      0       784.48 1399.06 1499.06 25
+    "pilot store, slots 1 and 0"      0       784.48  886.38  986.38 25
+    "profile banks, group 1"          1865.23 2550.72 1360.63 1470.63 29
+    "profile banks, group 2"          1865.23 2550.72  781.09  891.09 28
 }
 foreach {label x1 x2 y1 y2 minimum} $channels {
     set count 0
@@ -163,12 +165,12 @@ foreach {label x1 x2 y1 y2 minimum} $channels {
 set pin_rules {
     clk_dsp   left   0     20
     rst_dsp_n left   0     20
-    dm_*      left   0     560
-    res_*     top    784.48 1695.51
-    cfg_*     bottom 784.48 1695.51
-    scan_*    bottom 784.48 1695.51
-    clk_cfg   bottom 784.48 1695.51
-    rst_cfg_n bottom 784.48 1695.51
+    dm_*      left   0     675
+    res_*     top    784.48 1865.23
+    cfg_*     bottom 784.48 1865.23
+    scan_*    bottom 784.48 1865.23
+    clk_cfg   bottom 784.48 1865.23
+    rst_cfg_n bottom 784.48 1865.23
 }
 set die_x1 [um [$die xMin]]
 set die_y1 [um [$die yMin]]

@@ -50,8 +50,8 @@ if {$routed && [info exists ::env(CLOCK_SPEF)]} {
     read_spef $spef
     set source "extracted"
 } else {
-    # The flow routes clock nets on Metal3 to Metal5, and estimates them as the mean of Metal3 and Metal4.
-    set_wire_rc -clock -resistance 1.09e-3 -capacitance 1.75e-4
+    # The clock tree stage's estimate: a routed trunk's resistance and slow-corner capacitance per um
+    set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.34e-4
     estimate_parasitics -placement
     set source "placement estimate"
 }
