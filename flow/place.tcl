@@ -28,8 +28,38 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 
+# Port registers at their pins
+# Each interface's pin registers are put right inside their own pins and held there through global placement, so
+# that a port path is one register and a short wire, as the port budgets assume, and the logic behind them is drawn
+# towards the pins. Left alone, the placer put the result stream's output registers 1.1 mm from the north pins,
+# beside the stream logic in the south of the middle column. Placement regions were no help here, because the
+# global placer counts every keep-out of the floorplan inside each region and diverges.
+set core [[ord::get_db_block] getCoreArea]
+set port_registers {}
+foreach term [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(dm|res|cfg)_} [$term getName]] || [$term getNet] eq "NULL"} continue
+    set pin [$term getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    if {[$pin xMin] < [$core xMin]} { set x [expr {[$core xMin] + 2000}] }
+    if {[$pin yMin] < [$core yMin]} { set y [expr {[$core yMin] + 2000}] }
+    if {[$pin yMax] > [$core yMax]} { set y [expr {[$core yMax] - 8000}] }
+    foreach iterm [[$term getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} continue
+        if {([$term getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend port_registers $inst
+        }
+    }
+}
+puts "port registers held at their pins: [llength $port_registers]"
+
 # Global placement
 global_placement -timing_driven -density 0.60
+
+foreach inst $port_registers { $inst setPlacementStatus PLACED }
 
 # Scan chains
 # scan_en is left free through the repairs below. Held low, as the functional SDC has it, its net of some 7,300 scan

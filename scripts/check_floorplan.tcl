@@ -66,7 +66,17 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "      cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-target utilization [expr {abs($utilization - 53.0) <= 1.5}] [format "utilization %.1f%% (target 53%%, 51.5 to 54.5 accepted)" $utilization]
+# The target holds for the routed design. A placed one has no tree or repair cells yet, which add about two points
+# (Specification, Core size), so its band is two points lower.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+set low [expr {$routed ? 51.5 : 49.5}]
+set high [expr {$routed ? 54.5 : 52.5}]
+target utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f%% (target 53%% routed, %.1f to %.1f accepted %s)" $utilization $low $high \
+    [expr {$routed ? "on this routed database" : "before the tree and repairs"}]]
 
 # Macros, in core coordinates: name pattern, x, y, orientation, width, height, pin edge, side facing the middle column
 set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -199,6 +209,44 @@ foreach {pattern edge low high} $pin_rules {
 }
 set scan_ports [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }] {scan_[io]*\[*\]}]]
 result [expr {$scan_ports == 16}] "eight scan inputs and eight scan outputs ($scan_ports ports)"
+
+# Port registers
+# Each interface's pin registers stand in a strip along its own pins, at most 50 um from the die edge. Buffers that
+# the flow put between a port and its register are followed.
+proc port_flops {net direction depth} {
+    set found {}
+    if {$depth > 4} { return $found }
+    foreach iterm [$net getITerms] {
+        if {($direction eq "INPUT" && ![$iterm isInputSignal]) || ($direction eq "OUTPUT" && ![$iterm isOutputSignal])} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+            set next [[$inst findITerm [expr {$direction eq "INPUT" ? "X" : "A"}]] getNet]
+            if {$next ne "NULL"} { set found [concat $found [port_flops $next $direction [expr {$depth + 1}]]] }
+        }
+    }
+    return $found
+}
+foreach {pattern edge} {dm_* left res_* top cfg_* bottom} {
+    set count 0
+    set far 0
+    foreach term [$block getBTerms] {
+        if {![string match $pattern [$term getName]] || [$term getNet] eq "NULL"} continue
+        foreach inst [port_flops [$term getNet] [$term getIoType] 0] {
+            set box [$inst getBBox]
+            switch $edge {
+                left   { set distance [expr {[um [$box xMin]] - [um [$die xMin]]}] }
+                top    { set distance [expr {[um [$die yMax]] - [um [$box yMax]]}] }
+                bottom { set distance [expr {[um [$box yMin]] - [um [$die yMin]]}] }
+            }
+            incr count
+            if {$distance > 50} { incr far }
+        }
+    }
+    result [expr {$count > 0 && $far == 0}] "$count $pattern port registers within 50 um of the $edge edge ($far further)"
+}
 
 # Routing layers
 set metal5 [$tech findLayer Metal5]
