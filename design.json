@@ -69,7 +69,9 @@
       "+test=registers +seed=5",
       "+test=groups",
       "+test=frames",
-      "+test=odd_pilots"
+      "+test=odd_pilots",
+      "+test=separation",
+      "+test=txid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,8 +5,9 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no part in it. Each
 finding below comes with the concrete case that fails, and the specification carries every fix. The
 second review came after the first fixes and changed the pilot store, the group separation and the
-symbol index, so three fixes of the first review were replaced, as noted in their rows. Case S3
-stays open, and the rework that followed the second review has not been reviewed (L1).
+symbol index, so three fixes of the first review were replaced, as noted in their rows. The rework
+that followed the second review was then reviewed on its own, and the TxID check was redesigned to
+answer S3 and reviewed before its RTL was written.
 
 First review
 ============
@@ -175,11 +176,13 @@ Second review
      - The TxID check correlates the delay profile, which holds only the channel, so two transmitters
        with different identification sequences can give equal scores, and it cannot tell them apart.
      - high
-     - Open. The profile carries no identification sequence, so no change inside this block fixes
-       it. The check is built and tested exactly as specified, and the specification says that it
-       cannot separate transmitters.
-     - model test with two sequences that give equal scores, kept as an expected failure
-       (``make model-test``)
+     - Fixed. The block now assumes that each transmitter sends its 16 chips as a weak signature
+       filter inside the guard interval, so every path carries them in the 16 taps from 8 taps
+       after it. Each listed tap's window is correlated with all enabled slots of its group, the
+       tap goes to the best slot, and it is confirmed when that score reaches a set fraction of the
+       tap's own amplitude (Specification, TxID check).
+     - model tests of own and foreign sequences, two transmitters in one group, a tap without a
+       signature, and the rates at 10 dB (``make model-test``), and ``tests/cases/txid``
    * - S4
      - With Dy = 4 a four-symbol ring holds only one pilot per grid carrier, so time interpolation
        has nothing to interpolate.
@@ -190,12 +193,13 @@ Second review
      - model Doppler test (``make model-test``), ``tests/cases/workload`` (PP1, PP3, PP8 among its
        modes) and ``tests/cases/odd_pilots``
 
-Changes not yet reviewed
-========================
+Review of the rework after the second review
+============================================
 
-The separation rework that answered S1 and S4 changed the architecture: the pilot store by grid
-carrier, the separation pass after the transform, the lane rotation, the in-band rule and the delay
-offset K. It has had no independent review. It is covered only by the tests written with it.
+The rework that answered S1, S2 and S4 (the store by grid carrier, the separation pass after the
+transform, the symbol index from the first P2 symbol) was reviewed against the requirements by a
+reviewer who had no part in it. Store capacity, first runs after a frame start, a pattern change
+or a reset, transform hazards, the interlock, the schedule and single-domain resets held.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +210,125 @@ offset K. It has had no independent review. It is covered only by the tests writ
      - severity
      - fix, or reason for none
      - covered by
-   * - L1
-     - None known. The rework has not been reviewed by anyone outside it, so no failing case has
-       been looked for.
-     - open
-     - A review of the rework against the requirements and the specification is still to be
-       held, as for the plan.
-     - model tests (``make model-test``), ``tests/cases/groups`` and ``tests/cases/workload``
+   * - F1
+     - In 2K PP7 (J = 36) a lone group 2 path at 0.19 Tu/Dx falls between taps, the pass applies
+       the nearest tap's twiddle 2.6 degrees off, and group 1 shows a tap at -32.7 dB, over the
+       specification's -35 dB. The floor for a path between taps is about
+       20 log10(pi / (2 (2J - 3))).
+     - medium
+     - The bound was wrong for short lanes. The specification now derives it per mode, -35 dB or
+       the floor plus 2 dB where that is higher, with the measured figures by mode. Zeroing half
+       the transform input for J = 36 was estimated in floating point and still missed -35 dB,
+       so it was not taken (Specification, Separable window).
+     - model separation tests in 2K PP5, PP6, PP7 and 8K PP2 at positions between taps
+       (``make model-test``) and ``tests/cases/separation``
+   * - F2
+     - In 2K PP1 a path at Tu/12 lies at d = 70.625, so the strongest tap is 71 and the reported
+       delay 142, not the 141 of the specification's example. K = (2J + 1) >> 3 rounds
+       (2J - 3) / 8, so every reported delay carries a fixed bias.
+     - low
+     - The example is corrected and the bias is stated per mode, -0.375 to +0.375 steps
+       (Specification, Separation pass).
+     - model test on the example and the bias table (``make model-test``)
+
+Review of the TxID rework
+=========================
+
+The redesigned TxID check was reviewed against the requirements from the specification, the
+interface document and the reference model, before its RTL was written. The model follows the
+specification bit for bit in 3,000 random checks with windows across 1,023 to 0, ties, slots with
+equal chips, disabled slots and thresholds of 0, 255 and values with bits above [7:0]. No width
+overflows. The score is at most 2^20, 16 * S needs 25 bits and amp * T at most 24. The check takes
+16 steps of 36 cycles in each group at ``PEAK_DEPTH`` 8 and 16, so the schedule stays at 13,509
+cycles. The copy of the table and threshold before each group's first step gives a defined outcome
+for writes during a run. An echo of one transmitter at -6 dB, 2 to 15 taps after its main path, is
+confirmed with its own slot. The rate test gives the stated counts with its own seed, and other
+seeds are in T6 and T7. The cases below fail. Each is noiseless unless stated, with paths of gain
+0.5 and slots 3, 5, 9 and 12 enabled with the example sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - 2K PP1, one path with slot 3 halfway between taps at d = -60.5, ``LEVEL_THRESHOLD`` 12 dB
+       under the strongest tap, which the rule for signature taps allows. The list holds
+       d = -60, -61, -59 and -62, and the side taps at -9.4 and -9.8 dB are confirmed with slots
+       9 and 5, which are not on air. 8K PP1 and 2K PP2 at d = -60.5, -10.5 and 30.5 give the
+       same. The rate test looks only at the strongest tap near each path and does not see it.
+     - high
+     - An entry is confirmed only when its tap is a local peak, amp(n) >= amp(n + k) for k = -2,
+       -1, 1 and 2, with amp = \|Re\| + \|Im\|. A step reads 21 samples in its 36 cycles. The
+       nine cases now confirm one tap each, with slot 3. The 2K PP1 rates of seed 31 go from 22,
+       1 and 9 to 24, 1 and 9, because the strongest tap of a path halfway between taps is not
+       always the peak by amp.
+     - ``test_txid_between_taps_confirms_one_tap`` (the nine cases), ``test_txid_rule`` (ties and
+       wrap of the peak test)
+   * - T2
+     - The interpolator's droop lowers the score of paths high in the band below T = 12 in more
+       modes than stated. In 2K PP2 (J = 142) a path at d = 53 to 64.5 gives 16 * S / amp of 8.5
+       to 11.1 for its own slot at every phase tried, so it is missed, and from d = 42 half the
+       phases are missed. In 2K PP5 (J = 71) the ratio runs from 4.3 to 32.7 over the band, not
+       about 10 to 20, and every path from d = 13.5 upwards is missed. The specification names no
+       exception for J = 142, seven modes, and the rate test covers only J = 284 and 1,024.
+     - medium
+     - The specification gives by lane length the pass taps over which a noiseless path is
+       confirmed at the reset threshold, and the ratio range over the band, from a model sweep in
+       quarter taps at two phases. A threshold that follows the droop by tap would recover these
+       paths but needs its own review, so none was added.
+     - ``test_txid_reach_by_lane_length`` for J = 284 and 142
+   * - T3
+     - A tap without a signature up to 15 taps after a signed path is confirmed by that path's
+       chips. In 2K PP1 with a path of slot 3 at d = -60 and a plain echo of gain 0.25 at d = -53,
+       the echo is confirmed with slot 12, which is not on air, and at d = -56 with slot 3. A
+       transmitter of gain 0.25 with slot 5 disabled at d = -58 is confirmed with slot 9. The
+       specification says such a tap stays unconfirmed unless another path lies in its window,
+       and names only a second path 8 to 23 taps after the listed tap.
+     - medium
+     - No change to the check, since the chips of a nearby path cannot be told from the tap's own.
+       The specification states that a tap 1 to 15 taps after a signed path, or 8 to 23 taps
+       before another path, can be confirmed by chance, with a slot that may not be on air.
+     - no test, since the outcome is stated as not reliable
+   * - T4
+     - A path with slot 3 on tap d = -60 in 2K PP1, ``LEVEL_THRESHOLD`` 32 dB under it and
+       ``PEAK_DEPTH`` 16 lists 15 signature taps, and 7 are confirmed with slots 3, 5, 9 and 12.
+       The tap of chip m (m up to 7) has 8 - m chips of its own sequence at its own amplitude in
+       its window, so a partial sum of 1 already gives a ratio of 16. With the path at d = -60.5
+       a spread tap at d = -52 reaches -13.5 dB, above the stated -14 dB.
+     - low
+     - The specification states that a listed signature tap can be confirmed, gives the spread as
+       -13.5 dB and asks for ``LEVEL_THRESHOLD`` above it. With the local peak rule of T1, 2 of the
+       15 signature taps of this case are confirmed.
+     - no test, a rule for the settings
+   * - T5
+     - The peak search still lists a 4-bit lag field in each list entry, which the interface no
+       longer has.
+     - low
+     - Remove the lag field from the list entry in Peak search.
+     - ``test_result_words`` for the entry word and register
+   * - T6
+     - ``test_txid_rates`` run with seed 77 and noise seeds from 5,000 stops in 2K PP1 at run 114.
+       Its group 2 path at d = -122.49 gives taps of 4,952,018 and 5,419,850, under the test's
+       level threshold of 5,644,800, so no entry lies within one tap and the test raises instead
+       of counting.
+     - low
+     - The test counts a path that is not listed as missed, and reports that count. Seeds 77 and
+       123 leave 1 and 1 paths unlisted in 2K PP1, and 2 and 3 in 8K PP1.
+     - ``test_txid_rates``
+   * - T7
+     - The stated rates and the test's limits are the counts of seed 31 alone. With seed 123 and
+       noise seeds from 9,000, 2K PP1 gives 11 misses, 2 wrong slots and 13 false confirms in 600
+       paths (limits 22, 1 and 9), and 8K PP1 gives 3, 0 and 5 in 240 (limits 4, 1 and 3), with 1
+       and 3 paths not listed. Seed 77 (noise seeds from 5,000) gives 10, 1 and 9, and 1, 0 and 2,
+       with 1 and 2 not listed. Over the three seeds the false confirms are 31 in 1,800 paths
+       (1.7%) in 2K PP1 and 10 in 720 (1.4%) in 8K PP1.
+     - low
+     - The specification states the rates over seeds 31, 77 and 123 with the range of one seed.
+       The test runs each seed and allows 30 misses, 3 wrong slots and 16 false confirms in
+       2K PP1, and 12, 2 and 8 in 8K PP1, at least a quarter above the worst seed.
+     - ``test_txid_rates`` with each of the three seeds

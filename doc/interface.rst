@@ -400,10 +400,8 @@ overlap on the stream.
    * - [58]
      - confirmed by the TxID check
    * - [57:54]
-     - TxID slot that confirmed the entry
-   * - [53:50]
-     - lag of the best score
-   * - [49:42]
+     - TxID slot that confirmed the entry, 0 when not confirmed
+   * - [53:42]
      - 0
    * - [41:32]
      - delay, (d + K) mod 1024 for pass tap d (Specification, Separation pass)
@@ -476,8 +474,8 @@ register is cleared by a read.
    * - 0x0010
      - ``TXID_THRESHOLD``
      - RW
-     - 0
-     - [20:0] score threshold
+     - 0x0000_000C
+     - [7:0] ratio of score to path amplitude, unsigned with 4 fraction bits
    * - 0x0014
      - ``RUN_COUNT``
      - RO
@@ -497,7 +495,7 @@ register is cleared by a read.
      - ``TXID_TABLE_G1[s]``, s = 0 to 15
      - RW
      - 0
-     - [31] enable, [25:16] base delay, [15:0] chips
+     - [31] enable, [15:0] chips
    * - 0x0140 + 4s
      - ``TXID_TABLE_G2[s]``, s = 0 to 15
      - RW
@@ -512,7 +510,7 @@ register is cleared by a read.
      - ``LIST_G1_ENTRY[i]``, i < ``PEAK_DEPTH``
      - RO
      - 0
-     - [31] valid, [30] confirmed, [29:26] slot, [25:22] lag, [9:0] delay
+     - [31] valid, [30] confirmed, [29:26] slot, [9:0] delay
    * - 0x0300 + 8i
      - ``LIST_G2_LEVEL[i]``
      - RO
@@ -536,7 +534,12 @@ Fields
 * ``STATUS.frame valid`` is 1 from the first ``dm_frame_first`` that the block processes after a
   clk_dsp reset. ``STATUS`` [3:2] and [6:4] give the FFT and pattern codes taken at the last
   ``dm_frame_first``. A frame with FFT code 3 also sets frame valid, and is ignored.
-* ``TXID_TABLE`` chip m is bit m of [15:0]. A chip of 0 weighs +1 and a chip of 1 weighs -1.
+* ``TXID_TABLE`` chip m is bit m of [15:0]. A chip of 0 weighs +1 and a chip of 1 weighs -1. Bits
+  [30:16] are not stored and read 0.
+* ``TXID_THRESHOLD`` is T of the rule 16 * score >= amplitude * T (Specification, TxID check). A
+  transmitter signature with the assumed chip amplitude of 1/16 gives T = 16 for a path on a tap, and
+  the reset value of 12 asks for three quarters of that. At T = 0 every valid entry whose tap is a
+  local peak (Specification, TxID check) is confirmed with its best enabled slot.
 * ``LIST_Gx`` entry 0 is the strongest tap. Entries with valid at 0 read 0 in every field. The
   delay field is the reported delay, as on the result stream.
 * ``RUN_COUNT`` counts the runs started and holds the run number of the latest one. Dropped
@@ -561,16 +564,13 @@ order is free.
      - Both groups use the value that stands when the separation pass starts. A write served after
        that applies from the next run. From the port's side the order is free, since the service
        cycle is not visible.
-   * - ``TXID_TABLE`` entry written during a run
-     - Each slot's entry is taken in the cycle before the slot starts. A write served before that
-       cycle applies to that slot in this run. A write served in that cycle, or later, applies from
-       the next run. An entry is one register and is never taken half written. From the port's side
-       the order is free, since the service cycle is not visible.
-   * - ``TXID_THRESHOLD`` written during a run
-     - The threshold is compared live, score by score, in the last 16 cycles of each slot. A write
-       served in those cycles decides the slot with the old or the new value, depending on whether
-       the winning lag was scored before or after it, and the order is free. Later slots use the new
-       value.
+   * - ``TXID_TABLE`` entry or ``TXID_THRESHOLD`` written during a run
+     - The check copies the group's 16 entries and the threshold in the cycle before the group's
+       first step, and uses the copy for all 16 steps of that group. A write served before that cycle
+       applies to the group in this run. A write served in that cycle, or later, applies from the
+       group's check in the next run, so a threshold write during group 1's check still applies to
+       group 2. An entry is one register and is never taken half written. From the port's side the
+       order is free, since the service cycle is not visible.
    * - ``CONTROL`` written during a run
      - No effect on the run, which holds its FFT size, pattern and l_L. New fft and pattern apply
        from the next ``dm_frame_first``, and enable from the next trigger.
@@ -581,7 +581,7 @@ order is free.
    * - ``LIST_Gx`` read during a run
      - The read returns the list as it stands in the cycle in which it is served. Both lists keep
        the previous run's contents until the separation pass starts, are cleared then, and fill
-       during the pass. Their confirmed, slot and lag fields change during the TxID check.
+       during the pass. Their confirmed and slot fields change during the TxID check.
        The level and entry words of one index are two accesses and may come from different states.
        The lists are stable while ``STATUS.busy`` is 0.
    * - equal levels in a list
@@ -594,9 +594,10 @@ order is free.
      - The valid entries come first and the rest are empty (every field 0), in the registers and on
        the stream, where empty entries keep their group field.
    * - two TxID slots match one entry
-     - Slots are walked 0 to 15. A slot takes the first valid, unconfirmed entry in its window, and
-       an entry that an earlier slot confirmed is skipped. An entry that a slot did not confirm can
-       still be taken by a later slot.
+     - Every enabled slot is scored against every valid entry. The entry goes to the slot with the
+       largest score, the smallest slot number on equal scores, and is confirmed only if its tap is
+       a local peak and that score meets the threshold. A slot can confirm any number of entries,
+       and a disabled slot never competes.
    * - trigger while a run computes (from its start until group 2's TxID check has ended)
      - The trigger is dropped and ``DROP_COUNT`` rises by 1.
    * - trigger while the stream still holds words of the last run, including the cycle in which

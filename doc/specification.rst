@@ -7,7 +7,8 @@ demodulator's FFT, keeps the scattered pilots of the data symbols, and after eve
 turns them into a 1,024-tap delay profile for each of the two transmitter groups. It then lists the
 strongest taps of each group, checks each listed tap against a transmitter's identification sequence,
 and sends both lists to the measurement processor. It is one flat block on IHP SG13G2 that runs at
-120 MHz, with eight SRAM macros and a plan of about 33,000 standard cells.
+120 MHz, with eight SRAM macros and about 60,000 standard cells after synthesis. The first plan
+of 33,000 cells was an estimate, and the size is now the measured one (Cell count).
 
 What the block shows at its pins and registers, with every protocol rule that a testbench checks,
 is given in the interface document. The faults found in the reviews of this plan, and their fixes,
@@ -94,7 +95,7 @@ group 2 is checked, and the run ends when group 2's last word has been accepted.
      - 1,200 + 920 per step of ``PEAK_DEPTH``
      - 9,721
    * - TxID check (``txid_check``)
-     - 16 complex lag accumulators, 16 table slots per group
+     - 16 complex slot accumulators, 16 table slots per group
      - 3,800
      - 6,862
    * - register bank and port (``reg_bank``, ``cfg_port``, ``cfg_target``)
@@ -124,7 +125,8 @@ transform, and the stream and the register bank each carry a full list-selection
 ``PEAK_DEPTH`` moves the count by about 920 cells a step (460 per entry in each list, an estimate), and
 no setting in the accepted range of 8 to 16 reaches 33,000. It is therefore set to 8, the end of the
 range nearest 33,000. The schedule does not depend on ``PEAK_DEPTH``. Nothing was taken out of the
-function to reach the plan, and the cost is the utilization miss (Floorplan, Core size).
+function to reach the estimate. The planned size is corrected to the measured one instead, and the
+outline is derived from it (Floorplan, Core size).
 
 Arithmetic
 ==========
@@ -276,8 +278,47 @@ K - B to K + B - 1, and a reported delay D stands for D if D < K + B and for D -
      - 32,816
      - 1.335 samples
 
-For example in 2K PP1 (2J - 3 = 565) a path at tau = Tu/12 lies at 565 * 3 / 12 = 141.25 and
-reports delay 141, from pass tap d = 70. A path at -Tu/48 lies at -35.3 and reports -35, sent as 989.
+A path at delay tau lies at pass position d0 = (2J - 3) * (Dx * tau / Tu - 1/8), usually between two
+taps, and its strongest tap is the nearest one. K rounds (2J - 3) / 8 to an integer, so the reported delay is
+the path's delay in steps plus a fixed bias of the mode, K - (2J - 3) / 8, rounded to the nearest step.
+For example in 2K PP1 (2J - 3 = 565, K = 71) a path at tau = Tu/12 is 141.25 steps late and lies at
+d0 = 141.25 - 70.625 = 70.625. Its strongest tap is d = 71, so it reports delay 142. A path at
+-Tu/48 lies at d0 = -35.3125 - 70.625 = -105.94 and reports -106 + 71 = -35, sent as 989.
+The model test ``test_delay_example_and_bias`` checks both. Because 2J - 3 is odd, the bias is an odd
+number of eighths of a step between -0.375 and +0.375:
+
+.. list-table:: Delay bias by lane length
+   :header-rows: 1
+   :widths: 10 52 10 28
+
+   * - J
+     - modes
+     - K
+     - bias (delay steps)
+   * - 36
+     - 2K PP6, 2K PP7
+     - 9
+     - +0.375
+   * - 71
+     - 2K PP4, 2K PP5, 4K PP6, 4K PP7
+     - 17
+     - -0.375
+   * - 142
+     - 2K PP2, 2K PP3, 2K PP8, 4K PP4, 4K PP5, 8K PP6, 8K PP7
+     - 35
+     - -0.125
+   * - 284
+     - 2K PP1, 4K PP2, 4K PP3, 4K PP8, 8K PP4, 8K PP5
+     - 71
+     - +0.375
+   * - 568
+     - 4K PP1, 8K PP2, 8K PP3, 8K PP8
+     - 142
+     - +0.375
+   * - 1,024
+     - 8K PP1
+     - 256
+     - +0.375
 
 Separable window
 ----------------
@@ -285,32 +326,125 @@ Separable window
 The lane interpolator passes lane frequencies from -1/2 to 1/2 of the lane rate, and the rotation
 shifts that band by a quarter. So the groups separate for paths with
 -Tu/(8 Dx) <= tau < 3 Tu/(8 Dx), which for PP1 is -Tu/24 to Tu/8, a whole guard interval of 1/8.
-A path at 3 Tu/(8 Dx) sits on the band edge and shows in both groups at one level. The leakage into
-the wrong group was measured with the model's tests at seven delays from -Tu/(16 Dx) to
-0.3 Tu/Dx, bit-exact, as the strongest in-band tap of the wrong group against the path's own tap:
+A path at 3 Tu/(8 Dx) sits on the band edge and shows in both groups at one level.
+
+Inside the window most of the leakage into the wrong group comes from paths that fall between taps.
+W(d) is exact only for a path that lies on tap d. At a distance x from the path, the twiddle of tap d
+is off by 2 pi x / (2J - 3), so that tap leaks sin(pi x / (2J - 3)) of its value into the other group.
+The path's spread over the taps falls as sin(pi x) / (pi x), so the leaked copy stays near
+sin(pi f) / (2J - 3) of the path's amplitude at every tap, where f is the path's distance from its
+nearest tap. The worst case is a path halfway between two taps. Its own tap holds 2/pi of its amplitude,
+which gives a floor of
+
+  L(J) = 20 log10(pi / (2 (2J - 3)))
+
+against the path's own tap, -32.9 dB at J = 36 and -38.9 dB at J = 71. The copies of several paths add.
+For an echo beside a main path 1.5 times stronger, the main path's copy raises the figure by about
+20 log10(2.5) = 8.0 dB at worst. In the floating-point chain a lone path halfway between taps measures
+within 0.1 dB of L(J) at J = 36 and 71, and ``test_between_tap_floor_matches_float_chain`` allows
+0.3 dB. The fixed-point chain adds up to about 1 dB there. In long lanes L(J) is far down and the
+fixed-point chain sets the figure.
+
+In short lanes the floor is above the -35 dB that we aim for, so the leakage bound is stated per lane
+length. It is -35 dB, or L(J) plus 2 dB for the fixed-point chain where that is higher. The modes of
+each J are those of the delay bias table.
+
+.. list-table:: Leakage bounds
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - J
+     - L(J) (dB)
+     - group 2 path alone (dB)
+     - group 1 echo beside a main path (dB)
+   * - 36
+     - -32.9
+     - -30.9
+     - -22.9
+   * - 71
+     - -38.9
+     - -35.0
+     - -29.0
+   * - 142
+     - -45.1
+     - -35.0
+     - -35.0
+   * - 284
+     - -51.1
+     - -35.0
+     - -35.0
+   * - 568
+     - -57.2
+     - -35.0
+     - -35.0
+   * - 1,024
+     - -62.3
+     - -35.0
+     - -35.0
+
+``test_group_separation`` of the model tests measures the leakage as the strongest in-band tap of the
+wrong group against the path's own tap. A path alone has a gain of 0.8, and an echo of 0.4 sits beside
+a main path of 0.6 at zero delay. The paths are placed at Dx * tau = -1/16, 0, 1/16, 1/8, 3/16, 1/4 and
+0.3 Tu, at -0.055, 0.05, 0.15, 0.19, 0.25 and 0.29 Tu, and halfway between the two taps nearest each of
+the last six. The test holds every figure, bit-exact and in floating point, under the bound of its mode.
+The bit-exact figures are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 16 12 36 36
 
    * - mode
+     - J
      - group 2 path alone, in group 1 (dB)
      - group 1 echo beside a main path, in group 2 (dB)
    * - 2K PP1
-     - -41.1
-     - -38.8
+     - 284
+     - -39.2
+     - -36.8
    * - 2K PP2
-     - -44.2
-     - -41.1
+     - 142
+     - -43.9
+     - -40.0
    * - 4K PP3
-     - -41.1
-     - -38.8
+     - 284
+     - -39.2
+     - -36.8
    * - 8K PP1
+     - 1,024
      - -43.7
      - -41.2
+   * - 2K PP5
+     - 71
+     - -37.9
+     - -30.7
+   * - 2K PP6
+     - 36
+     - -32.4
+     - -24.2
+   * - 2K PP7
+     - 36
+     - -32.4
+     - -24.2
+   * - 8K PP2
+     - 568
+     - -40.6
+     - -39.0
 
-The tests hold every figure under -35 dB. With a Doppler shift of 20 Hz in 8K PP1, false taps stay
-at -41.8 dB of the strongest path.
+So 2K PP6 and 2K PP7 miss -35 dB in both cases, and 2K PP5 misses it for an echo beside a main path.
+In 2K PP7 a group 2 path alone at 0.19 Tu/Dx lies at d0 = 4.49 and leaks at -32.7 dB, and at
+-Tu/(16 Dx) at -34.2 dB. The testbench case ``separation`` covers 2K PP5, 2K PP6, 2K PP7 and 8K PP2
+with a group 2 path alone halfway between the taps near 0.19 Tu/Dx and a group 1 echo halfway between
+the taps near -0.055 Tu/Dx. ``LEVEL_THRESHOLD`` sits at the mode's bound below the path's own tap, so a
+leak above the bound shows as a tap in the wrong group's list.
+
+For J = 36 a different transform input was considered and not taken. The interpolated response would
+fill half the transform input (512 points over the same lanes) with zeros in the other half, which
+halves the tap step and so the twiddle error between taps. It was estimated in floating point only, not
+bit-exact, and no test keeps it. A path alone would then leak at -36.7 dB from 0 to Tu/(4 Dx) but at
+-34.4 dB near -Tu/(16 Dx), and an echo beside a main path at -27.6 dB. It does not meet -35 dB
+either, so the stated bounds stand.
+
+With a Doppler shift of 20 Hz in 8K PP1, false taps stay at -41.8 dB of the strongest path.
 
 Peak search
 -----------
@@ -320,7 +454,7 @@ group's tap is h_re^2 + h_im^2, exact in 32 bits unsigned (at most 2^31), and th
 searched side by side. The threshold is ``LEVEL_THRESHOLD`` as it stands when the pass starts, for
 both groups, and both lists are cleared then. A tap enters its group's list only if it is in band
 and its level is strictly above the threshold. A list holds ``PEAK_DEPTH`` entries {valid, delay
-10 bits, level 32 bits, confirmed, slot 4 bits, lag 4 bits}, sorted by level from the strongest. A new
+10 bits, level 32 bits, confirmed, slot 4 bits}, sorted by level from the strongest. A new
 tap goes below every entry whose level is greater than or equal to its own, so equal levels keep pass
 order. Note that pass order is not the order of the reported delay. In 2K PP1 (K = 71) the tap
 d = 1000 is taken after d = 5, although it reports delay 47 against 76. A tap that is not above the
@@ -329,29 +463,191 @@ last entry of a full list is discarded. Empty entries stay at the end with every
 TxID check
 ----------
 
-After the pass, the TxID check walks the 16 slots of group 1's transmitter table in order, then those
-of group 2, each slot for exactly 36 cycles, including disabled slots. Entry bits are [31] enable, [25:16] base
-delay, [15:0] chips, and chip m is bit m. Each slot's entry is registered one cycle before the slot
-starts, which keeps the 16:1 table selection out of the window compare. A table write that lands in
-that cycle therefore misses the slot and applies from the next run (Interface, Requests that meet).
+The check tells which transmitter of a group sent a listed tap. It uses the same scattered pilots as
+the profile, and rests on one assumption of this block about the network: every transmitter of a
+group sends its signal through a short signature filter
 
-An enabled slot s takes the first list entry (in list order) that is valid, not yet confirmed, and
-has (delay - base) mod 1024 < 16. If there is none, or the slot is disabled, nothing changes. The
-profile read address D - K of every list entry is formed in parallel before this pick, so the pick
-only selects a finished address. With that entry's reported delay D, the check reads p((D - K + j) mod 1024) for j = 0 to 15 from the
-group's banks and accumulates, for every lag k = 0 to 15,
+  s(t) = delta(t) + a * sum over m = 0 to 15 of c(m) * delta(t - (O + m) * T)
 
-  A_k += c((j + k) mod 16) * p(D - K + j),  with c(m) = +1 if chip m is 0 and -1 if it is 1
+where T is the profile's tap spacing in the mode in use (one delay step, Separation pass), O = 8 taps,
+a = 1/16 (-24.1 dB per chip) and c(m) = +1 or -1 are the transmitter's 16 chips. The filter spans
+23 steps, about 3 us in an 8 MHz channel, which is far inside the guard interval, so an ordinary
+receiver equalizes it as part of the channel. Every path of that transmitter then carries its chips
+in the 16 taps from O to O + 15 after the path's own tap, and the check correlates that window. A
+different transmitter signature, carried in an auxiliary stream or a future extension frame, is
+described in Implementation guidelines for a second generation digital terrestrial television
+broadcasting system (DVB-T2). This block does not decode it.
 
-in complex and exact arithmetic. The score of lag k is \|Re A_k\| + \|Im A_k\|, at most
-2 * 16 * 32768 = 2^20, which is why ``TXID_THRESHOLD`` has 21 bits. The best lag is the smallest k
-with the largest score. If that score is at least ``TXID_THRESHOLD`` the entry is marked confirmed,
-with slot s and the best lag. Otherwise it is left as it was, and a later slot may still take it.
-The scores leave in the last 16 cycles of the slot, and each is compared with ``TXID_THRESHOLD`` as
-it stands in its own cycle, so the threshold is live rather than sampled.
+Each group has a table of 16 slots. Entry bits are [31] enable and [15:0] chips, and chip m is bit m
+(c(m) = +1 for a 0). For every valid list entry with reported delay D the check reads the path's tap
+at profile address n = (D - K) mod 1024 and the 16 window samples p((n + O + j) mod 1024), j = 0 to
+15, and forms for every slot s
 
-Note that the delay profile holds only the channel, so this check does not tell which transmitter
-sent a path. It is exactly defined and tested, and the design review keeps it as an open finding.
+  A_s = sum over j of (-1)^j * c_s(j) * p(n + O + j)
+
+in complex and exact arithmetic, with the score S_s = \|Re A_s\| + \|Im A_s\| (at most 2^20). The
+sign (-1)^j is needed because the profile refers the carriers to the first stored carrier, while a
+delay turns the phase about the band centre. A gain that moves one tap later therefore turns by
+about pi. The rest of that turn grows along the window, to 0.04 rad at its end with J = 1,024,
+0.13 rad with J = 284, 0.26 rad with J = 142 and 0.52 rad with J = 71, and the check leaves it
+uncorrected.
+
+Only enabled slots compete. The entry goes to the enabled slot with the largest score, the smallest
+s on ties, and is confirmed with that slot when its tap is a local peak and
+
+  16 * S_s >= amp(n) * T,  with amp(m) = \|Re p(m)\| + \|Im p(m)\| and T = ``TXID_THRESHOLD`` [7:0]
+
+so T is the ratio of score to path amplitude in steps of 1/16. A signature gives A_s = 16 * a * p(n)
+for a path on a tap, a ratio of 16 * a = 1, so T = 16. The reset value T = 12 asks for three quarters
+of that (-2.5 dB).
+
+The tap is a local peak when amp(n) >= amp(n + k) for k = -2, -1, 1 and 2, with addresses mod 1024,
+so the check also reads p(n - 2), p(n - 1), p(n + 1) and p(n + 2). We need this because a path
+between two taps spreads into its neighbours, and the window of a side tap holds the path's chips
+shifted by one or two, which can score best for another slot. In 2K PP1 a path of slot 3 at
+d = -60.5 with ``LEVEL_THRESHOLD`` 12 dB under its strongest tap lists d = -60, -61, -59 and -62,
+and without the rule the side taps at -9.4 and -9.8 dB are confirmed with slots 9 and 5. Note that
+the peak test compares amp, not the list's level, so of two nearly equal taps of a path halfway
+between them the one listed first need not be the peak.
+
+An entry that is not confirmed, including every entry that is not a local peak, keeps confirmed and
+slot at 0 whatever its scores, and with no slot enabled nothing changes. There is no margin rule
+between the best and the second best slot. In the rate run below (seed 31), asking the best score to
+exceed the second by amp(n) / 4 removed no false confirm and one wrong slot, and it raised the misses
+from 24 to 35.
+
+The check runs after the pass, group 1 and then group 2, in 16 steps of exactly 36 cycles each. Step
+i checks list entry i, and steps for entries past ``PEAK_DEPTH`` or not valid take their cycles and
+change nothing, so the check of a group takes 576 cycles at every depth. A step reads 21 samples
+from the group's two banks in its 36 cycles: p(n - 2) to p(n + 2) and the 16 window samples.
+Consecutive addresses lie in different banks, so two reads can share a cycle, and the 21 reads fit
+in the 36 cycles even one at a time. Each of the 16 accumulators belongs to one slot and adds the
+sample with its own chip, and the 16 scores then pass one compare. In the cycle
+before a group's first step the check copies the enable and chips of the group's 16 slots and
+``TXID_THRESHOLD``, and uses that copy for the whole group (Interface, Requests that meet).
+
+The example sequences of the channel model (``SIGNATURE_CHIPS``) keep the aperiodic cross-correlation
+of every pair at most 6 at lags -1, 0 and 1. The sequences enabled in one group should have that
+property, because a path between two taps mixes neighbouring chips into each window sample.
+
+Rates
+~~~~~
+
+The model's test ``test_txid_rates`` gives the rates below at a signal-to-noise ratio of 10 dB per
+pilot carrier, with three seeds (31, 77 and 123). This is the power of one path's pilot against the
+noise power in one pilot carrier at the block's input. Each run of the test has two transmitters in
+each group, each a single path of gain 0.35 with a random phase, one at a pass tap drawn uniformly
+from 16 - B to -32 and one from 0 to B - 40. Four slots of each group are enabled with the example sequences, two of
+them on air. For each path the strongest listed tap within one tap of it is checked twice with
+``TXID_THRESHOLD`` at 12, once with its own slot enabled and once with it disabled. A path with no
+listed tap within one tap of it counts as missed. The table gives the totals of the three seeds and,
+below each, the lowest and highest count of one seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - mode
+     - paths
+     - missed, own slot enabled
+     - wrong slot, own slot enabled
+     - false confirm, own slot disabled
+   * - 2K PP1
+     - 1,800
+     - 50 (2.8%), 12 to 24, 2 of them not listed
+     - 3 (0.2%), 1 each
+     - 30 (1.7%), 9 to 12
+   * - 8K PP1
+     - 720
+     - 19 (2.6%), 4 to 8, 5 of them not listed
+     - 1 (0.1%), 0 to 1
+     - 9 (1.3%), 2 to 5
+
+The test fails a seed with more than 30 misses, 3 wrong slots or 16 false confirms in 2K PP1, or more
+than 12, 2 and 8 in 8K PP1. This leaves at least a quarter above the worst seed, so another seed is
+not expected to fail it.
+
+Noise is not what limits these rates. At 30 dB the 2K PP1 run of seed 31 gives 20 misses, 2 wrong
+slots and 5 false confirms. The misses and false confirms come from paths near the middle between
+two taps, where the chips spread into their neighbours and the tail of the path's own tap reaches
+into the window. They also come from the interpolator's droop towards the upper band edge, which lowers the
+later window taps. A few misses (2 of 24 in 2K PP1 and 4 of 8 in 8K PP1 with seed 31) are paths
+whose strongest tap is not the local peak by amp, so the tap that the test checks is left
+unconfirmed. The tail falls off with distance, which is why O is 8. With O = 4 the
+2K PP1 run of seed 31 gives 50 misses, 7 wrong slots and 21 false confirms.
+
+The droop and the turn left in the window both grow as the lanes get shorter, so the reach of the
+check depends on the lane length J. The table comes from a noiseless model sweep with a path of gain
+0.5 at every quarter tap of the band (every 1.25 taps for J = 568 and 2.25 taps for J = 1,024), at
+phases of 0.4 and 2.0 rad, and slots 3, 5, 9 and 12 enabled. A path counts as confirmed when a listed tap within
+one tap of it is confirmed with its own slot. The ratio is 16 * S / amp(n) of the path's own slot
+at its local peak, or at its strongest tap where no peak is listed. Above the confirmed range some
+positions are still confirmed, up to the last tap given. ``test_txid_reach_by_lane_length`` checks
+the rows for J = 284 and 142.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 35 12 24 20
+
+   * - J
+     - modes
+     - band
+     - confirmed at every position
+     - ratio over the band
+   * - 1,024
+     - 8K PP1
+     - -511 to 510
+     - -486.75 to 452, some up to 493
+     - 4.4 to 18.3
+   * - 568
+     - 4K PP1, 8K PP2, PP3, PP8
+     - -283 to 282
+     - -283 to 282
+     - 13.0 to 19.4
+   * - 284
+     - 2K PP1, 4K PP2, PP3, PP8, 8K PP4, PP5
+     - -141 to 140
+     - -141 to 114.25, some up to 140.25
+     - 10.4 to 21.1
+   * - 142
+     - 2K PP2, PP3, PP8, 4K PP4, PP5, 8K PP6, PP7
+     - -70 to 69
+     - -70 to 36.25, some up to 51.25
+     - 6.3 to 23.6
+   * - 71
+     - 2K PP4, PP5, 4K PP6, PP7
+     - -34 to 33
+     - -34 to -5.75, some up to 19.25
+     - 2.5 to 32.9
+   * - 36
+     - 2K PP6, PP7
+     - -17 to 16
+     - -17 to -4.75, some up to -0.75
+     - 0.2 to 32.3
+
+With J = 1,024 a few positions halfway between taps are missed inside the band as well. Near -511
+the tap at -512, outside the band, is larger than the path's own taps, so neither of them is a peak.
+Near +452 the two taps of the path have almost equal levels but a different phase, and amp(n) of the
+next tap can be the largest, so the peak lies 1.5 taps from the path and outside the one tap that
+the sweep looks at. For the path at 452.5 that tap is confirmed with the right slot.
+
+Some channels fall outside these rates. A tap 1 to 15 taps after a signed path, or 8 to 23 taps
+before another path, can be confirmed by chance, with a slot that may not be on air. In the first
+case the window holds the later chips of the signed path, and in the second the other path adds its
+own amplitude to every slot's score. Neither can be told from the tap's own chips, so the check is
+left as it is. Two transmitters of a group are told apart reliably only when their paths are more
+than 23 taps apart.
+
+A listed tap without a signature stays unconfirmed when no path lies within those distances.
+
+The signature taps also enter the profile. They lie at a * \|h\| (-24 dB) for a path on a tap, and
+spread for a path between taps, up to -13.5 dB of the path's strongest tap with the example
+sequences. ``LEVEL_THRESHOLD`` must therefore sit above the strongest path's level less 13.5 dB, or
+signature taps are listed. A listed signature tap can be confirmed. The tap of chip m (m up to 7)
+holds 8 - m chips of its own sequence at its own amplitude in its window, so a partial sum of one
+chip already gives a ratio of 16, and chips of equal amplitude can make it a local peak. With a
+path of slot 3 on tap -60 in 2K PP1, ``LEVEL_THRESHOLD`` 32 dB under it and ``PEAK_DEPTH`` 16, 2 of
+the 15 listed signature taps are confirmed, with slots 5 and 3.
 
 Schedule and throughput
 =======================
@@ -381,10 +677,10 @@ interface document sets out (Interface, Result stream).
      - 1,024 taps, loop and done
      - 1,034
    * - TxID check, group 1
-     - 16 slots of 36
+     - 16 steps of 36
      - 576
    * - TxID check, group 2, header and group 1 streamed beside it
-     - 16 slots of 36
+     - 16 steps of 36
      - 576
    * - stream of group 2's entries
      - ``PEAK_DEPTH`` words (16 at most) and the output pipeline
@@ -542,7 +838,7 @@ need lockup latches, and the scan stage stops if it finds any.
 Clock gates are only the ``clock_gate`` wrapper around sg13g2_slgcp_1, with its test enable on
 ``scan_en``, so the gates pass the clock in shift. The platform lists that cell as don't use, so the
 flow keeps it by name (dont_touch) and lifts the flag only while the resizer works. Gates are used
-where a wide register bank loads rarely: the transmitter tables, the lists, the lag accumulators
+where a wide register bank loads rarely: the transmitter tables, the lists, the slot accumulators
 and the held register-port fields. The RTL has 66 of them.
 
 The floorplan check traces every chain in the database, and the scan shift simulation
@@ -604,36 +900,37 @@ it needs no abstracts, no shared IR budget and no flat timing script.
 Core size
 ---------
 
+The outline is derived from the design as routed, because the first estimate of 33,000 cells was
+far off. In the first routed database (run r15) standard cells and macros took 60.8% of the old
+3.779 mm2 core, 2.297 mm2 in all. The eight macros take 4 x (150,102 + 150,650) um2 = 1.203 mm2, so
+the cells after scan, tree and repair take 1.094 mm2.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - value
-   * - single-port macro 512x64
-     - 784.48 x 191.34 um = 150,102 um2
-   * - two-port macro 512x32
-     - 685.49 x 219.77 um = 150,650 um2
-   * - eight macros
-     - 4 x (150,102 + 150,650) um2 = 1.203 mm2
-   * - planned cell area after scan, tree and repair
-     - 0.80 mm2 (estimate)
+   * - cells and macros, routed (run r15)
+     - 2.297 mm2
    * - core at 53% utilization
-     - (1.203 + 0.80) / 0.53 = 3.78 mm2
+     - 2.297 / 0.53 = 4.334 mm2
    * - core, 3:2 with the long side east-west
-     - 2,381 x 1,587 um = 3.779 mm2, a 10 um margin to the die edge
+     - 2,550.72 x 1,700.4 um = 4.337 mm2
+   * - die, with margins of 10.08 and 11.34 um
+     - 2,570.88 x 1,723.08 um = 4.430 mm2
 
-The utilization counts macros and cells together. At the plan, cells alone take
-0.80 / (3.779 - 1.203) = 31% of the area left beside the macros, which leaves room for the channel
-registers and for the ECO's buffers.
+The width is a whole number of 0.48 um sites. The height is the old 1,587 um plus 30 rows of
+3.78 um, so every macro moves by whole rows and each channel keeps its row count. The die lies
+between the outlines at 54.5% and 51.5% utilization (4.30 to 4.55 mm2), the band that the
+sign-off limits hold it to. Placement of the present netlist, before the tree and the repairs, reads
+51.1% (1.011 mm2 of cells), and the tree and repairs add about two points.
 
-The design as built is over this target. The placed cells took 0.890 mm2 before scan, a
-utilization of 55.4% (run r07), and the scan flops add 13.3%, so the placement with scan is at
-58.5% with about 1.01 mm2 of cells (commit a2698d9). The cause is the cell count, 60,229 after
-synthesis against the plan's 33,000 (Cell count). Reaching 53% with these cells would take a core of
-(1.203 + 1.01) / 0.53 = 4.17 mm2, about 2,501 x 1,668 um, and every macro, channel and pin position
-below would move. The core is kept at the planned size, and the miss is listed as open for
-sign-off. Cells still take 39% of the area beside the macros.
+The extra area over the first core goes to the middle column and to the regions below the stacks.
+The placement picture of run r15 shows the middle column full from north to south with the
+interpolator, the butterfly, the lists and the register bank, so the column grows by 169.75 um to
+1,080.75 um. The stacks stay flush with the north edge, so the 113.4 um of extra height goes to the
+lower west and lower east regions.
 
 Regions
 -------
@@ -652,24 +949,24 @@ coordinates in um.
      - contents
    * - pilot store stack
      - 0 to 784.48
-     - 571.64 to 1,587
+     - 685.04 to 1,700.4
      - store macros 3 (R0), 2 (MX), 1 (R0), 0 (MX) from the north
    * - lower west
      - 0 to 784.48
-     - 0 to 571.64
+     - 0 to 685.04
      - ``dm_`` pins, pin registers, combiner, reset synchronizers
    * - middle column
-     - 784.48 to 1,695.51
-     - 0 to 1,587
+     - 784.48 to 1,865.23
+     - 0 to 1,700.4
      - interpolator (west side), butterfly and twiddles (east side), register bank and port
        (south), lists and result stream (north)
    * - profile bank stack
-     - 1,695.51 to 2,381
-     - 437.92 to 1,587
+     - 1,865.23 to 2,550.72
+     - 551.32 to 1,700.4
      - banks g1 p1 (R0), g1 p0 (MX), g2 p1 (R0), g2 p0 (MX) from the north
    * - lower east
-     - 1,695.51 to 2,381
-     - 0 to 437.92
+     - 1,865.23 to 2,550.72
+     - 0 to 551.32
      - TxID accumulators
 
 The macros have all their signal pins on one long edge (y = 0 in R0), so each R0 and MX pair faces a

@@ -4,7 +4,8 @@ import cmath
 import math
 import random
 
-from tlde_model import KMAX, NFFT, N_P2, grid_window, is_pilot, pattern_spacing, pilot_carriers, reference_sign
+from tlde_model import (KMAX, NFFT, N_P2, TXID_OFFSET, grid_window, is_pilot, pattern_spacing, pilot_carriers,
+                        reference_sign)
 
 # 8 MHz channel, guard interval 1/8
 ELEMENTARY_PERIOD = 7e-6 / 64
@@ -19,17 +20,50 @@ def symbol_time(fft):
     return useful_time(fft) * (1 + GUARD_FRACTION)
 
 
-class Path:
-    """One echo: delay in fractions of Tu, complex gain, Doppler shift in Hz."""
+# Example identification sequences: aperiodic cross-correlation of at most 6 at lags -1, 0 and 1
+SIGNATURE_CHIPS = [0xDA76, 0x9CA1, 0x905E, 0x797C, 0xBB0E, 0x3825, 0x3333, 0xF136,
+                   0x178E, 0xAFE8, 0x62D3, 0xFBA4, 0xC11D, 0xEE05, 0x5B0D, 0xD845]
 
-    def __init__(self, delay, gain, doppler=0.0):
+
+class Signature:
+    """Transmitter signature filter: delta(t) + amplitude * sum of c(m) delta(t - (offset + m) T), m = 0..15,
+    with T the profile's tap spacing and c(m) = -1 where bit m of chips is set."""
+
+    def __init__(self, chips, offset=TXID_OFFSET, amplitude=1 / 16):
+        self.chips = chips & 0xFFFF
+        self.offset = offset
+        self.amplitude = amplitude
+
+
+class Path:
+    """One echo: delay in fractions of Tu, complex gain, Doppler shift in Hz, and the signature of the
+    transmitter that it comes from (None for a plain echo)."""
+
+    def __init__(self, delay, gain, doppler=0.0, signature=None):
         self.delay = delay
         self.gain = complex(gain)
         self.doppler = doppler
+        self.signature = signature
 
     @classmethod
-    def in_samples(cls, fft, samples, gain, doppler=0.0):
-        return cls(samples / NFFT[fft], gain, doppler)
+    def in_samples(cls, fft, samples, gain, doppler=0.0, signature=None):
+        return cls(samples / NFFT[fft], gain, doppler, signature)
+
+
+def signature_paths(paths, fft, pattern):
+    """Each path followed by the 16 chip taps of its signature, at the tap spacing of the mode."""
+    spacing = delay_of_tap(fft, pattern, 1)
+    expanded = []
+    for path in paths:
+        expanded.append(Path(path.delay, path.gain, path.doppler))
+        signature = path.signature
+        if signature is None:
+            continue
+        for m in range(16):
+            sign = -1 if (signature.chips >> m) & 1 else 1
+            expanded.append(Path(path.delay + (signature.offset + m) * spacing,
+                                 sign * signature.amplitude * path.gain, path.doppler))
+    return expanded
 
 
 def response(paths, fft, k, l):
@@ -81,6 +115,8 @@ def pilot_value(fft, pattern, k, l, pn, group1, group2, amplitude, noise=None):
 def transmit_symbol(fft, pattern, d, pn, group1, group2, amplitude=1000.0, noise=None):
     """Scattered pilots of data symbol d as {k: (re, im)}, using l = N_P2 + d."""
     l = N_P2[fft] + d
+    group1 = signature_paths(group1, fft, pattern)
+    group2 = signature_paths(group2, fft, pattern)
     return {k: pilot_value(fft, pattern, k, l, pn, group1, group2, amplitude, noise)
             for k in pilot_carriers(fft, pattern, l) if is_pilot(k, l, fft, pattern)}
 

@@ -52,6 +52,8 @@ STORE_WORDS = 512
 STORE_MACROS = 4
 STORE_CARRIERS = 2048
 POINTS = 1024
+TXID_OFFSET = 8
+TXID_THRESHOLD_RESET = 12
 
 ADDR_ID = 0x0000
 ADDR_CONTROL = 0x0004
@@ -402,7 +404,7 @@ def tap_level(sample):
 
 
 def empty_entry():
-    return {"valid": 0, "delay": 0, "level": 0, "confirmed": 0, "slot": 0, "lag": 0}
+    return {"valid": 0, "delay": 0, "level": 0, "confirmed": 0, "slot": 0}
 
 
 def in_band(d, lane_length):
@@ -443,41 +445,55 @@ def chip_sign(chips, m):
     return -1 if (chips >> m) & 1 else 1
 
 
-def txid_scores(profile, delay, chips, offset=0):
-    """Lag sums over the profile at addresses (delay - offset + j) & 1023, j = 0..15."""
-    accumulators = [[0, 0] for _ in range(16)]
-    for j in range(16):
-        sample = profile[(delay - offset + j) & 1023]
-        for k in range(16):
-            sign = chip_sign(chips, (j + k) % 16)
-            accumulators[k][0] += sign * sample[0]
-            accumulators[k][1] += sign * sample[1]
-    return [abs(re) + abs(im) for re, im in accumulators]
+def txid_amplitude(sample):
+    return abs(sample[0]) + abs(sample[1])
 
 
-def best_lag(scores):
-    best = 0
-    for k in range(1, 16):
-        if scores[k] > scores[best]:
-            best = k
+def txid_scores(profile, address, table):
+    """|Re A_s| + |Im A_s| for slots s = 0..15, A_s = sum over j of (-1)^j c_s(j) p(address + O + j), exact.
+    The profile turns a gain by about pi per tap, so every second window sample is negated."""
+    window = [profile[(address + TXID_OFFSET + j) & 1023] for j in range(16)]
+    scores = []
+    for value in table:
+        re = 0
+        im = 0
+        for j, sample in enumerate(window):
+            sign = chip_sign(value & 0xFFFF, j) * (-1 if j & 1 else 1)
+            re += sign * sample[0]
+            im += sign * sample[1]
+        scores.append(abs(re) + abs(im))
+    return scores
+
+
+def best_slot(scores, table):
+    """Enabled slot with the largest score, the smallest s on ties, or None with no slot enabled."""
+    best = None
+    for slot, value in enumerate(table):
+        if (value >> 31) & 1 and (best is None or scores[slot] > scores[best]):
+            best = slot
     return best
 
 
+def local_peak(profile, address):
+    """amp(n) >= amp(n + k) for k = -2, -1, 1, 2, addresses mod 1024."""
+    amplitude = txid_amplitude(profile[address])
+    return all(amplitude >= txid_amplitude(profile[(address + k) & 1023]) for k in (-2, -1, 1, 2))
+
+
 def txid_check(profile, entries, table, threshold, offset=0):
-    """Walks slots 0..15 in order and confirms list entries in place."""
-    threshold &= 0x1FFFFF
-    for slot, value in enumerate(table):
-        if not (value >> 31) & 1:
+    """Step i checks list entry i at profile address delay - offset. The entry is confirmed with the best
+    enabled slot when it is a local peak and score * 16 >= amplitude * TXID_THRESHOLD[7:0]."""
+    threshold &= 0xFF
+    for entry in entries:
+        if not entry["valid"]:
             continue
-        base = (value >> 16) & 0x3FF
-        chips = value & 0xFFFF
-        for entry in entries:
-            if entry["valid"] and not entry["confirmed"] and (entry["delay"] - base) % POINTS < 16:
-                scores = txid_scores(profile, entry["delay"], chips, offset)
-                lag = best_lag(scores)
-                if scores[lag] >= threshold:
-                    entry.update(confirmed=1, slot=slot, lag=lag)
-                break
+        address = (entry["delay"] - offset) & 1023
+        if not local_peak(profile, address):
+            continue
+        scores = txid_scores(profile, address, table)
+        slot = best_slot(scores, table)
+        if slot is not None and 16 * scores[slot] >= threshold * txid_amplitude(profile[address]):
+            entry.update(confirmed=1, slot=slot)
     return entries
 
 
@@ -490,13 +506,12 @@ def header_word(run_number, l_last, fft, pattern, depth=PEAK_DEPTH):
 
 def entry_word(group, entry):
     return ((group << 60) | (entry["valid"] << 59) | (entry["confirmed"] << 58) | (entry["slot"] << 54)
-            | (entry["lag"] << 50) | (entry["delay"] << 32) | entry["level"])
+            | (entry["delay"] << 32) | entry["level"])
 
 
 def entry_register(entry):
     """LIST_Gx_ENTRY[i] read value."""
-    return ((entry["valid"] << 31) | (entry["confirmed"] << 30) | (entry["slot"] << 26)
-            | (entry["lag"] << 22) | entry["delay"])
+    return (entry["valid"] << 31) | (entry["confirmed"] << 30) | (entry["slot"] << 26) | entry["delay"]
 
 
 def run_words(run_number, run, depth=PEAK_DEPTH):
@@ -532,21 +547,21 @@ def compute_run(store, fft, pattern, l_last, registers, depth=PEAK_DEPTH):
 class Registers:
     def __init__(self, depth=PEAK_DEPTH):
         self.depth = depth
-        self.values = {ADDR_CONTROL: 0, ADDR_LEVEL_THRESHOLD: 0, ADDR_TXID_THRESHOLD: 0}
+        self.values = {ADDR_CONTROL: 0, ADDR_LEVEL_THRESHOLD: 0, ADDR_TXID_THRESHOLD: TXID_THRESHOLD_RESET}
         for group in (1, 2):
             for slot in range(16):
                 self.values[ADDR_TXID_TABLE[group] + 4 * slot] = 0
         self.run_count = 0
         self.lists = {group: [empty_entry() for _ in range(depth)] for group in (1, 2)}
 
-    masks = {ADDR_CONTROL: 0x77, ADDR_LEVEL_THRESHOLD: 0xFFFFFFFF, ADDR_TXID_THRESHOLD: 0x1FFFFF}
+    masks = {ADDR_CONTROL: 0x77, ADDR_LEVEL_THRESHOLD: 0xFFFFFFFF, ADDR_TXID_THRESHOLD: 0xFF}
 
     def write(self, address, data):
         address &= 0xFFFC
         if address in (ADDR_DROP_COUNT, ADDR_OVERRUN_COUNT):
             return
         if address in self.values:
-            self.values[address] = data & self.masks.get(address, 0x83FFFFFF)
+            self.values[address] = data & self.masks.get(address, 0x8000FFFF)
 
     def read(self, address):
         address &= 0xFFFC

@@ -16,13 +16,11 @@ module peak_list #(
     input  wire                     confirm_write,
     input  wire [3:0]               confirm_index,
     input  wire [3:0]               confirm_slot,
-    input  wire [3:0]               confirm_lag,
     output wire [PEAK_DEPTH-1:0]    list_valid,
     output wire [PEAK_DEPTH*10-1:0] list_delay,
     output wire [PEAK_DEPTH*32-1:0] list_level,
     output wire [PEAK_DEPTH-1:0]    list_confirmed,
-    output wire [PEAK_DEPTH*4-1:0]  list_slot,
-    output wire [PEAK_DEPTH*4-1:0]  list_lag
+    output wire [PEAK_DEPTH*4-1:0]  list_slot
 );
 
     // Entries at or above the tap
@@ -44,7 +42,6 @@ module peak_list #(
             wire [31:0] above_level;
             wire        above_confirmed;
             wire [3:0]  above_slot;
-            wire [3:0]  above_lag;
 
             if (i == 0) begin : head
                 assign take_tap = 1'b1;
@@ -53,7 +50,6 @@ module peak_list #(
                 assign above_level = 32'd0;
                 assign above_confirmed = 1'b0;
                 assign above_slot = 4'd0;
-                assign above_lag = 4'd0;
             end else begin : body
                 assign take_tap = keeps_place[i-1];
                 assign above_valid = list_valid[i-1];
@@ -61,7 +57,6 @@ module peak_list #(
                 assign above_level = list_level[(i-1)*32 +: 32];
                 assign above_confirmed = list_confirmed[i-1];
                 assign above_slot = list_slot[(i-1)*4 +: 4];
-                assign above_lag = list_lag[(i-1)*4 +: 4];
             end
 
             wire mark_here = confirm_write && confirm_index == i;
@@ -110,25 +105,20 @@ module peak_list #(
 
             reg       confirmed;
             reg [3:0] slot;
-            reg [3:0] lag;
 
             always @(posedge mark_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     confirmed <= 1'b0;
                     slot <= 4'd0;
-                    lag <= 4'd0;
                 end else if (clear || (move && take_tap)) begin
                     confirmed <= 1'b0;
                     slot <= 4'd0;
-                    lag <= 4'd0;
                 end else if (move) begin
                     confirmed <= above_confirmed;
                     slot <= above_slot;
-                    lag <= above_lag;
                 end else begin
                     confirmed <= 1'b1;
                     slot <= confirm_slot;
-                    lag <= confirm_lag;
                 end
             end
 
@@ -137,7 +127,6 @@ module peak_list #(
             assign list_level[i*32 +: 32] = level;
             assign list_confirmed[i] = confirmed;
             assign list_slot[i*4 +: 4] = slot;
-            assign list_lag[i*4 +: 4] = lag;
         end
     endgenerate
 

@@ -25,19 +25,16 @@ module peak_search #(
     output wire [PEAK_DEPTH*32-1:0] list_level_g1,
     output wire [PEAK_DEPTH-1:0]    list_confirmed_g1,
     output wire [PEAK_DEPTH*4-1:0]  list_slot_g1,
-    output wire [PEAK_DEPTH*4-1:0]  list_lag_g1,
     output wire [PEAK_DEPTH-1:0]    list_valid_g2,
     output wire [PEAK_DEPTH*10-1:0] list_delay_g2,
     output wire [PEAK_DEPTH*32-1:0] list_level_g2,
     output wire [PEAK_DEPTH-1:0]    list_confirmed_g2,
     output wire [PEAK_DEPTH*4-1:0]  list_slot_g2,
-    output wire [PEAK_DEPTH*4-1:0]  list_lag_g2,
 
     input  wire                     confirm_write,
     input  wire                     confirm_group,
     input  wire [3:0]               confirm_index,
-    input  wire [3:0]               confirm_slot,
-    input  wire [3:0]               confirm_lag
+    input  wire [3:0]               confirm_slot
 );
 
     // Tap valid and delay along the input, square and sum registers
@@ -161,13 +158,11 @@ module peak_search #(
         .confirm_write  (confirm_write && !confirm_group),
         .confirm_index  (confirm_index),
         .confirm_slot   (confirm_slot),
-        .confirm_lag    (confirm_lag),
         .list_valid     (list_valid_g1),
         .list_delay     (list_delay_g1),
         .list_level     (list_level_g1),
         .list_confirmed (list_confirmed_g1),
-        .list_slot      (list_slot_g1),
-        .list_lag       (list_lag_g1)
+        .list_slot      (list_slot_g1)
     );
 
     peak_list #(
@@ -183,13 +178,11 @@ module peak_search #(
         .confirm_write  (confirm_write && confirm_group),
         .confirm_index  (confirm_index),
         .confirm_slot   (confirm_slot),
-        .confirm_lag    (confirm_lag),
         .list_valid     (list_valid_g2),
         .list_delay     (list_delay_g2),
         .list_level     (list_level_g2),
         .list_confirmed (list_confirmed_g2),
-        .list_slot      (list_slot_g2),
-        .list_lag       (list_lag_g2)
+        .list_slot      (list_slot_g2)
     );
 
 endmodule

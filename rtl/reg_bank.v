@@ -18,9 +18,9 @@ module reg_bank #(
     output reg  [1:0]                 control_fft,
     output reg  [2:0]                 control_pattern,
     output reg  [31:0]                level_threshold,
-    output reg  [20:0]                txid_threshold,
-    output wire [511:0]               table_g1,
-    output wire [511:0]               table_g2,
+    output reg  [7:0]                 txid_threshold,
+    output wire [271:0]               table_g1,
+    output wire [271:0]               table_g2,
 
     input  wire                       status_busy,
     input  wire                       frame_valid,
@@ -37,13 +37,11 @@ module reg_bank #(
     input  wire [PEAK_DEPTH*32-1:0]   list_level_g1,
     input  wire [PEAK_DEPTH-1:0]      list_confirmed_g1,
     input  wire [PEAK_DEPTH*4-1:0]    list_slot_g1,
-    input  wire [PEAK_DEPTH*4-1:0]    list_lag_g1,
     input  wire [PEAK_DEPTH-1:0]      list_valid_g2,
     input  wire [PEAK_DEPTH*10-1:0]   list_delay_g2,
     input  wire [PEAK_DEPTH*32-1:0]   list_level_g2,
     input  wire [PEAK_DEPTH-1:0]      list_confirmed_g2,
-    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g2,
-    input  wire [PEAK_DEPTH*4-1:0]    list_lag_g2
+    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g2
 );
 
     localparam [7:0] VERSION = 8'd1;
@@ -61,7 +59,7 @@ module reg_bank #(
             control_fft <= 2'd0;
             control_pattern <= 3'd0;
             level_threshold <= 32'd0;
-            txid_threshold <= 21'd0;
+            txid_threshold <= 8'd12;
         end else if (write && page_common) begin
             case (access_address[7:2])
                 6'h01: begin
@@ -70,7 +68,7 @@ module reg_bank #(
                     control_pattern <= access_data[6:4];
                 end
                 6'h03: level_threshold <= access_data;
-                6'h04: txid_threshold <= access_data[20:0];
+                6'h04: txid_threshold <= access_data[7:0];
                 default: ;
             endcase
         end
@@ -79,13 +77,12 @@ module reg_bank #(
     assign drop_clear = write && page_common && access_address[7:2] == 6'h06;
     assign overrun_clear = write && page_common && access_address[7:2] == 6'h07;
 
-    // Transmitter tables, 32 entries of enable, base delay and chips
+    // Transmitter tables, 32 entries of enable and chips
     genvar entry;
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : table_entry
             wire        entry_clk;
             reg         enable;
-            reg  [9:0]  base;
             reg  [15:0] chips;
 
             clock_gate gate (
@@ -98,19 +95,17 @@ module reg_bank #(
             always @(posedge entry_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     enable <= 1'b0;
-                    base <= 10'd0;
                     chips <= 16'd0;
                 end else begin
                     enable <= access_data[31];
-                    base <= access_data[25:16];
                     chips <= access_data[15:0];
                 end
             end
 
             if (entry < 16) begin : group_1
-                assign table_g1[entry*32 +: 32] = {enable, 5'd0, base, chips};
+                assign table_g1[entry*17 +: 17] = {enable, chips};
             end else begin : group_2
-                assign table_g2[(entry-16)*32 +: 32] = {enable, 5'd0, base, chips};
+                assign table_g2[(entry-16)*17 +: 17] = {enable, chips};
             end
         end
     endgenerate
@@ -126,12 +121,10 @@ module reg_bank #(
         for (index = 0; index < PEAK_DEPTH; index = index + 1) begin : list_word
             assign level_word_g1[index] = list_level_g1[index*32 +: 32];
             assign entry_word_g1[index] = {list_valid_g1[index], list_confirmed_g1[index],
-                                           list_slot_g1[index*4 +: 4], list_lag_g1[index*4 +: 4],
-                                           12'd0, list_delay_g1[index*10 +: 10]};
+                                           list_slot_g1[index*4 +: 4], 16'd0, list_delay_g1[index*10 +: 10]};
             assign level_word_g2[index] = list_level_g2[index*32 +: 32];
             assign entry_word_g2[index] = {list_valid_g2[index], list_confirmed_g2[index],
-                                           list_slot_g2[index*4 +: 4], list_lag_g2[index*4 +: 4],
-                                           12'd0, list_delay_g2[index*10 +: 10]};
+                                           list_slot_g2[index*4 +: 4], 16'd0, list_delay_g2[index*10 +: 10]};
         end
     endgenerate
 
@@ -143,15 +136,15 @@ module reg_bank #(
     assign common_word[1] = {25'd0, control_pattern, 1'b0, control_fft, control_enable};
     assign common_word[2] = {25'd0, frame_pattern, frame_fft, frame_valid, status_busy};
     assign common_word[3] = level_threshold;
-    assign common_word[4] = {11'd0, txid_threshold};
+    assign common_word[4] = {24'd0, txid_threshold};
     assign common_word[5] = {16'd0, run_count};
     assign common_word[6] = {16'd0, drop_count};
     assign common_word[7] = {16'd0, overrun_count};
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : table_word_split
-            assign table_word[index] = table_g1[index*32 +: 32];
-            assign table_word[index + 16] = table_g2[index*32 +: 32];
+            assign table_word[index] = {table_g1[index*17 + 16], 15'd0, table_g1[index*17 +: 16]};
+            assign table_word[index + 16] = {table_g2[index*17 + 16], 15'd0, table_g2[index*17 +: 16]};
         end
     endgenerate
 

@@ -22,13 +22,11 @@ module result_stream #(
     input  wire [PEAK_DEPTH*32-1:0] list_level_g1,
     input  wire [PEAK_DEPTH-1:0]    list_confirmed_g1,
     input  wire [PEAK_DEPTH*4-1:0]  list_slot_g1,
-    input  wire [PEAK_DEPTH*4-1:0]  list_lag_g1,
     input  wire [PEAK_DEPTH-1:0]    list_valid_g2,
     input  wire [PEAK_DEPTH*10-1:0] list_delay_g2,
     input  wire [PEAK_DEPTH*32-1:0] list_level_g2,
     input  wire [PEAK_DEPTH-1:0]    list_confirmed_g2,
     input  wire [PEAK_DEPTH*4-1:0]  list_slot_g2,
-    input  wire [PEAK_DEPTH*4-1:0]  list_lag_g2,
 
     output reg                      res_valid,
     output reg  [63:0]              res_data,
@@ -90,11 +88,11 @@ module result_stream #(
     wire [63:0] header_word = {4'hA, run_number, run_symbol, run_fft, run_pattern, DEPTH_FIELD, 22'd0};
 
     wire [63:0] entry_word_g1 = {4'h1, list_valid_g1[entry], list_confirmed_g1[entry], list_slot_g1[entry*4 +: 4],
-                                 list_lag_g1[entry*4 +: 4], 8'd0, list_delay_g1[entry*10 +: 10],
+                                 12'd0, list_delay_g1[entry*10 +: 10],
                                  list_level_g1[entry*32 +: 32]};
 
     wire [63:0] entry_word_g2 = {4'h2, list_valid_g2[entry], list_confirmed_g2[entry], list_slot_g2[entry*4 +: 4],
-                                 list_lag_g2[entry*4 +: 4], 8'd0, list_delay_g2[entry*10 +: 10],
+                                 12'd0, list_delay_g2[entry*10 +: 10],
                                  list_level_g2[entry*32 +: 32]};
 
     wire [63:0] source_word = sending_header ? header_word : sending_group2 ? entry_word_g2 : entry_word_g1;

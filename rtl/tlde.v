@@ -123,9 +123,9 @@ module tlde #(
     wire [1:0]   control_fft;
     wire [2:0]   control_pattern;
     wire [31:0]  level_threshold;
-    wire [20:0]  txid_threshold;
-    wire [511:0] table_g1;
-    wire [511:0] table_g2;
+    wire [7:0]   txid_threshold;
+    wire [271:0] table_g1;
+    wire [271:0] table_g2;
     wire         frame_valid;
     wire [1:0]   frame_fft;
     wire [2:0]   frame_pattern;
@@ -141,13 +141,11 @@ module tlde #(
     wire [PEAK_DEPTH*32-1:0] list_level_g1;
     wire [PEAK_DEPTH-1:0]    list_confirmed_g1;
     wire [PEAK_DEPTH*4-1:0]  list_slot_g1;
-    wire [PEAK_DEPTH*4-1:0]  list_lag_g1;
     wire [PEAK_DEPTH-1:0]    list_valid_g2;
     wire [PEAK_DEPTH*10-1:0] list_delay_g2;
     wire [PEAK_DEPTH*32-1:0] list_level_g2;
     wire [PEAK_DEPTH-1:0]    list_confirmed_g2;
     wire [PEAK_DEPTH*4-1:0]  list_slot_g2;
-    wire [PEAK_DEPTH*4-1:0]  list_lag_g2;
 
     reg_bank #(
         .PEAK_DEPTH (PEAK_DEPTH)
@@ -181,13 +179,11 @@ module tlde #(
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
-        .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2)
+        .list_slot_g2      (list_slot_g2)
     );
 
     // Run sequence
@@ -398,7 +394,6 @@ module tlde #(
     wire       confirm_group;
     wire [3:0] confirm_index;
     wire [3:0] confirm_slot;
-    wire [3:0] confirm_lag;
 
     peak_search #(
         .PEAK_DEPTH (PEAK_DEPTH)
@@ -419,18 +414,15 @@ module tlde #(
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2),
         .confirm_write     (confirm_write),
         .confirm_group     (confirm_group),
         .confirm_index     (confirm_index),
-        .confirm_slot      (confirm_slot),
-        .confirm_lag       (confirm_lag)
+        .confirm_slot      (confirm_slot)
     );
 
     txid_check #(
@@ -448,15 +440,12 @@ module tlde #(
         .txid_threshold    (txid_threshold),
         .list_valid_g1     (list_valid_g1),
         .list_delay_g1     (list_delay_g1),
-        .list_confirmed_g1 (list_confirmed_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
-        .list_confirmed_g2 (list_confirmed_g2),
         .confirm_write     (confirm_write),
         .confirm_group     (confirm_group),
         .confirm_index     (confirm_index),
         .confirm_slot      (confirm_slot),
-        .confirm_lag       (confirm_lag),
         .read_request      (txid_read_request),
         .read_group        (txid_read_group),
         .read_address      (txid_read_address),
@@ -481,13 +470,11 @@ module tlde #(
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2),
         .res_valid         (res_valid),
         .res_ready         (res_ready),
         .res_data          (res_data),

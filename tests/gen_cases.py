@@ -12,10 +12,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 import tlde_model as model  # noqa: E402
-from channel import Noise, Path, frame_pn, transmit_symbol  # noqa: E402
+from channel import SIGNATURE_CHIPS, Noise, Path, Signature, frame_pn, transmit_symbol  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, "cases")
-CASE_NAMES = ["workload", "burst", "groups", "frames", "odd_pilots", "registers"]
+CASE_NAMES = ["workload", "burst", "groups", "frames", "odd_pilots", "registers", "separation", "txid"]
 
 # Spacing of two triggers that lets every run finish, with margin over the 14,000-cycle budget
 PAIR_CYCLES = 14500
@@ -160,42 +160,33 @@ def threshold_for(run, low=3, high=9):
     return (levels[1][low] + levels[2][low]) // 2
 
 
-def txid_tables(run, generator):
-    """Enabled slots over some listed taps, one enabled slot over no tap, one disabled slot over a tap."""
+def signed(path, slot):
+    path.signature = Signature(SIGNATURE_CHIPS[slot])
+    return path
+
+
+def sign_paths(paths, generator):
+    """Every path but the last gets the sequence of its own transmitter slot; returns the slots."""
+    slots = generator.sample(range(16), len(paths) - 1)
+    for path, slot in zip(paths, slots):
+        signed(path, slot)
+    return slots
+
+
+def txid_tables(on_air, generator):
+    """Enabled slots for the transmitters on air but the last, which is written disabled, and one enabled
+    slot whose sequence is on no path."""
     tables = {}
     for group in (1, 2):
         table = [0] * 16
-        listed = [entry for entry in run["lists"][group] if entry["valid"]]
-        slots = generator.sample(range(16), 6)
-        for slot, entry in zip(slots[:4], listed[:4]):
-            base = (entry["delay"] - generator.randrange(0, 8)) % 1024
-            table[slot] = (1 << 31) | (base << 16) | generator.getrandbits(16)
-        free = [delay for delay in range(0, 1024, 16)
-                if all((entry["delay"] - delay) % 1024 >= 16 for entry in listed)]
-        table[slots[4]] = (1 << 31) | (generator.choice(free) << 16) | generator.getrandbits(16)
-        if len(listed) > 4:
-            table[slots[5]] = (listed[4]["delay"] << 16) | generator.getrandbits(16)
+        slots = on_air[group]
+        for slot in slots[:-1]:
+            table[slot] = (1 << 31) | SIGNATURE_CHIPS[slot]
+        table[slots[-1]] = SIGNATURE_CHIPS[slots[-1]]
+        idle = generator.choice([slot for slot in range(16) if slot not in slots])
+        table[idle] = (1 << 31) | SIGNATURE_CHIPS[idle]
         tables[group] = table
     return tables
-
-
-def txid_threshold_for(run, tables):
-    """Midway in the spread of the best scores, so that some taps confirm and some don't."""
-    scores = []
-    for group in (1, 2):
-        for value in tables[group]:
-            if not value >> 31:
-                continue
-            base = (value >> 16) & 0x3FF
-            for entry in run["lists"][group]:
-                if entry["valid"] and (entry["delay"] - base) % 1024 < 16:
-                    found = model.txid_scores(run["profiles"][group], entry["delay"], value & 0xFFFF,
-                                              run["offset"])
-                    scores.append(max(found))
-                    break
-    scores = sorted(set(scores))
-    middle = len(scores) // 2
-    return (scores[middle - 1] + scores[middle] + 1) // 2
 
 
 def trial_run(fft, pattern, group1, group2, seed, level_threshold=0):
@@ -206,12 +197,9 @@ def trial_run(fft, pattern, group1, group2, seed, level_threshold=0):
     return runs[0]
 
 
-def tuned_settings(fft, pattern, group1, group2, seed, generator):
+def tuned_settings(fft, pattern, group1, group2, seed, on_air, generator):
     first = trial_run(fft, pattern, group1, group2, seed)
-    level_threshold = threshold_for(first)
-    listed = trial_run(fft, pattern, group1, group2, seed, level_threshold)
-    tables = txid_tables(listed, generator)
-    return level_threshold, txid_threshold_for(listed, tables), tables
+    return threshold_for(first), model.TXID_THRESHOLD_RESET, txid_tables(on_air, generator)
 
 
 # Cases
@@ -225,8 +213,9 @@ def case_workload():
         group1 = random_paths(generator, pattern, generator.randint(3, 6), 0.55)
         group2 = random_paths(generator, pattern, generator.randint(3, 6), 0.4)
         group1[1].doppler = 8.0
+        on_air = {1: sign_paths(group1, generator), 2: sign_paths(group2, generator)}
         seed = hash_seed(case.name, 100 + index)
-        settings = tuned_settings(fft, pattern, group1, group2, seed, generator)
+        settings = tuned_settings(fft, pattern, group1, group2, seed, on_air, generator)
         if index:
             case.check(model.ADDR_ID)
         case.settings(*settings)
@@ -285,6 +274,67 @@ def check_groups_run(run, lone_group, paths):
         "groups: phantom tap in group %d" % (3 - lone_group)
 
 
+# Stated leakage bounds by lane length J (group 2 path alone, group 1 echo beside a main path), in dB
+SEPARATION_BOUNDS_DB = {36: (-30.9, -22.9), 71: (-35.0, -29.0), 568: (-35.0, -35.0)}
+
+
+def between_taps(fft, pattern, fraction):
+    """Dx * tau of a path halfway between the two pass taps around Dx * tau = fraction."""
+    _, _, stored = model.grid_window(fft, pattern)
+    span = 2 * (stored // 2) - 3
+    tap = math.floor(span * (fraction - 0.125))
+    return (tap + 0.5 + span / 8) / span
+
+
+def case_separation():
+    """Single-group paths halfway between taps in 2K PP5, 2K PP6, 2K PP7 and 8K PP2. LEVEL_THRESHOLD sits at
+    the mode's bound below the path's own tap, so a leak above the bound would show as a listed phantom."""
+    case = Case("separation")
+    for fft, pattern in [(0, 4), (0, 5), (0, 6), (2, 1)]:
+        _, dy = model.pattern_spacing(pattern)
+        _, _, stored = model.grid_window(fft, pattern)
+        alone, echo = SEPARATION_BOUNDS_DB[stored // 2]
+        lone_path = Path(window_delay(pattern, between_taps(fft, pattern, 0.19)), 0.8 * complex_phase(0.4))
+        echo_path = Path(window_delay(pattern, between_taps(fft, pattern, -0.055)), 0.4 * complex_phase(2.1))
+        channels = [(2, [], [lone_path], alone), (1, [Path(0.0, 0.6), echo_path], [], echo)]
+        for lone_group, group1, group2, bound in channels:
+            path = (group1 or group2)[-1]
+            seed = hash_seed(case.name, len(case.block.runs) + 1)
+            trial = trial_run(fft, pattern, group1, group2, seed)
+            own = own_level(trial, lone_group, path.delay)
+            if case.control is not None:
+                case.check(model.ADDR_ID)
+            case.settings(int(own * 10 ** (bound / 10)), 0, {})
+            for run in case.frame(fft, pattern, 2 * dy, group1, group2, seed=seed):
+                check_separation_run(run, lone_group, path.delay)
+    case.finish()
+    return case
+
+
+def expected_pass_position(run, delay):
+    """Pass position of a path at delay (fractions of Tu), (2J - 3) * (Dx * tau - 1/8)."""
+    _, _, stored = model.grid_window(run["fft"], run["pattern"])
+    dx, _ = model.pattern_spacing(run["pattern"])
+    span = 2 * (stored // 2) - 3
+    return span * (dx * delay - 0.125)
+
+
+def own_level(run, group, delay):
+    """Strongest level within two taps of the path's pass position."""
+    position = round(expected_pass_position(run, delay))
+    return max(model.tap_level(run["profiles"][group][(position + offset) % 1024]) for offset in range(-2, 3))
+
+
+def check_separation_run(run, lone_group, delay):
+    """The path listed in its own group next to its pass position, and nothing in the other group's list."""
+    position = expected_pass_position(run, delay) + run["offset"]
+    own = [entry for entry in run["lists"][lone_group] if entry["valid"]]
+    assert any(abs(model.to_signed(entry["delay"] - round(position), 10)) <= 1 for entry in own), \
+        "separation: path at %g Tu missing from group %d" % (delay, lone_group)
+    assert not any(entry["valid"] for entry in run["lists"][3 - lone_group]), \
+        "separation: phantom tap above the bound in group %d" % (3 - lone_group)
+
+
 def case_frames():
     """Run right after reset, a 9-symbol frame, then a pattern change and an FFT change at frame starts."""
     case = Case("frames")
@@ -337,46 +387,18 @@ def path_at_delay(fft, pattern, delay, gain, phase):
     return Path(window_delay(pattern, delay / span), gain * complex_phase(phase))
 
 
-def lone_window(entries, index):
-    """Base of a 16-tap window that holds entry index and no other listed entry."""
-    delay = entries[index]["delay"]
-    others = [entry["delay"] for position, entry in enumerate(entries) if entry["valid"] and position != index]
-    for base in ((delay - shift) % 1024 for shift in range(16)):
-        if all((other - base) % 1024 >= 16 for other in others):
-            return base
+def entry_near(run, group, delay):
+    """Strongest listed entry within one step of a reported delay (fractional, may be negative)."""
+    for entry in run["lists"][group]:
+        distance = (entry["delay"] - round(delay)) % 1024
+        if entry["valid"] and min(distance, 1024 - distance) <= 1:
+            return entry
     return None
 
 
-def edge_tables(run, generator):
-    """The usual slots, plus one whose window holds only the last list entry and one based at 512 or
-    more over the band-edge echo."""
-    tables = txid_tables(run, generator)
-    special = {}
-    for group in (1, 2):
-        table = tables[group]
-        entries = run["lists"][group]
-        free = [slot for slot in range(16) if not table[slot]]
-        last = model.PEAK_DEPTH - 1
-        base = lone_window(entries, last)
-        assert entries[last]["valid"] and base is not None, "registers: no lone window for the last entry"
-        table[free[-1]] = (1 << 31) | (base << 16) | generator.getrandbits(16)
-        high = [entry for entry in entries if entry["valid"] and entry["delay"] >= 512 + 16]
-        assert high, "registers: no listed tap at a delay of 512 or more in group %d" % group
-        table[free[-2]] = (1 << 31) | ((high[0]["delay"] - generator.randrange(0, 16)) << 16) \
-            | generator.getrandbits(16)
-        special[group] = (free[-1], free[-2])
-    return tables, special
-
-
-def slot_score(run, group, value):
-    """Best lag score of the entry that an enabled slot takes first."""
-    base = (value >> 16) & 0x3FF
-    entry = next(entry for entry in run["lists"][group] if entry["valid"] and (entry["delay"] - base) % 1024 < 16)
-    return max(model.txid_scores(run["profiles"][group], entry["delay"], value & 0xFFFF, run["offset"]))
-
-
-def check_edge_run(run, special):
-    """Full lists, a listed tap within 4 of the band edge, and both special slots confirming."""
+def check_registers_run(run, transmitters):
+    """Full lists, a listed tap within 4 of the band edge, and the transmitters whose window wraps past
+    address 1023 or whose delay reads 512 or more confirming their own slot."""
     lane_length = len(run["carriers"]) // 2
     bound = (2 * lane_length - 3) >> 2
     for group in (1, 2):
@@ -385,11 +407,10 @@ def check_edge_run(run, special):
         taps = [model.to_signed(entry["delay"] - run["offset"], 10) for entry in entries]
         edge = [tap for tap in taps if bound - 4 <= tap < bound or -bound <= tap < 4 - bound]
         assert edge, "registers: no listed tap near the band edge in group %d" % group
-        last_slot, high_slot = special[group]
-        assert entries[-1]["confirmed"] and entries[-1]["slot"] == last_slot, \
-            "registers: last entry of group %d not confirmed by its slot" % group
-        assert any(entry["confirmed"] and entry["slot"] == high_slot and entry["delay"] >= 512 for entry in entries), \
-            "registers: slot above delay 512 in group %d confirms nothing" % group
+        for delay, slot in transmitters[group]:
+            entry = entry_near(run, group, delay)
+            assert entry and entry["confirmed"] and entry["slot"] == slot, \
+                "registers: transmitter at delay %g of group %d not confirmed by slot %d" % (delay, group, slot)
 
 
 def case_registers():
@@ -398,11 +419,15 @@ def case_registers():
     case = Case("registers")
     generator = random.Random(5)
     fft, pattern = 0, 1
-    group1 = [path_at_delay(fft, pattern, delay, gain, phase) for delay, gain, phase in
-              [(3, 0.55, 0.1), (-33.4, 0.3, 1.0), (21, 0.35, 2.0), (44, 0.28, 3.0), (62, 0.22, 4.0),
-               (79, 0.16, 5.0)]]
-    group2 = [path_at_delay(fft, pattern, delay, gain, phase) for delay, gain, phase in
-              [(2.5, 0.4, 0.5), (-33.0, 0.25, 1.5), (30, 0.3, 2.5), (55, 0.2, 3.5), (70, 0.15, 4.5)]]
+    group1 = [signed(path_at_delay(fft, pattern, delay, gain, phase), slot) for delay, gain, phase, slot in
+              [(3, 0.55, 0.1, 2), (-33.4, 0.3, 1.0, 6), (21, 0.35, 2.0, 9), (50, 0.28, 3.0, 12),
+               (62, 0.22, 4.0, 15), (79, 0.16, 5.0, 0)]]
+    group2 = [signed(path_at_delay(fft, pattern, delay, gain, phase), slot) for delay, gain, phase, slot in
+              [(2.5, 0.4, 0.5, 4), (-33.0, 0.25, 1.5, 7), (30, 0.3, 2.5, 10), (55, 0.2, 3.5, 13),
+               (70, 0.15, 4.5, 1)]]
+    on_air = {1: [2, 6, 9, 12, 15, 0], 2: [4, 7, 10, 13, 1]}
+    # Reported delay 21 sits at pass tap -14, so its window wraps past address 1023 and holds no other path
+    transmitters = {1: [(-33.4, 6), (21, 9)], 2: [(-33.0, 7)]}
     seed = hash_seed(case.name, 1)
     case.write(model.ADDR_CONTROL, control_value(fft, pattern))
     case.check(model.ADDR_ID)
@@ -410,17 +435,12 @@ def case_registers():
 
     first = trial_run(fft, pattern, group1, group2, seed)
     level_threshold = threshold_for(first, low=model.PEAK_DEPTH + 1, high=4 * model.PEAK_DEPTH)
-    listed = trial_run(fft, pattern, group1, group2, seed, level_threshold)
-    tables, special = edge_tables(listed, generator)
-    # Both special slots of each group confirm, weaker slots may not
-    txid_threshold = min(slot_score(listed, group, tables[group][slot]) for group in (1, 2)
-                         for slot in special[group]) * 7 // 8
-    case.settings(level_threshold, txid_threshold, tables)
+    case.settings(level_threshold, model.TXID_THRESHOLD_RESET, txid_tables(on_air, generator))
     case.check(model.ADDR_LEVEL_THRESHOLD)
     case.check(model.ADDR_TXID_TABLE[2] + 4 * 15)
     case.frame(fft, pattern, 6, group1, group2, seed=seed)
     for run in case.block.runs:
-        check_edge_run(run, special)
+        check_registers_run(run, transmitters)
     case.check(model.ADDR_RUN_COUNT)
     case.check(model.ADDR_DROP_COUNT, 0)
     case.check(model.ADDR_OVERRUN_COUNT, 0)
@@ -446,6 +466,57 @@ def case_registers():
     return case
 
 
+TXID_GAIN = 0.35
+TXID_SNR_DB = 10.0
+
+
+def case_txid():
+    """Two transmitters and an echo without signature per group, and an enabled slot that matches nothing,
+    at the specification's signal-to-noise ratio, in 2K PP1 and 8K PP1."""
+    case = Case("txid")
+    layout = {1: [(-41.2, 5), (12.1, 11), (58.3, None)], 2: [(-22.4, 0), (35.2, 14), (-60.1, None)]}
+    idle = {1: 7, 2: 9}
+    tables = {}
+    for group in (1, 2):
+        tables[group] = [0] * 16
+        for slot in [slot for _, slot in layout[group] if slot is not None] + [idle[group]]:
+            tables[group][slot] = (1 << 31) | SIGNATURE_CHIPS[slot]
+    noise_rms = 1000 * TXID_GAIN / 10 ** (TXID_SNR_DB / 20)
+    level_threshold = int((16000 * TXID_GAIN * 0.6) ** 2 / 2)
+    for fft, pattern in ((0, 0), (2, 0)):
+        _, _, stored = model.grid_window(fft, pattern)
+        shift = (2 * (stored // 2) - 3) / 8
+        paths = {}
+        for group in (1, 2):
+            paths[group] = []
+            for index, (tap, slot) in enumerate(layout[group]):
+                path = path_at_delay(fft, pattern, tap + shift, TXID_GAIN, 0.9 * index + group)
+                paths[group].append(path if slot is None else signed(path, slot))
+        if case.control is not None:
+            case.check(model.ADDR_ID)
+        case.settings(level_threshold, model.TXID_THRESHOLD_RESET, tables)
+        _, dy = model.pattern_spacing(pattern)
+        for run in case.frame(fft, pattern, 2 * dy + 2, paths[1], paths[2], noise_rms=noise_rms):
+            check_txid_run(run, layout, idle)
+        for group in (1, 2):
+            for index in range(model.PEAK_DEPTH):
+                case.check(model.ADDR_LIST[group] + 8 * index + 4)
+    case.finish()
+    return case
+
+
+def check_txid_run(run, layout, idle):
+    for group in (1, 2):
+        for tap, slot in layout[group]:
+            entry = entry_near(run, group, tap + run["offset"])
+            assert entry, "txid: no entry at pass tap %g of group %d" % (tap, group)
+            expected = (0, 0) if slot is None else (1, slot)
+            assert (entry["confirmed"], entry["slot"]) == expected, \
+                "txid: entry at pass tap %g of group %d gives %s" % (tap, group, (entry["confirmed"], entry["slot"]))
+        assert not any(entry["confirmed"] and entry["slot"] == idle[group] for entry in run["lists"][group]), \
+            "txid: slot %d of group %d confirms a tap" % (idle[group], group)
+
+
 BUILDERS = {
     "workload": case_workload,
     "burst": case_burst,
@@ -453,6 +524,8 @@ BUILDERS = {
     "frames": case_frames,
     "odd_pilots": case_odd_pilots,
     "registers": case_registers,
+    "separation": case_separation,
+    "txid": case_txid,
 }
 
 

@@ -12,12 +12,11 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import tlde_model as model  # noqa: E402
-from channel import Path, frame_pn, response, transmit_symbol  # noqa: E402
+from channel import SIGNATURE_CHIPS, Noise, Path, Signature, frame_pn, response, transmit_symbol  # noqa: E402
 
 # Stated bounds, from the model's own figures with margin
 TRANSFORM_ERROR_LSB = 4.0
 TRANSFORM_RMS_LSB = 0.5
-SEPARATION_BOUND_DB = -35.0
 EDGE_FOLD_TOLERANCE_DB = 3.0
 DOPPLER_FALSE_TAP_BOUND_DB = -30.0
 CUBIC_DROOP_DB = 0.6
@@ -26,17 +25,37 @@ SEPARATION_MODES = [(0, 0), (0, 1), (1, 2), (2, 0)]
 SEPARATION_DELAYS = [Fraction(-1, 16), Fraction(0), Fraction(1, 16), Fraction(1, 8), Fraction(3, 16),
                      Fraction(1, 4), Fraction(3, 10)]
 
+# Short lanes, where a path between taps sets the leakage
+BETWEEN_TAP_MODES = [(0, 4), (0, 5), (0, 6), (2, 1)]
+BETWEEN_TAP_DELAYS = [Fraction(-11, 200), Fraction(1, 20), Fraction(3, 20), Fraction(19, 100), Fraction(1, 4),
+                      Fraction(29, 100)]
 
-def run_channel(fft, pattern, group1, group2, threshold=0, symbols=None, amplitude=1000.0):
+# Stated leakage bounds by lane length J: (group 2 path alone, group 1 echo beside a main path)
+SEPARATION_BOUNDS_DB = {36: (-30.9, -22.9), 71: (-35.0, -29.0), 142: (-35.0, -35.0), 284: (-35.0, -35.0),
+                        568: (-35.0, -35.0), 1024: (-35.0, -35.0)}
+SEPARATION_LIMIT_DB = -35.0
+FLOOR_MARGIN_DB = 2.0
+FLOOR_TOLERANCE_DB = 0.3
+ECHO_MAIN_RATIO = 1.5
+
+# K - (2J - 3) / 8 by lane length J, in delay steps
+DELAY_BIAS = {36: Fraction(3, 8), 71: Fraction(-3, 8), 142: Fraction(-1, 8), 284: Fraction(3, 8),
+              568: Fraction(3, 8), 1024: Fraction(3, 8)}
+
+
+def run_channel(fft, pattern, group1, group2, threshold=0, symbols=None, amplitude=1000.0, writes=(),
+                noise=None, seed=11):
     block = model.Tlde()
     block.write(model.ADDR_CONTROL, 1 | (fft << 1) | (pattern << 4))
     block.write(model.ADDR_LEVEL_THRESHOLD, threshold)
+    for address, data in writes:
+        block.write(address, data)
     _, dy = model.pattern_spacing(pattern)
     count = symbols or 2 * dy
-    pn = frame_pn(11, model.N_P2[fft] + count)
+    pn = frame_pn(seed, model.N_P2[fft] + count)
     for d in range(count):
         l = model.N_P2[fft] + d
-        block.symbol(d == 0, pn[l], transmit_symbol(fft, pattern, d, pn[l], group1, group2, amplitude))
+        block.symbol(d == 0, pn[l], transmit_symbol(fft, pattern, d, pn[l], group1, group2, amplitude, noise))
     return block.runs[-1]
 
 
@@ -59,6 +78,22 @@ def on_tap(fft, pattern, tap):
     which is never an integer, so a path at an integer reported delay lies between two taps."""
     span = span_of(fft, pattern)
     return (Fraction(tap) + Fraction(span, 8)) / span
+
+
+def between_taps(fft, pattern, delay_dx):
+    """Dx * tau of a path halfway between the two pass taps around Dx * tau = delay_dx."""
+    span = span_of(fft, pattern)
+    tap = math.floor(span * (Fraction(delay_dx) - Fraction(1, 8)))
+    return on_tap(fft, pattern, Fraction(2 * tap + 1, 2))
+
+
+def mode_id(fft, pattern):
+    return "%dK-PP%d" % (2 << fft, pattern + 1)
+
+
+def separation_floor_db(lane_length):
+    """Leakage of a path alone halfway between taps, where W(d) is off by half a tap step."""
+    return 20 * math.log10(math.pi / (2 * (2 * lane_length - 3)))
 
 
 def band_taps(lane_length):
@@ -311,13 +346,41 @@ def test_only_band_taps_are_listed():
         assert listed == allowed
 
 
+def test_separation_bounds_follow_the_floor():
+    modes = [(fft, pattern) for fft in range(3) for pattern in range(8)]
+    assert {lane_length_of(fft, pattern) for fft, pattern in modes} == set(SEPARATION_BOUNDS_DB)
+    for lane_length, (alone, echo) in SEPARATION_BOUNDS_DB.items():
+        floor = round(separation_floor_db(lane_length), 1)
+        echo_floor = round(separation_floor_db(lane_length) + 20 * math.log10(1 + ECHO_MAIN_RATIO), 1)
+        assert alone == max(SEPARATION_LIMIT_DB, round(floor + FLOOR_MARGIN_DB, 1))
+        assert echo == max(SEPARATION_LIMIT_DB, round(echo_floor + FLOOR_MARGIN_DB, 1))
+
+
+@pytest.mark.parametrize("fft, pattern", [(0, 4), (0, 6)], ids=["2K-PP5", "2K-PP7"])
+def test_between_tap_floor_matches_float_chain(fft, pattern):
+    figures = [fold_db(fft, pattern, between_taps(fft, pattern, delay_dx), 2, bit_exact=False)
+               for delay_dx in BETWEEN_TAP_DELAYS]
+    assert abs(max(figures) - separation_floor_db(lane_length_of(fft, pattern))) < FLOOR_TOLERANCE_DB
+
+
 # Whole chain
 
-@pytest.mark.parametrize("fft, pattern", SEPARATION_MODES, ids=["2K-PP1", "2K-PP2", "4K-PP3", "8K-PP1"])
+def separation_figures(fft, pattern, bit_exact):
+    """Worst leakage over the test delays and the half-tap points beside the later ones, by lone group."""
+    delays = SEPARATION_DELAYS + BETWEEN_TAP_DELAYS + [between_taps(fft, pattern, delay_dx)
+                                                       for delay_dx in BETWEEN_TAP_DELAYS]
+    return {lone_group: max(fold_db(fft, pattern, delay_dx, lone_group, bit_exact) for delay_dx in delays)
+            for lone_group in (2, 1)}
+
+
+@pytest.mark.parametrize("fft, pattern", SEPARATION_MODES + BETWEEN_TAP_MODES,
+                         ids=[mode_id(*mode) for mode in SEPARATION_MODES + BETWEEN_TAP_MODES])
 def test_group_separation(fft, pattern):
-    figures = [fold_db(fft, pattern, delay_dx, lone_group, bit_exact)
-               for delay_dx in SEPARATION_DELAYS for lone_group in (2, 1) for bit_exact in (True, False)]
-    assert max(figures) < SEPARATION_BOUND_DB
+    alone, echo = SEPARATION_BOUNDS_DB[lane_length_of(fft, pattern)]
+    for bit_exact in (True, False):
+        figures = separation_figures(fft, pattern, bit_exact)
+        assert figures[2] < alone
+        assert figures[1] < echo
 
 
 @pytest.mark.parametrize("fft, pattern", [(0, 0), (2, 0)], ids=["2K-PP1", "8K-PP1"])
@@ -349,6 +412,23 @@ def test_single_path_reports_its_delay(fft, pattern):
             assert abs(10 * math.log10(first["level"] / (16000 * gain) ** 2)) < CUBIC_DROOP_DB
 
 
+def test_delay_example_and_bias():
+    modes = [(fft, pattern) for fft in range(3) for pattern in range(8)]
+    assert {lane_length_of(fft, pattern) for fft, pattern in modes} == set(DELAY_BIAS)
+    for lane_length, bias in DELAY_BIAS.items():
+        assert model.delay_offset(lane_length) - Fraction(2 * lane_length - 3, 8) == bias
+
+    # 2K PP1: Tu/12 lies at pass position 70.625, so tap 71 and delay 142
+    gain = 0.7
+    cases = [(Fraction(1, 12), 1, 142), (Fraction(1, 12), 2, 142), (Fraction(-1, 48), 2, 989)]
+    for delay, group, reported in cases:
+        paths = [Path(float(delay), gain)]
+        group1, group2 = (paths, []) if group == 1 else ([], paths)
+        run = run_channel(0, 0, group1, group2, threshold=int((16000 * gain) ** 2 / 1000))
+        assert run["lists"][group][0]["delay"] == reported
+        assert not run["lists"][3 - group][0]["valid"]
+
+
 def test_doppler_with_four_symbol_pilots():
     fft, pattern = 2, 0
     dx, _ = model.pattern_spacing(pattern)
@@ -378,56 +458,267 @@ def test_peak_list_order_and_ties():
         assert all(entry == model.empty_entry() for entry in entries[len(listed):])
 
 
-def chip_profile(start, chips, lag, amplitude=1000):
+def test_txid_rule():
+    """Exact decision on a hand-made profile: 16 * score >= amplitude * threshold, best enabled slot wins."""
+    chips = 0x6B23
     profile = [(0, 0)] * 1024
+    profile[100] = (800, -200)
     for j in range(16):
-        profile[(start + j) % 1024] = (amplitude * model.chip_sign(chips, (j + lag) % 16), 0)
-    return profile
-
-
-def test_txid_finds_the_lag():
-    chips, lag, offset, delay = 0b0110_1011_0010_0011, 5, 254, 100
-    profile = chip_profile(delay - offset, chips, lag)
+        sign = model.chip_sign(chips, j) * (-1 if j & 1 else 1)
+        profile[100 + model.TXID_OFFSET + j] = (40 * sign, 25 * sign)
+    entries = model.peak_search(profile, 200_000, offset=7)
+    assert [(entry["delay"], entry["level"]) for entry in entries if entry["valid"]] == [(107, 680_000)]
     table = [0] * 16
-    table[9] = (1 << 31) | (((delay - 3) % 1024) << 16) | chips
-    for threshold, count in ((16000, 1), (16001, 0)):
-        entries = model.peak_search(profile, 0, offset=offset)
-        model.txid_check(profile, entries, table, threshold, offset)
-        confirmed = [entry for entry in entries if entry["confirmed"]]
-        assert len(confirmed) == count
-    assert (confirmed or entries)[0]["delay"] == delay
-    entries = model.peak_search(profile, 0, offset=offset)
-    model.txid_check(profile, entries, table, 16000, offset)
-    assert [(entry["delay"], entry["slot"], entry["lag"]) for entry in entries if entry["confirmed"]] == [(delay, 9, lag)]
+    table[3] = chips
+    table[9] = (1 << 31) | chips
+    table[12] = (1 << 31) | (chips ^ 0x00FF)
+    assert model.txid_scores(profile, 100, table)[9] == 16 * 65
+    for threshold, confirmed in ((16, 1), (17, 0), (0x110, 1)):
+        checked = model.txid_check(profile, [dict(entry) for entry in entries], table, threshold, offset=7)
+        assert (checked[0]["confirmed"], checked[0]["slot"]) == ((1, 9) if confirmed else (0, 0))
+    table[2] = (1 << 31) | chips
+    checked = model.txid_check(profile, [dict(entry) for entry in entries], table, 16, offset=7)
+    assert (checked[0]["confirmed"], checked[0]["slot"]) == (1, 2)
+    table = [0] * 16
+    table[4] = chips
+    checked = model.txid_check(profile, [dict(entry) for entry in entries], table, 0, offset=7)
+    assert not checked[0]["confirmed"]
+
+    # local peak, amp 1000 at address 100, ties allowed
+    table[9] = (1 << 31) | chips
+    for sample, confirmed in (((700, -300), 1), ((-701, 300), 0), ((0, 1001), 0)):
+        for address in (98, 99, 101, 102):
+            peaked = list(profile)
+            peaked[address] = sample
+            checked = model.txid_check(peaked, [dict(entry) for entry in entries], table, 0, offset=7)
+            assert (checked[0]["confirmed"], checked[0]["slot"]) == ((1, 9) if confirmed else (0, 0))
+    peaked = list(profile)
+    peaked[97] = (0, 5000)
+    assert model.txid_check(peaked, [dict(entry) for entry in entries], table, 0, offset=7)[0]["confirmed"]
+
+    # neighbours wrap past address 1023
+    wrapped = [(0, 0)] * 1024
+    wrapped[1] = (500, 0)
+    entry = dict(model.empty_entry(), valid=1, delay=1)
+    for sample, confirmed in (((0, -500), 1), ((0, -501), 0)):
+        wrapped[1023] = sample
+        assert model.txid_check(wrapped, [dict(entry)], table, 0)[0]["confirmed"] == confirmed
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError, reason="the profile carries no identification sequence")
-def test_txid_tells_transmitters_apart():
-    profile = [(0, 0)] * 1024
-    profile[300] = (9000, -4000)
-    scores = [max(model.txid_scores(profile, 300, chips)) for chips in (0x1234, 0xBEEF)]
-    assert scores[0] != scores[1]
+TXID_SNR_DB = 10.0
+TXID_GAIN = 0.35
+TXID_MODES = [(0, 0), (0, 1), (2, 0)]
+
+
+def txid_noise(seed):
+    """Noise at TXID_SNR_DB per pilot carrier against the pilot of one path of gain TXID_GAIN."""
+    return Noise(seed, 1000.0 * TXID_GAIN / 10 ** (TXID_SNR_DB / 20))
+
+
+def signed_path(fft, pattern, tap, phase, slot=None, gain=TXID_GAIN):
+    """A path at pass tap position tap (fractional), carrying the sequence of slot unless slot is None."""
+    dx, _ = model.pattern_spacing(pattern)
+    signature = None if slot is None else Signature(SIGNATURE_CHIPS[slot])
+    delay = float(on_tap(fft, pattern, 0)) / dx + tap / (span_of(fft, pattern) * dx)
+    return Path(delay, gain * complex(math.cos(phase), math.sin(phase)), signature=signature)
+
+
+def table_writes(tables, threshold=model.TXID_THRESHOLD_RESET):
+    writes = [(model.ADDR_TXID_THRESHOLD, threshold)]
+    for group, slots in tables.items():
+        for slot in slots:
+            writes.append((model.ADDR_TXID_TABLE[group] + 4 * slot, (1 << 31) | SIGNATURE_CHIPS[slot]))
+    return writes
+
+
+def listed_near(run, group, tap):
+    """Strongest listed entry within one tap of pass position tap, or None."""
+    near = [entry for entry in run["lists"][group] if entry["valid"]
+            and min((entry["delay"] - run["offset"] - round(tap)) % 1024,
+                    (round(tap) - entry["delay"] + run["offset"]) % 1024) <= 1]
+    return near[0] if near else None
+
+
+def entry_at(run, group, tap):
+    entry = listed_near(run, group, tap)
+    assert entry, "no listed entry at pass tap %g of group %d" % (tap, group)
+    return entry
+
+
+# 3 dB under a path of gain TXID_GAIN midway between taps, well above its signature taps
+TXID_LEVEL_THRESHOLD = int((16000 * TXID_GAIN * 0.6) ** 2 / 2)
+
+
+@pytest.mark.parametrize("fft, pattern", TXID_MODES, ids=["2K-PP1", "2K-PP2", "8K-PP1"])
+def test_txid_confirms_only_its_own_sequence(fft, pattern):
+    group1 = [signed_path(fft, pattern, -30.2, 0.4, slot=3)]
+    group2 = [signed_path(fft, pattern, 21.2, 2.1, slot=8)]
+    outcomes = []
+    for tables in ({1: [3, 10], 2: [8, 13]}, {1: [10], 2: [13]}):
+        run = run_channel(fft, pattern, group1, group2, TXID_LEVEL_THRESHOLD,
+                          writes=table_writes(tables), noise=txid_noise(21), seed=21)
+        outcomes.append([(entry_at(run, group, tap)["confirmed"], entry_at(run, group, tap)["slot"])
+                         for group, tap in ((1, -30.2), (2, 21.2))])
+    assert outcomes == [[(1, 3), (1, 8)], [(0, 0), (0, 0)]]
+
+
+@pytest.mark.parametrize("fft, pattern", TXID_MODES, ids=["2K-PP1", "2K-PP2", "8K-PP1"])
+def test_txid_two_transmitters_and_a_plain_echo(fft, pattern):
+    """Two transmitters of each group confirm their own slot, an echo without signature and the slot that
+    matches nothing confirm nothing."""
+    positions = {1: [(-41.2, 5), (12.1, 11), (58.3, None)], 2: [(-22.4, 0), (35.2, 14), (-60.1, None)]}
+    paths = {group: [signed_path(fft, pattern, tap, 0.9 * index + group, slot)
+                     for index, (tap, slot) in enumerate(positions[group])] for group in (1, 2)}
+    tables = {1: [5, 11, 7], 2: [0, 14, 9]}
+    run = run_channel(fft, pattern, paths[1], paths[2], TXID_LEVEL_THRESHOLD,
+                      writes=table_writes(tables), noise=txid_noise(22), seed=22)
+    for group in (1, 2):
+        for tap, slot in positions[group]:
+            entry = entry_at(run, group, tap)
+            assert (entry["confirmed"], entry["slot"]) == ((0, 0) if slot is None else (1, slot))
+        assert not any(entry["confirmed"] and entry["slot"] == tables[group][2] for entry in run["lists"][group])
+
+
+@pytest.mark.parametrize("tap", [-60.5, -10.5, 30.5])
+@pytest.mark.parametrize("fft, pattern", TXID_MODES, ids=["2K-PP1", "2K-PP2", "8K-PP1"])
+def test_txid_between_taps_confirms_one_tap(fft, pattern, tap):
+    """A path halfway between taps with LEVEL_THRESHOLD 12 dB under its strongest tap lists its side taps
+    too, and only the local peak is confirmed."""
+    group1 = [signed_path(fft, pattern, tap, 0.0, slot=3, gain=0.5)]
+    first = run_channel(fft, pattern, group1, [])
+    strongest = max(model.tap_level(sample) for sample in first["profiles"][1])
+    tables = {1: [3, 5, 9, 12]}
+    run = run_channel(fft, pattern, group1, [], int(strongest / 10 ** 1.2), writes=table_writes(tables))
+    listed = [entry for entry in run["lists"][1] if entry["valid"]]
+    confirmed = [entry for entry in listed if entry["confirmed"]]
+    assert len(listed) >= 4
+    assert [entry["slot"] for entry in confirmed] == [3]
+    assert confirmed[0] is entry_at(run, 1, tap)
+
+
+# Noiseless reach by lane length J: mode, highest pass tap confirmed at every position and phase tried, and
+# the range of 16 * S / amp of the path's own slot over the band
+TXID_REACH = {284: ((0, 0), 114.25, (10.4, 21.1)), 142: ((0, 1), 36.25, (6.3, 23.6))}
+
+
+def txid_reach(fft, pattern, step):
+    """Paths of gain 0.5 at pass taps from -B upwards in steps of step, slot 3 in group 1 and slot 5 in
+    group 2 half a tap later, slots 3, 5, 9 and 12 enabled. Returns (tap, confirmed with own slot, ratio)
+    per path, the ratio taken at the path's local peak within one tap, or its strongest listed tap."""
+    bound = span_of(fft, pattern) >> 2
+    tables = {1: [3, 5, 9, 12], 2: [3, 5, 9, 12]}
+    everything = [(1 << 31) | chips for chips in SIGNATURE_CHIPS]
+    results = []
+    tap = -bound
+    while tap < bound - 0.5:
+        group1 = [signed_path(fft, pattern, tap, 0.4, slot=3, gain=0.5)]
+        group2 = [signed_path(fft, pattern, tap + 0.5, 2.0, slot=5, gain=0.5)]
+        run = run_channel(fft, pattern, group1, group2, writes=table_writes(tables))
+        for group, position, own in ((1, tap, 3), (2, tap + 0.5, 5)):
+            profile = run["profiles"][group]
+            near = [entry for entry in run["lists"][group] if entry["valid"]
+                    and min((entry["delay"] - run["offset"] - round(position)) % 1024,
+                            (round(position) - entry["delay"] + run["offset"]) % 1024) <= 1]
+            addresses = [(entry["delay"] - run["offset"]) & 1023 for entry in near]
+            peaks = [address for address in addresses if model.local_peak(profile, address)]
+            address = (peaks + addresses)[0]
+            score = model.txid_scores(profile, address, everything)[own]
+            ratio = 16 * score / model.txid_amplitude(profile[address])
+            confirmed = any(entry["confirmed"] and entry["slot"] == own for entry in near)
+            results.append((position, confirmed, ratio))
+        tap += step
+    return results
+
+
+@pytest.mark.parametrize("lane_length", sorted(TXID_REACH))
+def test_txid_reach_by_lane_length(lane_length):
+    (fft, pattern), highest, (low, high) = TXID_REACH[lane_length]
+    assert lane_length_of(fft, pattern) == lane_length
+    results = txid_reach(fft, pattern, 1.25)
+    assert all(confirmed for tap, confirmed, _ in results if tap <= highest)
+    assert not all(confirmed for tap, confirmed, _ in results if tap > highest)
+    ratios = [ratio for _, _, ratio in results]
+    assert low <= min(ratios) and max(ratios) <= high, (min(ratios), max(ratios))
+
+
+# Monte Carlo rates at TXID_SNR_DB, stated in the specification (TxID check)
+TXID_RATE_RUNS = {(0, 0): 150, (2, 0): 60}
+TXID_RATE_SEEDS = {31: 1000, 77: 5000, 123: 9000}
+TXID_RATE_LIMITS = {(0, 0): {"missed": 30, "wrong": 3, "false": 16},
+                    (2, 0): {"missed": 12, "wrong": 2, "false": 8}}
+
+
+def txid_rate_counts(fft, pattern, runs, seed=31, noise_seed=1000):
+    """Two transmitters per group at random phases, one at a pass tap from 16 - B to -32 and one from 0 to
+    B - 40, and four enabled slots per group of which two are on air. Each path's strongest listed tap is
+    checked with its own slot enabled (missed or wrongly attributed) and with it disabled (falsely
+    confirmed). A path with no listed tap within one tap of it counts as missed and as unlisted."""
+    generator = random.Random(seed)
+    bound = span_of(fft, pattern) >> 2
+    counts = {"trials": 0, "missed": 0, "wrong": 0, "false": 0, "unlisted": 0}
+    for index in range(runs):
+        paths = {}
+        trials = []
+        for group in (1, 2):
+            slots = generator.sample(range(16), 4)
+            paths[group] = []
+            for half, (low, high) in enumerate(((16 - bound, -32), (0, bound - 40))):
+                tap = generator.uniform(low, high)
+                phase = generator.uniform(0, 2 * math.pi)
+                paths[group].append(signed_path(fft, pattern, tap, phase, slots[half]))
+                trials.append((group, tap, slots[half], slots))
+        run = run_channel(fft, pattern, paths[1], paths[2], TXID_LEVEL_THRESHOLD,
+                          noise=txid_noise(noise_seed + index), seed=noise_seed + index)
+        for group, tap, own, slots in trials:
+            counts["trials"] += 1
+            entry = listed_near(run, group, tap)
+            if entry is None:
+                counts["missed"] += 1
+                counts["unlisted"] += 1
+                continue
+            for enabled in (slots, [slot for slot in slots if slot != own]):
+                table = [(1 << 31) | SIGNATURE_CHIPS[slot] if slot in enabled else 0 for slot in range(16)]
+                checked = dict(entry, confirmed=0, slot=0)
+                model.txid_check(run["profiles"][group], [checked], table, model.TXID_THRESHOLD_RESET,
+                                 run["offset"])
+                if own in enabled:
+                    counts["missed"] += checked["confirmed"] == 0
+                    counts["wrong"] += checked["confirmed"] == 1 and checked["slot"] != own
+                else:
+                    counts["false"] += checked["confirmed"]
+    return counts
+
+
+@pytest.mark.parametrize("seed", sorted(TXID_RATE_SEEDS))
+@pytest.mark.parametrize("fft, pattern", sorted(TXID_RATE_RUNS), ids=["2K-PP1", "8K-PP1"])
+def test_txid_rates(fft, pattern, seed):
+    counts = txid_rate_counts(fft, pattern, TXID_RATE_RUNS[(fft, pattern)], seed, TXID_RATE_SEEDS[seed])
+    print("%s seed %d: %s" % (mode_id(fft, pattern), seed, counts))
+    assert counts["trials"] == 4 * TXID_RATE_RUNS[(fft, pattern)]
+    for name, limit in TXID_RATE_LIMITS[(fft, pattern)].items():
+        assert counts[name] <= limit, counts
 
 
 # Result words and registers
 
 def test_result_words():
-    entry = {"valid": 1, "delay": 0x3A5, "level": 0xDEADBEEF, "confirmed": 1, "slot": 0xC, "lag": 0x6}
-    assert model.entry_word(2, entry) == 0x2F18_03A5_DEADBEEF
+    entry = {"valid": 1, "delay": 0x3A5, "level": 0xDEADBEEF, "confirmed": 1, "slot": 0xC}
+    assert model.entry_word(2, entry) == 0x2F00_03A5_DEADBEEF
     assert model.header_word(7, 0x123, 2, 5) == (0xA << 60) | (7 << 44) | (0x123 << 32) | (2 << 30) | (5 << 27) \
         | (8 << 22)
-    assert model.entry_register(entry) == (1 << 31) | (1 << 30) | (0xC << 26) | (0x6 << 22) | 0x3A5
+    assert model.entry_register(entry) == (1 << 31) | (1 << 30) | (0xC << 26) | 0x3A5
 
 
 def test_register_masks():
     registers = model.Registers()
     assert registers.read(model.ADDR_ID) == 0x544C0108
+    assert registers.read(model.ADDR_TXID_THRESHOLD) == 12
     registers.write(model.ADDR_CONTROL, 0xFFFFFFFF)
     registers.write(model.ADDR_TXID_THRESHOLD, 0xFFFFFFFF)
     registers.write(model.ADDR_TXID_TABLE[2] + 60, 0xFFFFFFFF)
     assert registers.read(model.ADDR_CONTROL) == 0x77
-    assert registers.read(model.ADDR_TXID_THRESHOLD) == 0x1FFFFF
-    assert registers.read(model.ADDR_TXID_TABLE[2] + 60) == 0x83FFFFFF
+    assert registers.read(model.ADDR_TXID_THRESHOLD) == 0xFF
+    assert registers.read(model.ADDR_TXID_TABLE[2] + 60) == 0x8000FFFF
     assert registers.read(0x0020) == 0
 
 

@@ -95,13 +95,11 @@ module control_tb;
     logic [PEAK_DEPTH*32-1:0] list_level_g1;
     logic [PEAK_DEPTH-1:0]    list_confirmed_g1;
     logic [PEAK_DEPTH*4-1:0]  list_slot_g1;
-    logic [PEAK_DEPTH*4-1:0]  list_lag_g1;
     logic [PEAK_DEPTH-1:0]    list_valid_g2;
     logic [PEAK_DEPTH*10-1:0] list_delay_g2;
     logic [PEAK_DEPTH*32-1:0] list_level_g2;
     logic [PEAK_DEPTH-1:0]    list_confirmed_g2;
     logic [PEAK_DEPTH*4-1:0]  list_slot_g2;
-    logic [PEAK_DEPTH*4-1:0]  list_lag_g2;
     logic                     frame_valid = 1'b1;
     logic [1:0]               frame_fft = 2'd2;
     logic [2:0]               frame_pattern = 3'd5;
@@ -119,13 +117,11 @@ module control_tb;
             list_valid_g1[i] = i % 3 != 2;
             list_confirmed_g1[i] = i % 2 == 0;
             list_slot_g1[i*4 +: 4] = 4'(i + 1);
-            list_lag_g1[i*4 +: 4] = 4'(15 - i);
             list_delay_g1[i*10 +: 10] = list_delay_pattern(1, i);
             list_level_g1[i*32 +: 32] = list_level_pattern(1, i);
             list_valid_g2[i] = i % 3 != 1;
             list_confirmed_g2[i] = i % 2 == 1;
             list_slot_g2[i*4 +: 4] = 4'(i + 3);
-            list_lag_g2[i*4 +: 4] = 4'(i);
             list_delay_g2[i*10 +: 10] = list_delay_pattern(2, i);
             list_level_g2[i*32 +: 32] = list_level_pattern(2, i);
         end
@@ -136,9 +132,9 @@ module control_tb;
     wire [1:0]   control_fft;
     wire [2:0]   control_pattern;
     wire [31:0]  level_threshold;
-    wire [20:0]  txid_threshold;
-    wire [511:0] table_g1;
-    wire [511:0] table_g2;
+    wire [7:0]   txid_threshold;
+    wire [271:0] table_g1;
+    wire [271:0] table_g2;
     wire         busy;
     wire [15:0]  run_number;
     wire [15:0]  drop_count;
@@ -178,13 +174,11 @@ module control_tb;
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
-        .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2)
+        .list_slot_g2      (list_slot_g2)
     );
 
     logic        trigger = 1'b0;
@@ -281,7 +275,7 @@ module control_tb;
     task automatic model_reset();
         model_control = 0;
         model_level = 0;
-        model_txid = 0;
+        model_txid = 32'h0000_000C;
         foreach (model_table[i]) model_table[i] = 0;
     endtask
 
@@ -309,13 +303,11 @@ module control_tb;
                 if (index >= PEAK_DEPTH) return 0;
                 if (address[8] == 1'b0) begin
                     if (address[2]) return {list_valid_g1[index], list_confirmed_g1[index],
-                                            list_slot_g1[index*4 +: 4], list_lag_g1[index*4 +: 4],
-                                            12'd0, list_delay_g1[index*10 +: 10]};
+                                            list_slot_g1[index*4 +: 4], 16'd0, list_delay_g1[index*10 +: 10]};
                     return list_level_g1[index*32 +: 32];
                 end
                 if (address[2]) return {list_valid_g2[index], list_confirmed_g2[index],
-                                        list_slot_g2[index*4 +: 4], list_lag_g2[index*4 +: 4],
-                                        12'd0, list_delay_g2[index*10 +: 10]};
+                                        list_slot_g2[index*4 +: 4], 16'd0, list_delay_g2[index*10 +: 10]};
                 return list_level_g2[index*32 +: 32];
             end
             default: return 0;
@@ -327,11 +319,11 @@ module control_tb;
             case (address[7:2])
                 6'h01: model_control = data & 32'h0000_0077;
                 6'h03: model_level = data;
-                6'h04: model_txid = data & 32'h001F_FFFF;
+                6'h04: model_txid = data & 32'h0000_00FF;
                 default: ;
             endcase
         end else if (address[15:7] == 9'b0000_0001_0) begin
-            model_table[address[6:2]] = data & 32'h83FF_FFFF;
+            model_table[address[6:2]] = data & 32'h8000_FFFF;
         end
     endtask
 
@@ -497,7 +489,8 @@ module control_tb;
         expect_equal(CHECK_READ_VALUE, value, 32'hDEAD_BEEF, "LEVEL_THRESHOLD");
         expect_equal(CHECK_READ_VALUE, level_threshold, 32'hDEAD_BEEF, "level_threshold output");
         cfg_read(16'h0010, value);
-        expect_equal(CHECK_READ_VALUE, value, 32'h001F_FFFF, "TXID_THRESHOLD");
+        expect_equal(CHECK_READ_VALUE, value, 32'h0000_00FF, "TXID_THRESHOLD");
+        expect_equal(CHECK_READ_VALUE, txid_threshold, 8'hFF, "txid_threshold output");
         cfg_read(16'h0008, value);
         expect_equal(CHECK_READ_VALUE, value, 32'h0000_005A, "STATUS");
         for (int s = 0; s < 32; s++) begin
@@ -505,11 +498,11 @@ module control_tb;
         end
         for (int s = 0; s < 32; s++) begin
             logic [31:0] written;
-            written = (32'hA5A5_0000 ^ (32'h0101_0707 * s) ^ 32'hFFFF_FFFF * (s % 2)) & 32'h83FF_FFFF;
+            written = (32'hA5A5_0000 ^ (32'h0101_0707 * s) ^ 32'hFFFF_FFFF * (s % 2)) & 32'h8000_FFFF;
             cfg_read(16'h0100 + 16'(4 * s), value);
             expect_equal(CHECK_READ_VALUE, value, written, $sformatf("table entry %0d", s));
-            if (s < 16) expect_equal(CHECK_READ_VALUE, table_g1[s*32 +: 32], written, "table_g1 output");
-            else expect_equal(CHECK_READ_VALUE, table_g2[(s-16)*32 +: 32], written, "table_g2 output");
+            if (s < 16) expect_equal(CHECK_READ_VALUE, table_g1[s*17 +: 17], {written[31], written[15:0]}, "table_g1 output");
+            else expect_equal(CHECK_READ_VALUE, table_g2[(s-16)*17 +: 17], {written[31], written[15:0]}, "table_g2 output");
         end
         for (int i = 0; i < 16; i++) begin
             for (int group = 1; group <= 2; group++) begin
@@ -574,12 +567,12 @@ module control_tb;
         logic [31:0] value;
         int start_serves;
         logic was_captured;
-        cfg_write(16'h0010, 32'h0000_0ABC);
+        cfg_write(16'h000C, 32'h0000_0ABC);
         start_serves = serve_count;
         fork
             begin
                 if (offset_cfg < 0) cfg_idle(-offset_cfg);
-                cfg_access(write, 16'h0010, 32'h0001_0000 + offset_cfg, CHECK_CFG_RESET, rdata, completed);
+                cfg_access(write, 16'h000C, 32'h0001_0000 + offset_cfg, CHECK_CFG_RESET, rdata, completed);
             end
             begin
                 if (offset_cfg > 0) cfg_idle(offset_cfg);
@@ -608,7 +601,7 @@ module control_tb;
                                                 serve_count - start_serves, was_captured));
             end
             if (was_captured && write) begin
-                cfg_read(16'h0010, value, CHECK_CFG_RESET);
+                cfg_read(16'h000C, value, CHECK_CFG_RESET);
                 expect_equal(CHECK_CFG_RESET, value, 32'h0001_0000 + offset_cfg, "abandoned write");
             end
         end

@@ -26,9 +26,9 @@ module lists_tb;
     reg [9:0]   delay_offset = 10'd0;
     reg         txid_start = 1'b0;
     reg         txid_group = 1'b0;
-    reg [511:0] table_g1 = 512'd0;
-    reg [511:0] table_g2 = 512'd0;
-    reg [20:0]  txid_threshold = 21'd0;
+    reg [271:0] table_g1 = 272'd0;
+    reg [271:0] table_g2 = 272'd0;
+    reg [7:0]   txid_threshold = 8'd0;
     reg         start_g1 = 1'b0;
     reg         start_g2 = 1'b0;
     reg [15:0]  run_number = 16'd0;
@@ -50,19 +50,16 @@ module lists_tb;
     wire [PEAK_DEPTH*32-1:0] list_level_g1;
     wire [PEAK_DEPTH-1:0]    list_confirmed_g1;
     wire [PEAK_DEPTH*4-1:0]  list_slot_g1;
-    wire [PEAK_DEPTH*4-1:0]  list_lag_g1;
     wire [PEAK_DEPTH-1:0]    list_valid_g2;
     wire [PEAK_DEPTH*10-1:0] list_delay_g2;
     wire [PEAK_DEPTH*32-1:0] list_level_g2;
     wire [PEAK_DEPTH-1:0]    list_confirmed_g2;
     wire [PEAK_DEPTH*4-1:0]  list_slot_g2;
-    wire [PEAK_DEPTH*4-1:0]  list_lag_g2;
 
     wire       confirm_write;
     wire       confirm_group;
     wire [3:0] confirm_index;
     wire [3:0] confirm_slot;
-    wire [3:0] confirm_lag;
 
     wire        res_valid;
     wire [63:0] res_data;
@@ -89,18 +86,15 @@ module lists_tb;
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2),
         .confirm_write     (confirm_write),
         .confirm_group     (confirm_group),
         .confirm_index     (confirm_index),
-        .confirm_slot      (confirm_slot),
-        .confirm_lag       (confirm_lag)
+        .confirm_slot      (confirm_slot)
     );
 
     txid_check #(
@@ -118,15 +112,12 @@ module lists_tb;
         .delay_offset      (delay_offset),
         .list_valid_g1     (list_valid_g1),
         .list_delay_g1     (list_delay_g1),
-        .list_confirmed_g1 (list_confirmed_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
-        .list_confirmed_g2 (list_confirmed_g2),
         .confirm_write     (confirm_write),
         .confirm_group     (confirm_group),
         .confirm_index     (confirm_index),
         .confirm_slot      (confirm_slot),
-        .confirm_lag       (confirm_lag),
         .read_request      (txid_read_request),
         .read_group        (txid_read_group),
         .read_address      (txid_read_address),
@@ -150,13 +141,11 @@ module lists_tb;
         .list_level_g1     (list_level_g1),
         .list_confirmed_g1 (list_confirmed_g1),
         .list_slot_g1      (list_slot_g1),
-        .list_lag_g1       (list_lag_g1),
         .list_valid_g2     (list_valid_g2),
         .list_delay_g2     (list_delay_g2),
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
-        .list_lag_g2       (list_lag_g2),
         .res_valid         (res_valid),
         .res_data          (res_data),
         .res_last          (res_last),
@@ -204,10 +193,10 @@ module lists_tb;
             reg [63:0] got;
             reg [63:0] expected;
             expected = vector(first + g * PEAK_DEPTH + i);
-            got = g ? {4'h2, list_valid_g2[i], list_confirmed_g2[i], list_slot_g2[i*4 +: 4], list_lag_g2[i*4 +: 4],
-                       8'd0, list_delay_g2[i*10 +: 10], list_level_g2[i*32 +: 32]}
-                    : {4'h1, list_valid_g1[i], list_confirmed_g1[i], list_slot_g1[i*4 +: 4], list_lag_g1[i*4 +: 4],
-                       8'd0, list_delay_g1[i*10 +: 10], list_level_g1[i*32 +: 32]};
+            got = g ? {4'h2, list_valid_g2[i], list_confirmed_g2[i], list_slot_g2[i*4 +: 4], 12'd0,
+                       list_delay_g2[i*10 +: 10], list_level_g2[i*32 +: 32]}
+                    : {4'h1, list_valid_g1[i], list_confirmed_g1[i], list_slot_g1[i*4 +: 4], 12'd0,
+                       list_delay_g1[i*10 +: 10], list_level_g1[i*32 +: 32]};
             if (got !== expected) begin
                 $display("ERROR: %s, group %0d entry %0d is %h, expected %h", what, g + 1, i, got, expected);
                 errors = errors + 1;
@@ -365,15 +354,15 @@ module lists_tb;
         int peak_lists;
         int txid_lists;
         level_threshold = vector(0)[31:0];
-        txid_threshold = vector(0)[52:32];
+        txid_threshold = vector(0)[39:32];
         delay_offset = vector(1)[9:0];
         band = vector(1)[25:16];
         ready_mode = int'(vector(1)[35:32]);
         ready_closed = vector(1)[63:40] != 0;
         {run_number, run_symbol, run_fft, run_pattern} = vector(2)[59:27];
         for (int s = 0; s < 16; s++) begin
-            table_g1[s*32 +: 32] = vector(3 + 1024 + s)[63:32];
-            table_g2[s*32 +: 32] = vector(3 + 1024 + s)[31:0];
+            table_g1[s*17 +: 17] = {vector(3 + 1024 + s)[63], vector(3 + 1024 + s)[47:32]};
+            table_g2[s*17 +: 17] = {vector(3 + 1024 + s)[31], vector(3 + 1024 + s)[15:0]};
         end
         peak_lists = 3 + 1024 + 16;
         txid_lists = peak_lists + 2 * PEAK_DEPTH;
