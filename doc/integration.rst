@@ -2,89 +2,155 @@
 Integration notes
 =================
 
-tlde is one hard block of 2,401 x 1,607 um (a core of 2,381 x 1,587 um with a 10 um margin), placed
-beside the demodulator with its west edge toward it. It uses Metal1 to Metal5 for signals and
-TopMetal1 for its supply, and leaves TopMetal2 to the chip. These notes give what the chip needs to
-place, clock, supply, time and test it. The pin behaviour is in the interface document.
+tlde is one hard block, placed beside the demodulator with its west edge toward it. The die is
+about 2,571 x 1,723 um with the core 10 um inside it, and ``tlde.lef`` gives the exact size. The
+block routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 stripes and leaves
+TopMetal2 to the chip. These notes give what the chip needs to place, clock, supply, reset, test
+and time it. The behaviour at the pins is in the interface document.
 
 Pins
 ====
 
-Signal pins sit on the die edge, on Metal3 on the west edge and on Metal4 on the north and south
-edges. The east edge has no pins. The order below is from the southwest corner outward, spans are in
-die coordinates, and the LEF view gives the exact positions.
+Every signal pin sits on the die edge. Pins on the west edge are on Metal3, and pins on the north
+and south edges are on Metal2. The east edge has no pins. ``flow/pins.tcl`` gives each interface a
+stretch of one edge, and the pin placer chooses the order inside that stretch with at least 2 um
+between pins. So the order can change whenever the block is placed again, and ``pins.txt`` in the
+views is the list to follow. It numbers the pins of each edge from its south or west end and gives
+the layer, centre and size of each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 28 12 60
 
-   * - edge
-     - span
-     - pins in order
-   * - west
-     - y from 10 to 560 um, about 12 um apart
-     - ``clk_dsp`` (lowest, at the corner), ``rst_dsp_n``, ``dm_valid``, ``dm_ready``,
-       ``dm_frame_first``, ``dm_symbol_first``, ``dm_symbol_last``, ``dm_pn``, ``dm_carrier[0]`` to
-       ``[12]``, ``dm_re[0]`` to ``[11]``, ``dm_im[0]`` to ``[11]``
-   * - north
-     - over the middle column, x from 795 to 1,705 um, about 13.5 um apart
-     - from west to east: ``res_ready``, ``res_valid``, ``res_last``, ``res_data[0]`` to ``[63]``
-   * - south
-     - under the middle column, x from 795 to 1,705 um, about 8.8 um apart
-     - from west to east: ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[0]`` to
-       ``[15]``, ``cfg_wdata[0]`` to ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``,
-       ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+   * - pins
+     - edge
+     - place
+   * - ``clk_dsp``, ``rst_dsp_n``
+     - west
+     - at the southwest corner, next to the chip's clock generator
+   * - ``dm_*``
+     - west
+     - lower half, just above the clock pins and below the symbol store macros
+   * - ``res_*``
+     - north
+     - over the middle column of the block
+   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
+     - south
+     - under the west part of the middle column
+   * - ``scan_*``
+     - south
+     - under the east part of the middle column, east of the register port
 
-The result stream leaves on the north edge because the measurement processor is across the die, and
-its 4.2 ns output budget leaves room for that route. The demodulator pins are in the lower half of
-the west edge, next to the clock root, so their 3.3 ns budget is not spent inside the block.
+The demodulator pins stay near the clock root, so their 3.3 ns budget is not spent crossing the
+block. The result stream leaves on the north edge because the measurement processor is across the
+die, and its 4.2 ns output budget leaves room for that route.
 
 Clocking
 ========
 
-clk_dsp comes from the chip's clock generator at the southwest corner, on the same root as the
-demodulator. The block's own tree runs from the ``clk_dsp`` pin to its registers with an insertion
-delay of at most 2.7 ns at the slow corner and a skew of at most 0.6 ns. The port budgets count
-from the mean arrival at our registers, so the chip must balance the demodulator's registers to
-that mean. The tree after the clock tree stage, from placement estimates, has a mean arrival of
-2.298 ns, a maximum of 2.602 ns and a skew of 0.546 ns, and the current tree stage gives a mean of
-2.526 ns and a maximum of 2.765 ns, over the limit (Specification, Clock tree). So the demodulator's
-registers should for now see the clock about 2.3 to 2.5 ns after the root's edge reaches our
-``clk_dsp`` pin. The figure to balance to is the one signoff measures on our routed database
-(``clock_latency_ns``), for the frozen design or the ECO, whichever the chip takes.
+clk_dsp enters at the southwest corner on the same root as the demodulator. Our tree runs from the
+``clk_dsp`` pin to the registers with an insertion delay of at most 2.7 ns at the slow corner and a
+skew of at most 0.6 ns. Every port budget counts from the mean arrival of clk_dsp at our registers,
+so the chip must balance the demodulator's registers to that mean and not to our latest register.
+The views check prints the mean for each corner (``clk_dsp mean register arrival`` in
+``check_slow.log`` and the other corner logs), and sign-off records it for each mode and corner
+(``clock_arrival_clk_dsp_func_slow_1p08V_125C_ns`` and so on). For example, if the mean is 2.2 ns
+at the slow corner, the demodulator's registers should see the edge 2.2 ns after it reaches our
+``clk_dsp`` pin. Take the figure from the views of the database that the chip uses, frozen or ECO,
+because the ECO adds wire load to the tree.
 
-The block contains its own early branch to the 12 SRAM clock pins, which arrive 1.1 to 1.4 ns before
-the register mean (1.175 to 1.205 ns measured). This branch leaves the trunk inside the block and
-needs nothing from the chip. No port register sits on it.
+The 12 SRAM clock pins get an early branch that leaves the trunk inside the block, 1.1 to 1.4 ns
+ahead of the register mean at the slow corner. It needs nothing from the chip, and no port register
+sits on it. It is the reason why the model's ``min_clock_tree_path`` is well below the mean.
 
-clk_cfg (50 MHz) is asynchronous to clk_dsp and has its own small tree. Its insertion delay is to be
-measured by signoff and is built into the Liberty view.
+clk_cfg (50 MHz) is asynchronous to clk_dsp and has a small tree of its own. Its mean arrival is
+printed in the same logs. The chip needs no timing between the two clocks across our pins, because
+every crossing inside the block goes through a two-flop synchronizer.
+
+Resets
+======
+
+Both resets are active low and may be asserted and released at any time. Each is synchronized to
+its own clock by three flops, so its clock must run while it is low, and it must stay low for at
+least three cycles of that clock. The port of a domain closes one cycle before the logic behind it
+and opens no earlier than that logic leaves reset.
+
+At power-up:
+
+1. Start both clocks and hold ``rst_dsp_n`` and ``rst_cfg_n`` low for at least three cycles of each.
+2. Release both, in any order.
+3. The processor writes the thresholds and the transmitter tables, then ``CONTROL`` with enable,
+   FFT code and pattern.
+4. The demodulator delivers carriers. Nothing is stored until the next ``dm_frame_first``, and the
+   first run follows at the pair given for the pattern in the interface document.
+
+A reset of clk_dsp alone closes ``dm_ready`` and ``res_valid`` and returns every register, list and
+count to its reset value. A run in progress ends on the stream without ``res_last``, and the
+processor must discard it. An access of the register port that was not yet served waits and is
+served once after the reset, so the processor can keep its access open, but it must write its
+set-up again afterwards. A reset of clk_cfg alone closes ``cfg_ack`` and only affects an access in
+flight, which the processor repeats if it needs it. The demodulator and result stream carry on.
+The exact outcome at each edge is in the interface document (Interface, Resets).
 
 Power
 =====
 
-The supply pins are the TopMetal1 stripes, which run north-south over the whole core. Each stripe is
-2.2 um wide, a VDD and a VSS stripe sit 2 um apart, and the pairs repeat every 75.6 um, 32 pairs in
-all. The chip's TopMetal2 straps run east-west and connect to our stripes with TopVia2 where they
-cross. We assume straps of each net every 100 um, the first 50 um above the core's south edge, which
-gives 16 straps and 512 feed points per net. ``scripts/power_sources.tcl`` reads the stripes from the
-routed grid and writes these points to ``signoff/power_sources.toml``, which signoff's IR check
-uses, so the file must be generated again whenever the grid or the strap model changes.
+The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole core. Each stripe
+is 2.2 um wide, a VDD and a VSS stripe sit 2 um apart, and the pairs repeat every 75.6 um
+(``flow/pdn.tcl``). The chip's TopMetal2 straps run east-west and join our stripes with TopVia2
+where they cross. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside the
+block.
 
-The static IR limit is 3% of 1.2 V (36 mV) per rail, and the whole of it is measured inside the block
-from these feed points. The chip's own drop down to the feed points adds to ours, so it must be held
-in the chip's share of its supply budget. If the chip spaces its straps wider than 100 um, our IR
-figure no longer holds and must be measured again at the chip's pitch. The estimated power is about
-60 mW at 120 MHz, from the plan's cell count, and the measured figure comes from signoff's power
-check on the workload's activity, which has not been run yet. The SRAM supplies VDD! and VDDARRAY! both connect to VDD.
+Our static IR figure assumes straps of each net every 100 um, the first 50 um above the core's south
+edge, with a feed point at every crossing with a stripe of the same net.
+``scripts/power_sources.tcl`` reads the stripes from the routed grid and writes these points to
+``signoff/power_sources.toml``, which sign-off's IR check uses. The views check confirms that every
+feed point lies on a supply pin of its net in ``tlde.lef``. The limit of 3% of 1.2 V (36 mV) per
+rail is taken entirely inside the block from these points, so the chip's own drop down to them must
+come out of the chip's share of the supply budget. If the chip spaces its straps wider than 100 um,
+our IR figure no longer holds and must be measured again at the chip's pitch.
+
+Scan
+====
+
+The block has full scan with 8 chains through all 7,253 flops. The tester shifts at 25 MHz on both
+clocks with ``scan_en`` and ``scan_mode`` held at 1, and must pulse both clocks in every shift cycle.
+``scan_mode`` connects each reset pin straight to its domain, so both reset pins must be held high
+during shift and capture unless the test means to reset. The clock gates pass the clock while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - chain
+     - clock
+     - flops
+     - pins
+   * - 0
+     - clk_cfg
+     - the clk_cfg flops (135)
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 7
+     - clk_dsp
+     - the rest, balanced within 5%
+     - ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
+
+The chains are stitched by placement, so their lengths and order belong to one database. The flow
+lists every chain with its flops in order (``scan_chains.txt`` in the flow's build folder), and a
+full load takes as many shift cycles as the longest chain has flops. In functional use ``scan_en``
+and ``scan_mode`` must be held at 0. ``scan_in`` is then ignored and ``scan_out`` is 0, because both
+pass through an AND with ``scan_en``.
 
 Timing model
 ============
 
-The Liberty view is written from the routed database at the slow, typical and fast corners, one
-corner per session, from an SDC without input driving cells, so that the driving cell is not counted
-twice in the chip's timing. Its arcs reflect our internal paths with the port budgets of the
-specification met:
+The Liberty views model the block in the ``func`` mode at the slow (1.08 V, 125 C), typical (1.2 V,
+25 C) and fast (1.32 V, -40 C) corners. Each corner is written in an OpenROAD session that loads
+only that corner's cells, SRAM views and SPEF. With several corners in one session the fast view
+would get the slow clock-to-output and hide hold misses at the chip. The arcs are the block's
+internal timing from the clock pins, and the views check times them at the specification's port
+budgets:
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +177,58 @@ specification met:
      - 8.0
      - the test controller
 
-The budgets count from the mean clock arrival at our registers, with minimum delays of 0, a
-sg13g2_buf_4 driving each input and 10 fF on each output. ``res_ready`` is not registered at the pin.
-It drives the output register's load enables, so its setup arc is longer than that of the other
-inputs (about 3.9 ns of the period is left inside). Paths between clk_dsp and clk_cfg are
-asynchronous and go through synchronizers, so the chip needs no timing between them across our pins.
-The SDC files ``constraints/tlde_func.sdc`` and ``constraints/tlde_shift.sdc`` go with the views.
+The budgets count from the mean clock arrival at our registers, with minimum delays of 0, an
+sg13g2_buf_4 driving each input and 10 fF on each output. The model is written without the drivers
+and loads, so that the chip's own are not counted twice. ``res_ready`` is not registered at the
+pin. It drives the load enables of the output register and the skid entry, so its setup arc is
+longer than that of the other inputs (about 3.9 ns of the period is left for it inside).
+
+Some properties of the model need care at the chip:
+
+* The model is nominal. OpenROAD's model writer leaves out the SDC's 5% OCV derates, so the chip
+  must apply its own derates to our clock-to-output and clock tree arcs. Each output has one table
+  for each edge, and the chip's early derate on it gives the early figure for hold. The setup and hold
+  arcs at the inputs are constraints, which a derate does not touch. The views check prints, for
+  each interface and corner, the worst slack at the budgets that the model gives beside the
+  block's own slack with 5% OCV. The difference is the margin that the chip gives up if it adds
+  nothing.
+* The writer also leaves the wire between our output buffer and the pin out of the clock-to-output
+  tables, so a table entry is read at the chip's load alone. The check prints the largest such
+  wire and the delay it is worth (``largest wire left out``). The chip should add it to the load on
+  our outputs or allow that much in its setup checks. It makes the model early, which is safe for
+  hold.
+* The reset pins have setup arcs to their synchronizers. In the block they are bounded by
+  ``set_max_delay`` only, so the chip may treat them as asynchronous.
+* The scan ports are held by case analysis in ``func`` and have no arcs. Shift is timed at the chip
+  with ``tlde_shift.sdc``, the netlist and the SPEF.
+
+Kit update and ECO
+==================
+
+After sign-off the kit update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1 and
+adds 10% wire capacitance on Metal1 to Metal5. ``scripts/kit_update.py`` applies the added
+capacitance to copies of the kit's extraction rules and technology LEF in ``build/kit/`` at build
+time, and the ECO is a scripted stage on the frozen routed database that writes ``build/eco/``. The
+frozen flow never used the banned cells, so the ECO only repairs wire load, and it may change at most
+8% of the standard-cell instances.
+
+The SRAM placement, the pins and the power grid stay as they are. So the abstract, ``pins.txt`` and
+the feed points are the same for the ECO, and the chip's floorplan and straps need no change. The
+netlist, the SPEF, the timing models and the GDS do change. The ECO's SPEF is extracted with the
+updated rules, and its clock tree is slower, so the chip must take the register mean and the timing
+models from the ECO views when it takes the ECO database. The figures of the ECO (instances changed,
+slack, insertion delay) are in its run record.
+
+What rests on an estimate
+=========================
+
+* The kit's extraction rules are nominal. The slow and fast SPEF scale capacitance by 1.12 and
+  0.88, the spread of the kit's other rule sets that sign-off also uses, and keep resistance
+  nominal. The ECO's +10% is applied to the nominal rules before that spread.
+* The SRAM fast view is characterized at -55 C, while the cells' fast view is at -40 C. Our fast
+  corner loads both as they are.
+* The IR figure holds only for the strap pitch and feed points above.
+* The model carries no OCV and leaves our output wires out of its tables (see Timing model).
 
 Measurement processor
 =====================
@@ -128,89 +240,47 @@ symbols that follow (at least 43,000 cycles in 2K). The delays come in steps of
 Nfft / ((2J - 3) * Dx) samples, offset and wrapped as set out in the specification (Specification,
 Separation pass), and only paths within -Tu/(8 Dx) to 3 Tu/(8 Dx) are separated by group.
 
-Reset sequence
-==============
-
-Both resets are active low and may be asserted and released at any time, asynchronously. Each must
-stay low for at least three cycles of its own clock while that clock runs. At power-up:
-
-1. Start both clocks and hold ``rst_dsp_n`` and ``rst_cfg_n`` low for at least three cycles of each.
-2. Release both, in any order.
-3. The processor writes the thresholds and the transmitter tables, then ``CONTROL`` with enable,
-   FFT code and pattern.
-4. The demodulator delivers carriers. The first frame start after the ``CONTROL`` write is taken
-   with its mode and pattern, and the first run follows at the pair given for the pattern in the
-   interface document.
-
-After a reset of clk_dsp alone, every register is at its reset value again, so the processor repeats
-steps 3 and 4. A reset of clk_cfg alone affects only a register access in flight, which the processor
-repeats. The outcome of each case is in the interface document (Interface, Resets).
-
-Scan
-====
-
-The block has full scan with 8 chains through all 7,253 flops (sg13g2_sdfrbpq_1). The tester shifts
-at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` held at 1. ``scan_mode`` connects each
-reset pin straight to its domain, so both reset pins must be held high during shift and capture,
-unless the test means to reset. The clock gates pass the clock while ``scan_en`` is high. Chain 0
-runs on clk_cfg and chains 1 to 7 on clk_dsp, so the tester must pulse both clocks for every shift
-cycle. The chains are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 20 20 45
-
-   * - chain
-     - clock
-     - flops
-     - pins
-   * - 0
-     - clk_cfg
-     - 135
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 7
-     - clk_dsp
-     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017
-     - ``scan_in[1]`` to ``[7]``, ``scan_out[1]`` to ``[7]``
-
-A full load therefore takes 1,020 shift cycles, about 41 us at 25 MHz. The chains are stitched by
-placement, so these lengths belong to the current database, and the flow lists every chain with its
-flops in order (``scan_chains.txt`` in the flow's build folder). In functional use ``scan_en`` and
-``scan_mode`` must be tied or driven to 0. ``scan_in`` is then ignored and ``scan_out`` is 0, because
-both pass through an AND with ``scan_en``.
-
 Hand-off views
 ==============
 
-``make views`` builds the views from the final routed database into ``build/views/`` and then reads
-every one back with the tools (``flow/views.mk``). It is built once for the frozen design and once
-for the ECO.
+``make views`` builds the views of the frozen design into ``build/views/`` and then checks them.
+``make views-eco`` builds the same set for the ECO into ``build/views_eco/``, from
+``build/eco/6_final.odb`` and ``6_final.gds`` with the updated extraction rules in ``build/kit/``.
+Both take their inputs from variables (``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_BUILD`` and
+``VIEWS_RCX``), so either can be built from another routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
    * - file
      - content
    * - ``tlde.gds``
      - full layout with the SRAM macros merged, as the flow streamed it
    * - ``tlde.lef``
-     - abstract with the signal pins and the TopMetal1 supply pins. Every layer that carries metal is
-       one obstruction over the whole block, so the chip routes over it on TopMetal2 only.
-   * - ``tlde.v``
-     - final netlist with scan and the tree, without cells that have supply pins only
-   * - ``tlde_power.v``
-     - the same netlist with supply connections
-   * - ``tlde.spef``
-     - parasitics of the routed layout from the kit's extraction rules. A database that is not fully
-       routed is refused.
+     - abstract with the signal pins, the TopMetal1 supply pins and, on every layer from Metal1 to
+       TopMetal1, one obstruction over all of the block's metal, so the chip routes over it on
+       TopMetal2 only
+   * - ``tlde.v``, ``tlde_power.v``
+     - final netlist with scan and the tree, without and with supply connections, leaving out
+       cells that have supply pins only
+   * - ``tlde_slow.spef``, ``tlde_typ.spef``, ``tlde_fast.spef``
+     - parasitics of the routed layout for each corner. A database that is not fully routed is
+       refused.
    * - ``tlde_slow.lib``, ``tlde_typ.lib``, ``tlde_fast.lib``
-     - timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+     - timing model for each corner
    * - ``tlde.sdc``, ``tlde_shift.sdc``
-     - the ``func`` and ``shift`` constraints the block was signed off with
+     - the ``func`` and ``shift`` constraints the block is signed off with
    * - ``pins.txt``
-     - every pin with its edge, order along the edge, direction, layer, center and size
+     - every pin with its edge, order along the edge, direction, layer, centre and size
+
+The check reads every view back with the tools. It holds the netlist to the cell views, each SPEF
+to the netlist, every pin of the LEF to the layout's shapes, the pins to their edges and the feed
+points to the supply pins (``check.log``). For each corner it then times the block at the budgets
+in a session of its own and compares every arc of that corner's model with the block's own timing
+(``check_slow.log``, ``check_typ.log``, ``check_fast.log``). Every arc must agree within 10 ps.
+``make views-check-wrong-corner`` runs the fast check against the slow model and passes only if the
+check rejects it.
 
 Until the README says that both configurations pass sign-off, the views come from the best routed
-database and carry its open items. At present no routed database has been completed, so no view
-set has been handed off.
+database and carry its open items.

@@ -1029,12 +1029,14 @@ OpenROAD's clock tree synthesis builds the leaf levels:
 
 1. Trunk. An input buffer and a chain of sg13g2_buf_16, one about every 600 um, run east along the
    south edge and then north up the middle column to the center tap, which is placed at the mean
-   position of the sinks (1,216, 831 um, after 4 trunk buffers).
+   position of the sinks (about 1,290, 840 um, after 4 trunk buffers).
 2. Early SRAM branch. The 12 SRAM clock pins are taken off the net before the tree is built, so
    the builder neither balances nor clusters them. Their branch leaves the trunk right after the
    input buffer and follows it with a buf_16 about every 1,000 um to a split point in the middle
-   column at y = 1,040 um. One arm goes into each of the four SRAM channels, where a buf_8 drives
-   the channel's two or four clock pins.
+   column, level with the mean of the 12 pins. Each of the four SRAM channels gets its own arm,
+   which starts with a buf_16 at the split and ends with a buf_16 that drives the channel's two or
+   four clock pins. In run r15 one buffer at the split drove all four arms (0.65 pF of wire), and its
+   0.3 ns of slew put the pins at 1.35 ns.
 3. Gates cloned down to the leaves. A gate that drives a whole register bank sits high in the tree,
    and its clock pin then arrives up to 0.9 ns before the flops. So each clk_dsp gate is cloned
    until every copy serves one cluster of at most 8 flops, and each copy drives its cluster through
@@ -1057,13 +1059,61 @@ OpenROAD's clock tree synthesis builds the leaf levels:
    between the two. The builder puts the gates on subtrees of their own, and the stage delays those
    subtrees where that narrows the region (none in the current build). Then whole regions are
    delayed at the head of their arms until their ranges line up (one buf_16 each on the middle
-   south and middle north arms), and the SRAM offset is brought into 1.15 to 1.3 ns, with buffers
+   south and middle north arms), and the SRAM offset is brought into 1.1 to 1.3 ns, with buffers
    at the head of the SRAM branch when it is too early, or on the trunk just after the branch
-   leaves when it is too late (four buffers here).
+   leaves when it is too late (three buffers here).
 
-Clock nets are routed on Metal3 to Metal5, and before routing they are estimated with the mean wire
-resistance and capacitance of Metal3 and Metal4. That estimate reads the tree about 0.3 ns slower
-than the routed database does. The clock report (``scripts/clock_report.tcl``, ``make
+Clock nets are routed on Metal3 to Metal5. Before routing they are estimated with 0.6 ohm and
+0.12 fF per um (0.134 fF at the slow corner), what sign-off's extraction gave the routed trunk of
+run r15. The earlier estimate, the mean of Metal3 and Metal4, read the tree 0.18 to 0.40 ns slower
+than routed, and most on the long arms. The region alignment chosen from it put the middle south
+region, which got two alignment buffers for a short arm, last once routed. With the new figures the
+same database reads 0.06 to 0.17 ns faster than routed in every region.
+
+Where the 2.687 ns of run r15 went, along the clock path of its latest flop (a transmitter table
+register behind a gate in the middle south region), at the slow corner with sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage, run r15
+     - ns
+     - sum
+   * - port and input buffer
+     - 0.16
+     - 0.16
+   * - three trunk delay buffers for the SRAM offset
+     - 0.39
+     - 0.55
+   * - trunk to the center tap (three buf_16)
+     - 0.56
+     - 1.11
+   * - two region alignment buffers
+     - 0.33
+     - 1.44
+   * - arm to the middle south tap
+     - 0.11
+     - 1.55
+   * - builder levels (three)
+     - 0.61
+     - 2.16
+   * - gate and its leaf buffer
+     - 0.50
+     - 2.66
+   * - wire to the flop
+     - 0.02
+     - 2.69
+
+The figures are the capture path's early delays scaled by the 5% derate both ways (1.05 / 0.95),
+which gives the late arrival that the clock report reads.
+
+The SRAM offset cost 0.39 ns because the SRAM branch was slow, and the region alignment 0.33 ns
+because it was chosen from estimates that did not hold. Both causes are removed above. The gate
+and its leaf buffer stay, because a gate's clock pin and its own flops both count in the skew, so
+every gated region spans about 0.5 ns from its earliest gate to its latest gated flop.
+
+The clock report (``scripts/clock_report.tcl``, ``make
 clock-report``) measures the tree at the slow corner on 7,118 flops and 340 clock gates, with
 sign-off's extraction on a routed database:
 

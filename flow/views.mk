@@ -1,27 +1,42 @@
-# Hand-off views of tlde for chip integration, built from the final routed database
+# Hand-off views of tlde for chip integration, built from a routed database
 VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
 VIEWS_BUILD ?= $(TLDE_ROOT)/build/views
-VIEWS_SPEF ?= $(VIEWS_BUILD)/tlde.spef
+VIEWS_RCX ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_SOURCES = $(TLDE_ROOT)/signoff/power_sources.toml
 SHIFT_SDC = $(TLDE_ROOT)/constraints/tlde_shift.sdc
 
+# ECO views
+# The ECO stage writes its routed database to build/eco, and the kit update its copy of the extraction rules with
+# the added wire capacitance to build/kit.
+ECO_VIEWS_DB ?= $(TLDE_ROOT)/build/eco/6_final.odb
+ECO_VIEWS_GDS ?= $(TLDE_ROOT)/build/eco/6_final.gds
+ECO_VIEWS_BUILD ?= $(TLDE_ROOT)/build/views_eco
+ECO_VIEWS_RCX ?= $(TLDE_ROOT)/build/kit/IHP_rcx_patterns.rules
+
+VIEWS_CORNERS = slow typ fast
 VIEWS_LIBS_slow = $(SLOW_LIB_FILES)
 VIEWS_LIBS_typ = $(LIB_FILES)
 VIEWS_LIBS_fast = $(FAST_LIB_FILES)
 
 VIEWS_ENV = cd $(TLDE_ROOT) && env VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_BUILD=$(VIEWS_BUILD)
-VIEWS_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
-VIEWS = tlde.lef tlde.v tlde_power.v pins.txt tlde.spef tlde_slow.lib tlde_typ.lib tlde_fast.lib \
-        tlde.sdc tlde_shift.sdc tlde.gds
+VIEWS_THREADS ?= 2
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS = tlde.lef tlde.v tlde_power.v pins.txt tlde.sdc tlde_shift.sdc tlde.gds \
+        $(foreach corner,$(VIEWS_CORNERS),tlde_$(corner).spef tlde_$(corner).lib)
 
-.PHONY: views views-abstract views-spef views-models views-sdc views-gds FORCE
+.PHONY: views views-eco views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner FORCE
 
 views: $(VIEWS_BUILD)/check.log
 views-abstract: $(VIEWS_BUILD)/tlde.lef
-views-spef: $(VIEWS_BUILD)/tlde.spef
-views-models: $(VIEWS_BUILD)/tlde_slow.lib $(VIEWS_BUILD)/tlde_typ.lib $(VIEWS_BUILD)/tlde_fast.lib
+views-spef: $(VIEWS_BUILD)/tlde_slow.spef
+views-models: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/tlde_$(corner).lib)
 views-sdc: $(VIEWS_BUILD)/tlde.sdc
 views-gds: $(VIEWS_BUILD)/tlde.gds
+
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO_VIEWS_DB) VIEWS_GDS=$(ECO_VIEWS_GDS) \
+	    VIEWS_BUILD=$(ECO_VIEWS_BUILD) VIEWS_RCX=$(ECO_VIEWS_RCX)
 
 # Content stamps, as for the flow stages
 $(VIEWS_BUILD)/%.hash: FORCE
@@ -30,40 +45,45 @@ $(VIEWS_BUILD)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views $* inputs changed"; fi
 
 VIEWS_INPUTS_abstract = $(VIEWS_DB) $(TLDE_ROOT)/flow/views.tcl
-VIEWS_INPUTS_spef = $(VIEWS_DB) $(TLDE_ROOT)/flow/views_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_INPUTS_sdc = $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_INPUTS_spef = $(VIEWS_DB) $(TLDE_ROOT)/flow/views_spef.tcl $(VIEWS_RCX)
+VIEWS_INPUTS_sdc = $(FUNC_SDC) $(SHIFT_SDC) $(TLDE_ROOT)/flow/views.mk
 VIEWS_INPUTS_gds = $(VIEWS_GDS)
-VIEWS_MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_BUILD)/tlde_model.sdc $(TLDE_ROOT)/flow/views_model.tcl
-VIEWS_INPUTS_model_slow = $(VIEWS_MODEL_INPUTS) $(VIEWS_LIBS_slow)
-VIEWS_INPUTS_model_typ = $(VIEWS_MODEL_INPUTS) $(VIEWS_LIBS_typ)
-VIEWS_INPUTS_model_fast = $(VIEWS_MODEL_INPUTS) $(VIEWS_LIBS_fast)
+VIEWS_MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_BUILD)/tlde_model.sdc $(TLDE_ROOT)/flow/views_model.tcl
+VIEWS_INPUTS_model_slow = $(VIEWS_MODEL_INPUTS) $(VIEWS_BUILD)/tlde_slow.spef $(VIEWS_LIBS_slow)
+VIEWS_INPUTS_model_typ = $(VIEWS_MODEL_INPUTS) $(VIEWS_BUILD)/tlde_typ.spef $(VIEWS_LIBS_typ)
+VIEWS_INPUTS_model_fast = $(VIEWS_MODEL_INPUTS) $(VIEWS_BUILD)/tlde_fast.spef $(VIEWS_LIBS_fast)
 
-$(VIEWS_BUILD)/abstract.hash $(VIEWS_BUILD)/spef.hash: $(VIEWS_DB)
+$(VIEWS_BUILD)/abstract.hash: $(VIEWS_DB)
+$(VIEWS_BUILD)/spef.hash: $(VIEWS_DB) $(VIEWS_RCX)
 $(VIEWS_BUILD)/gds.hash: $(VIEWS_GDS)
 $(VIEWS_BUILD)/model_slow.hash $(VIEWS_BUILD)/model_typ.hash $(VIEWS_BUILD)/model_fast.hash: \
-    $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_BUILD)/tlde_model.sdc
+    $(VIEWS_DB) $(VIEWS_BUILD)/tlde_slow.spef $(VIEWS_BUILD)/tlde_model.sdc
 
 # Abstract LEF, netlists with and without supplies, pin list
 $(VIEWS_BUILD)/tlde.v $(VIEWS_BUILD)/tlde_power.v $(VIEWS_BUILD)/pins.txt: $(VIEWS_BUILD)/tlde.lef
 $(VIEWS_BUILD)/tlde.lef: $(VIEWS_BUILD)/abstract.hash
 	$(VIEWS_ENV) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/abstract.log flow/views.tcl
 
-# Parasitics, refused on a database without detailed routing
-$(VIEWS_BUILD)/tlde.spef: $(VIEWS_BUILD)/spef.hash
-	$(VIEWS_ENV) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/spef.log flow/views_spef.tcl
+# Parasitics, one extraction and a SPEF for each corner, refused on a database without detailed routing
+$(VIEWS_BUILD)/tlde_typ.spef $(VIEWS_BUILD)/tlde_fast.spef: $(VIEWS_BUILD)/tlde_slow.spef
+$(VIEWS_BUILD)/tlde_slow.spef: $(VIEWS_BUILD)/spef.hash
+	$(VIEWS_ENV) VIEWS_RCX=$(abspath $(VIEWS_RCX)) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/spef.log flow/views_spef.tcl
 
 # Constraints
-# The timing models are written from a run-time copy without the input drivers.
-$(VIEWS_BUILD)/tlde_shift.sdc $(VIEWS_BUILD)/tlde_model.sdc: $(VIEWS_BUILD)/tlde.sdc
+# The timing models are written from a run-time copy without the input drivers and output loads, and checked
+# against one that keeps the loads.
+$(VIEWS_BUILD)/tlde_shift.sdc $(VIEWS_BUILD)/tlde_model.sdc $(VIEWS_BUILD)/tlde_check.sdc: $(VIEWS_BUILD)/tlde.sdc
 $(VIEWS_BUILD)/tlde.sdc: $(VIEWS_BUILD)/sdc.hash
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS_BUILD)/tlde_model.sdc
-	! grep -n set_driving_cell $(VIEWS_BUILD)/tlde_model.sdc
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS_BUILD)/tlde_check.sdc
+	grep -v '^ *set_load' $(VIEWS_BUILD)/tlde_check.sdc > $(VIEWS_BUILD)/tlde_model.sdc
+	! grep -n 'set_driving_cell\|set_load' $(VIEWS_BUILD)/tlde_model.sdc
+	grep -q '^ *set_load' $(VIEWS_BUILD)/tlde_check.sdc
 	cp $(SHIFT_SDC) $(VIEWS_BUILD)/tlde_shift.sdc
 	cp $(FUNC_SDC) $@
 
-# Timing models, one corner a session
+# Timing models, one corner a session with that corner's cells and SPEF
 $(VIEWS_BUILD)/tlde_%.lib: $(VIEWS_BUILD)/model_%.hash
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$(VIEWS_BUILD)/tlde_$*.spef \
 	    VIEWS_SDC=$(VIEWS_BUILD)/tlde_model.sdc $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/model_$*.log flow/views_model.tcl
 
 # GDS, as the flow streamed it
@@ -71,13 +91,32 @@ $(VIEWS_BUILD)/tlde.gds: $(VIEWS_BUILD)/gds.hash
 	cp $(VIEWS_GDS) $@.tmp
 	mv $@.tmp $@
 
-# Every view present, not empty, and read back by the tools
-$(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(TLDE_ROOT)/flow/views_check.tcl
+# Timing model against the block, one corner a session
+VIEWS_MODEL_CHECK = $(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_LIBS="$(VIEWS_LIBS_$(1))" VIEWS_SPEF=$(VIEWS_BUILD)/tlde_$(1).spef \
+    VIEWS_SDC=$(VIEWS_BUILD)/tlde_check.sdc VIEWS_MODEL=$(VIEWS_BUILD)/tlde_$(2).lib \
+    $(VIEWS_OPENROAD) -log $(3) flow/views_model_check.tcl
+
+$(VIEWS_BUILD)/check_%.log: $(VIEWS_BUILD)/tlde_%.lib $(VIEWS_BUILD)/tlde_%.spef $(VIEWS_BUILD)/tlde_check.sdc \
+    $(VIEWS_DB) $(TLDE_ROOT)/flow/views_model_check.tcl
+	$(call VIEWS_MODEL_CHECK,$*,$*,$@.tmp) > /dev/null || { grep -A24 '^timing model check failed' $@.tmp; exit 1; }
+	grep '^tlde_\|^timing model\|^interface\|^[a-z]* *setup \|^[a-z]* *hold ' $@.tmp
+	mv $@.tmp $@
+
+# Wrong corner
+# The fast corner checked against the slow model, the mistake that a session with several corners makes, must fail.
+views-check-wrong-corner: $(VIEWS_BUILD)/tlde_slow.lib $(VIEWS_BUILD)/tlde_fast.spef $(VIEWS_BUILD)/tlde_check.sdc
+	if $(call VIEWS_MODEL_CHECK,fast,slow,$(VIEWS_BUILD)/check_wrong_corner.log) > /dev/null; then \
+	    echo "the fast check accepted the slow model"; exit 1; fi
+	grep -A8 '^timing model check failed on tlde_slow.lib at the fast corner' $(VIEWS_BUILD)/check_wrong_corner.log
+
+# Every view present, not empty, and read back against the layout
+$(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/check_$(corner).log) \
+    $(VIEWS_DB) $(TLDE_ROOT)/flow/views_check.tcl $(VIEWS_SOURCES)
 	@for view in $(addprefix $(VIEWS_BUILD)/,$(VIEWS)); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
-	$(VIEWS_ENV) VIEWS_LIBS="$(LIB_FILES)" VIEWS_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
-	    $(VIEWS_OPENROAD) -log $@.tmp flow/views_check.tcl
+	$(VIEWS_ENV) VIEWS_LIBS="$(LIB_FILES)" VIEWS_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" VIEWS_SOURCES=$(VIEWS_SOURCES) \
+	    $(VIEWS_OPENROAD) -log $@.tmp flow/views_check.tcl > /dev/null || { grep -A40 '^views check failed' $@.tmp; exit 1; }
 	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
 	    box = top.dbbox(); print(f'tlde.gds: top cell {top.name}, {box.width():.2f} x {box.height():.2f} um'); \
 	    sys.exit(top.name != 'tlde' or box.empty())" $(VIEWS_BUILD)/tlde.gds >> $@.tmp
-	tail -1 $@.tmp
+	grep '^tlde\|^feed\|^pins\|^views' $@.tmp
 	mv $@.tmp $@
