@@ -170,3 +170,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 60.8%
      - 0
      - r15_clean_checkout_signoff.rst
+
+   * - r16, outline at 53%, r15's netlist
+     - 1cdde79
+     - global route (stopped in detailed routing)
+     - -0.049
+     - -0.20
+     - +0.020
+     - 0
+     - not routed
+     - 1.01 placed
+     - 51.1% placed
+     - 0
+     - r16_outline_53.rst
