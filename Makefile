@@ -9,6 +9,7 @@ include tb/bench.mk
 include tests/four_state/four_state.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 
 .PHONY: ci units function early check-floorplan signoff
 
@@ -22,8 +23,8 @@ function:
 
 # Whole sign-off
 # Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the
-# final database. It takes hours, so CI runs only its function checks and the flow to placement. The run writes its
-# figures to runs/signoff.csv, which is committed after a run that moved them.
+# final database, and the same for the kit-update ECO. It takes hours, so CI runs only its function checks and the
+# flow to placement. The run writes its figures to runs/signoff.csv, which is committed after a run that moved them.
 signoff: final views
 	status=0; \
 	signoff run signoff/tlde.toml --record --out build/signoff/tlde || status=1; \
@@ -31,4 +32,7 @@ signoff: final views
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/tlde_eco.toml --record --out build/signoff/tlde_eco || status=1; \
+	$(MAKE) eco-check ECO_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
