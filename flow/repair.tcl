@@ -109,8 +109,11 @@ foreach entry $macro_pins {
 puts "macro input buffers: $macro_buffers"
 
 # Electrical and setup repair
+# The nets that repair changes are timed from placement estimates, which read optimistic once routed: in run r17 two
+# repaired nets came out at 2.58 ns of slew against 2.507 and one at 328 fF against 300. So the repair keeps 10% in
+# hand on both.
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 puts "repair_design: [expr {[clock seconds] - $start}] s, slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 
 # Drivers of detoured nets
@@ -141,6 +144,13 @@ foreach {name entry} $drivers {
     incr index
 }
 puts "drive buffers: $index; slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
+
+# A drive buffer takes every load of its net, up to 12 in run r17, over the Liberty fanout limit of 8. A second
+# pass of repair_design splits those loads.
+if {$index} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts "fanout violators left [sta::max_fanout_violation_count]"
+}
 
 # Setup repair
 set start [clock seconds]
@@ -183,6 +193,11 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 unset_path_exceptions -hold -from [get_ports {rst_dsp_n rst_cfg_n}]
 read_sdc constraints/tlde_shift.sdc
 puts [format "shift: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]
+
+# The scan inputs' AND gates are constant in func, so only shift sees their wires. In run r17 two of them drove
+# 382 fF against 300.
+repair_design -slew_margin 10 -cap_margin 10
+puts "shift: slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/repair_hold_shift.rpt
 puts [format "shift repair: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]

@@ -211,18 +211,18 @@ set scan_ports [llength [lsearch -all [lmap term [$block getBTerms] { $term getN
 result [expr {$scan_ports == 16}] "eight scan inputs and eight scan outputs ($scan_ports ports)"
 
 # Port registers
-# Each interface's pin registers stand in a strip along its own pins, at most 50 um from the die edge. Buffers that
-# the flow put between a port and its register are followed.
+# Each interface's pin registers stand in a strip along its own pins, at most 50 um from the die edge. Buffers and
+# hold delay cells that the flow put between a port and its register are followed.
 proc port_flops {net direction depth} {
     set found {}
-    if {$depth > 4} { return $found }
+    if {$depth > 12} { return $found }
     foreach iterm [$net getITerms] {
         if {($direction eq "INPUT" && ![$iterm isInputSignal]) || ($direction eq "OUTPUT" && ![$iterm isOutputSignal])} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isSequential]} {
             lappend found $inst
-        } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
             set next [[$inst findITerm [expr {$direction eq "INPUT" ? "X" : "A"}]] getNet]
             if {$next ne "NULL"} { set found [concat $found [port_flops $next $direction [expr {$depth + 1}]]] }
         }
