@@ -1152,16 +1152,16 @@ sign-off's extraction on a routed database:
      - 0.063
      - 0.036
 
-Both limits are met on r13, and sign-off's own clock checks pass. The aim of 2.4 ns is not: the
-maximum leaves 0.055 ns below the limit, not the 10% that the ECO's wire load may add. The whole
-run from a clean checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit. There the tree
-stage gave the middle south arm two alignment buffers instead of one, chosen from placement
-estimates, and that region alone spans 0.67 ns from its earliest gate clock pin to its latest
-gated flop. Aligning the regions on routed figures, and narrowing the spread between a gate's
-clock pin and its flops, are the open work.
+Both limits are met on r13, and sign-off's own clock checks pass. The whole run from a clean
+checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit, with the causes given above. On
+the 53% outline with the calibrated estimates and the faster SRAM branch (run r17, 7,266 flops and
+327 gates) the report reads 2.428 ns of insertion delay, 0.499 ns of skew, and SRAM pins 1.167 to
+1.266 ns ahead of the flop mean within 0.099 ns. The aim of 2.4 ns is missed by 0.028 ns. With the
+kit update's 10% of extra wire capacitance the same tree reads 2.496 ns and 0.514 ns, so the ECO's
+wire load fits under both limits.
 
 The SRAM branch sets the insertion delay. Its pins are 2,000 to 3,000 um of wire from the clock
-pin, so they are reached no earlier than about 1.4 ns at the slow corner by the placement estimate,
+pin, about six buf_16 stages, so they are reached no earlier than about 0.95 ns at the slow corner,
 and the register mean must then stand 1.1 ns later. The trunk buffers that set the offset delay
 every flop by the same amount. clk_cfg has about 140 sinks in the middle south and uses the
 builder's tree.

@@ -1,0 +1,79 @@
+r17: make signoff from a clean checkout, TxID rework on the 53% outline
+=======================================================================
+
+``make signoff`` ran from a fresh clone of commit 3f46a21 with an empty build folder: synthesis of
+the reworked TxID check, the 53% outline, pin registers held at their pins, the tree with
+calibrated estimates and its faster SRAM branch, two repair rounds timed from sign-off's own
+extraction, GDS, the hand-off views of that commit, then sign-off with ``--record`` and our own
+scripts. Nothing was pulled into the checkout during the run. The kit-update ECO was not yet part
+of ``make signoff`` at that commit.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement
+     - 187 pin registers held at their pins; chains of 135 and 7 x 1,038 flops
+   * - tree (placement estimates)
+     - mean 2.183, max 2.359, skew 0.464 ns, SRAM offset 1.120 ns; setup +0.098, hold +0.024 ns
+   * - global route
+     - no overflow; after repair -0.841 ns on a combiner a21oi_1 driving a long wire into the store
+   * - detailed route
+     - 0 violations after the fifth pass
+   * - repair round 1, start (sign-off's extraction of ``5_route``)
+     - setup +0.057 ns, hold +0.047 ns
+   * - repair round 1
+     - 154 macro-input buffers, 28 drive buffers, 268 cells changed, 207 nets rerouted, 2 antenna rounds
+   * - repair round 2, start (sign-off's extraction of ``5_3_repair``)
+     - setup +0.234 ns, hold +0.081 ns
+   * - repair round 2
+     - 13 macro-input buffers, 4 drive buffers, 27 cells changed, 17 nets rerouted, 1 antenna round
+
+The issue with r15 was that the repair stage read +0.102 ns where sign-off read -0.323 ns, because
+the nets it changed were timed from placement estimates. Now each round starts from sign-off's
+extraction of the database the last round wrote. To check that the round's own figure can be
+relied on, sign-off's slack check was run on its own on round 1's database::
+
+  figures: period_ns=8.333 setup_slack_ns=0.23401 hold_slack_ns=0.081477
+
+and round 2 read that same database at::
+
+  routed: slow setup WNS 0.234 ns, TNS 0.000 ns, 0 endpoints; fast hold WNS 0.081 ns
+
+so the two agree to within 1 ps, well inside the 50 ps asked for. That run also said::
+
+  fail pending/*: nothing fails under the pending row tlde:slack: remove the row
+
+Sign-off
+--------
+
+(verdict and figures below)
+
+Own scripts
+-----------
+
+The clock report on sign-off's slow SPEF of the final database::
+
+  7266 flip-flops, 327 clock gates, flip-flop mean 2.228 ns
+  insertion delay, max                            2.428         <= 2.7  PASS
+  skew                                            0.499         <= 0.6  PASS
+  SRAM arrival spread                             0.099         <= 0.1  PASS
+
+The SRAM pins lie 1.167 to 1.266 ns ahead of the flop mean. Against r15 the insertion delay fell
+by 0.26 ns: the SRAM branch now reaches its pins at about 0.95 ns instead of 1.35, so the trunk
+carries three delay buffers instead of four for the offset, and the region alignment took one
+buffer (lower west) instead of three. The aim of 2.4 ns is missed by 0.028 ns. The same tree with
+sign-off's extraction of the kit update's rules (10% more wire capacitance on Metal1 to Metal5)
+reads 2.496 ns of insertion delay, 0.514 ns of skew and 0.107 ns of SRAM spread, so the wire load
+of the ECO adds 0.068 ns and 0.015 ns, and both ECO targets still hold.
+
+The floorplan check on the final database: die 4,429,832 um2 inside the goal, utilization 53.0%
+(1.095 mm2 of cells and 1.203 mm2 of macros), macros, halos, channel rows, pins, layers, chains
+and no banned cell all pass. The port-register rule of that commit found only 1 of the 41
+demodulator registers and 33 of the 81 register-port registers, since it followed buffers but
+not the hold delay cells that now stand between those ports and their registers; with the rule
+following them (commit 780fb08) all 187 are found and all lie within 50 um of their edge.

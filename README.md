@@ -8,45 +8,54 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed and repaired tlde, cells colored by unit](runs/r15_final.png)
+![Routed and repaired tlde at the 53% outline, cells colored by unit (run r17)](runs/r17_final.png)
 
-**Status: not signed off.** `make signoff` has been run from a clean checkout
-(runs/r15_clean_checkout_signoff.rst). The flow builds the planned clock H-tree to six regional
-taps and repairs the routed database with sign-off's own parasitics. In that run DRC, LVS,
-antennas, the function checks and sign-off's clock checks pass, and hold is met in both modes.
-Setup misses by 0.323 ns on 16 endpoints, 12 slew and 3 capacitance limits are broken, our own
-clock report finds 0.706 ns of skew against 0.6, and utilization (60.8% against 53%) and the
-TxID check's weakness stay open, each in `signoff/pending`. The ECO for the kit update has not
-started.
+**Status: not signed off.** `make signoff` was run from a clean checkout of commit 3f46a21 (run
+r17, runs/r17_clean_checkout_signoff.rst). On the new outline (core 2,550.72 x 1,700.4 um, 53.0%
+utilization once routed) every sign-off check passes but two: setup and hold are met in both
+modes (+0.234 ns setup at the slow corner, +0.081 ns hold at the fast one), and sign-off fails its
+slack check only because the pending row for setup no longer covers a miss. The electrical check
+stays open with 2 slew and 4 capacitance pins (the scan inputs' AND gates in shift among them),
+which the repair stage now repairs with a margin and in shift mode too (commit 780fb08, not yet
+run). Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
+0.499 ns of skew. The kit-update ECO is scripted (`flow/eco.tcl`) and has run on the earlier
+frozen database of r15 (run r18); it has not yet run on r17's.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message. One such change followed: the
-interpolator's step register now holds only its variable bits, because sign-off's rtl check found
-its constant bit without a reset (commit c8ffdbd). The rtl check passes on it.
+a review or a failing test, given in its commit message. Two such changes followed: the
+interpolator's step register holds only its variable bits, because sign-off's rtl check found
+its constant bit without a reset (commit c8ffdbd), and the TxID check was redesigned to identify
+transmitters, answering the second review's case 3 (commit 3f46a21, reviewed before its RTL,
+doc/design_review.rst). Mutants and coverage ran again on it and pass.
 
 The flow's wire estimates scale capacitance as sign-off's extraction does (1.12 at the slow
-corner, 0.88 at the fast one, `flow/rc.tcl`). Our own clock report reads sign-off's slow SPEF on
-a routed database.
+corner, 0.88 at the fast one, `flow/rc.tcl`), and clock wires are estimated with the routed
+trunk's figures. Our own clock report reads sign-off's slow SPEF on a routed database. The repair
+stage runs two rounds, each timed from sign-off's extraction of the database it starts from; in
+r17 the second round's starting figure and sign-off's own slack of that database agree to 1 ps.
 
 ## Targets and results
 
-| target | specification | measured | from |
+| target | specification | frozen design, run r17 | ECO on r15's frozen database, run r18 |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS -0.323 ns, 16 endpoints (open) | sign-off, runs/r15 |
-| hold, fast corner | met | +0.077 ns in func and shift | sign-off, runs/r15 |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair | bench run workload |
-| size | about 33,000 cells | 60,229 cells after synthesis | runs/r03 |
-| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | runs/r03 |
-| utilization | 53% | 60.8% (open) | sign-off and floorplan check, runs/r15 |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.687 ns max (aim missed) | scripts/clock_report.tcl, runs/r15 |
-| clk_dsp skew | at most 0.6 ns | 0.706 ns (open; 0.559 in r14) | scripts/clock_report.tcl, runs/r15 |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.176 to 1.195 ns, spread 0.020 ns | scripts/clock_report.tcl, runs/r15 |
-| static IR drop | 3% per rail | 0.092% (1.1 mV) at 54.3 mW | sign-off, runs/r15 |
-| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,014 to 1,020 flops | runs/r08 |
-| group separation | not stated | -38.8 dB or better inside the window | model tests, runs/r01 |
-| banned cells (kit update) | none | 0 | floorplan check |
-| DRC, LVS | clean | pass | sign-off, runs/r15 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL | sign-off, runs/r15 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.234 ns (aim +0.15) | see runs/r18 |
+| hold, fast corner | met | +0.081 ns in func and shift | see runs/r18 |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | unchanged netlist function |
+| size | about 33,000 cells planned | 61,900 cells after synthesis, the measured size (Specification, Cell count) | |
+| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
+| utilization | 53% | 53.0% routed (floorplan check) | |
+| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 3.86 mm2 (the old outline, fails the goal) |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | see runs/r18 |
+| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | see runs/r18 |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.167 to 1.266 ns, spread 0.099 ns | |
+| static IR drop | 3% per rail | pass (sign-off, runs/r17) | |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops | |
+| group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
+| TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
+| banned cells (kit update) | none | 0 | 0 |
+| cells changed by the ECO | at most 8% | | see runs/r18 |
+| DRC, LVS, antennas | clean | see runs/r17 | see runs/r18 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending row; electrical open) | see runs/r18 |
 
 ## Tools
 
@@ -69,13 +78,16 @@ tests need Python 3 with NumPy and pytest.
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin list |
-| `make signoff` | the whole chain to GDS, then the `signoff` command and our own scripts |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin list, and their check |
+| `make kit`, `make kit-check-faults` | the kit update's copies under `build/kit/`, and the check of the copies seen failing on two bad ones |
+| `make eco`, `make eco-check` | the kit-update ECO on the frozen routed database in `build/eco/`, and our own ECO targets |
+| `make views-eco` | the same hand-off views of the ECO database in `build/views_eco/` |
+| `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts, then the same for the ECO |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
 reruns when the content of its inputs changes. CI runs the model tests, the unit tests,
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the
-early sign-off on the placed database and the floorplan check, in about ten minutes.
+early sign-off on the placed database and the floorplan check, in about 25 minutes.
 
 ## Layout of the repository
 
@@ -87,6 +99,7 @@ early sign-off on the placed database and the floorplan check, in about ten minu
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | our own checks and generators |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of the frozen design and of the ECO, the locked limits and the pending list |
+| `eco/` | notes on the ECO; it carries no RTL or test patch |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
