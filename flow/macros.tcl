@@ -54,8 +54,10 @@ foreach {slot y orient} $store_rows {
     }
     keep_out $store_width $y [expr {$store_width + 20}] [expr {$y + $store_height}]
 }
-# The 10 um gap between the backs of slots 2 and 1 is too narrow for useful logic.
-keep_out 0 1187.72 $store_width 1197.72
+# The 10 um gap between the backs of slots 2 and 1 is too narrow for useful logic. Its keep-out reaches across the
+# 20 um side halo too: in run r17 a row in the gap took cells and fill up to 0.3 um from the stack's edge, between
+# the corners of slots 1 and 2, and their n-well stood too close to slot 1's (NW.b1).
+keep_out 0 1187.72 [expr {$store_width + 20}] 1197.72
 
 # Profile bank stack
 # 2P macros are 685.49 x 219.77 um, pins on the bottom edge as well. Each group's odd and even banks face one 130 um
@@ -80,5 +82,5 @@ foreach {name y orient} $bank_rows {
     }
     keep_out [expr {$bank_x - 20}] $y $bank_x [expr {$y + $bank_height}]
 }
-# The 10 um gap between the two groups' backs
-keep_out $bank_x 1120.86 [expr {$bank_x + $bank_width}] 1130.86
+# The 10 um gap between the two groups' backs, across the side halo as in the store stack
+keep_out [expr {$bank_x - 20}] 1120.86 [expr {$bank_x + $bank_width}] 1130.86
