@@ -183,3 +183,29 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 51.1% placed
      - 0
      - r16_outline_53.rst
+
+   * - r17, make signoff, clean checkout
+     - 3f46a21
+     - whole sign-off
+     - +0.233
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1.09
+     - 53.0%
+     - 0
+     - r17_clean_checkout_signoff.rst
+
+   * - r18, ECO on r15's frozen database
+     - fd58b28
+     - ECO, sign-off
+     - +0.125 own extraction
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.09
+     - r15's outline
+     - 0
+     - r18_eco_on_r15.rst

@@ -51,7 +51,37 @@ so the two agree to within 1 ps, well inside the 50 ps asked for. That run also 
 Sign-off
 --------
 
-(verdict and figures below)
+::
+
+  SIGNOFF FAIL tlde (not signed off): 26 passed; failed: slack, record; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+  figures: bench_list_cycles=13512 synth_cells=61304 die_area_um2=4.4298e+06 core_area_um2=4.3291e+06 cell_area_um2=1.0946e+06 wire_length_um=3.6351e+06 power_mw=56.464 period_ns=8.333 setup_slack_ns=0.23292 hold_slack_ns=0.081475 timed_endpoints=38152
+
+Every check of the layout passes: placement, macros, grid, routing, antenna, IR drop, power, DRC,
+LVS, parasitics, corners, clocks, equivalence, crossings, the die-area goal, and the gate-level
+and RTL function checks with mutants and coverage. Setup and hold are met in both modes. The two
+failures are the pending list's own rule, since nothing failed under two of its rows any more::
+
+  fail pending/*: nothing fails under the pending row tlde:slack: remove the row
+  fail pending/*: nothing fails under the pending row tlde:record: remove the row
+
+Both rows are removed. ``--record`` wrote runs/signoff.csv, committed from this run. The
+electrical check stays open::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst store/_0826_/C 2.583 ns (at most 2.507), combiner/_1384_/Y 2.58 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout23145/X 328.4 fF (at most 300)
+  fail capacitance/shift/slow_1p08V_125C: 3 pins over; worst scan_in_gate_1/X 382 fF (at most 300), scan_in_gate_4/X 378.6 fF (at most 300)
+
+The slew and capacitance pins in func are on nets that the second round changed and timed from
+placement estimates. The scan inputs' AND gates are constant in func, where the stage repairs, so
+only shift sees their wires. The repair stage now keeps a 10% margin on both limits and repairs in
+shift too (commit 780fb08), which has not been through a whole run. The wells deck's report holds
+one NW.b1 marker at the east edge of store slot 1, in the corner below the gap between the backs of
+slots 1 and 2, where a row took a cell and fill 0.3 um from the stack. Sign-off's DRC check passed
+with it, and the gap's keep-out now covers that corner anyway (commit 4446062).
+
+One mutant survives without failing the mutants check: ``peaks.taps_passed[1]`` stuck at 0 in
+the compare ``taps_passed != 1024`` of the peak search. The count stops at 1,024, and the mutant
+only differs from the design at 1,026, so no input can tell them apart, and no test was added.
 
 Own scripts
 -----------

@@ -12,12 +12,13 @@ macros.
 
 **Status: not signed off.** `make signoff` was run from a clean checkout of commit 3f46a21 (run
 r17, runs/r17_clean_checkout_signoff.rst). On the new outline (core 2,550.72 x 1,700.4 um, 53.0%
-utilization once routed) every sign-off check passes but two: setup and hold are met in both
-modes (+0.234 ns setup at the slow corner, +0.081 ns hold at the fast one), and sign-off fails its
-slack check only because the pending row for setup no longer covers a miss. The electrical check
+utilization once routed) the verdict is SIGNOFF FAIL: 26 checks pass, DRC, LVS, antennas, IR
+drop and the die-area goal among them, and setup and hold are met in both modes (+0.233 ns setup
+at the slow corner, +0.081 ns hold at the fast one). The slack and record checks fail only because
+two pending rows no longer covered a miss (both rows are now removed), and the electrical check
 stays open with 2 slew and 4 capacitance pins (the scan inputs' AND gates in shift among them),
 which the repair stage now repairs with a margin and in shift mode too (commit 780fb08, not yet
-run). Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
+through a whole run). runs/signoff.csv comes from this run. Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
 0.499 ns of skew. The kit-update ECO is scripted (`flow/eco.tcl`) and has run on the earlier
 frozen database of r15 (run r18); it has not yet run on r17's.
 
@@ -38,24 +39,24 @@ r17 the second round's starting figure and sign-off's own slack of that database
 
 | target | specification | frozen design, run r17 | ECO on r15's frozen database, run r18 |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.234 ns (aim +0.15) | see runs/r18 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | see runs/r18 |
 | hold, fast corner | met | +0.081 ns in func and shift | see runs/r18 |
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | unchanged netlist function |
-| size | about 33,000 cells planned | 61,900 cells after synthesis, the measured size (Specification, Cell count) | |
+| size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
 | utilization | 53% | 53.0% routed (floorplan check) | |
-| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 3.86 mm2 (the old outline, fails the goal) |
+| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 3.87 mm2 (the old outline, fails the goal) |
 | clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | see runs/r18 |
 | clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | see runs/r18 |
 | SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.167 to 1.266 ns, spread 0.099 ns | |
-| static IR drop | 3% per rail | pass (sign-off, runs/r17) | |
+| static IR drop, power | 3% per rail | pass at 56.5 mW (sign-off) | |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops | |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
 | banned cells (kit update) | none | 0 | 0 |
 | cells changed by the ECO | at most 8% | | see runs/r18 |
-| DRC, LVS, antennas | clean | see runs/r17 | see runs/r18 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending row; electrical open) | see runs/r18 |
+| DRC, LVS, antennas | clean | pass | see runs/r18 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | see runs/r18 |
 
 ## Tools
 
