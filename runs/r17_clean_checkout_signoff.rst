@@ -107,3 +107,48 @@ and no banned cell all pass. The port-register rule of that commit found only 1 
 demodulator registers and 33 of the 81 register-port registers, since it followed buffers but
 not the hold delay cells that now stand between those ports and their registers; with the rule
 following them (commit 780fb08) all 187 are found and all lie within 50 um of their edge.
+
+The scan shift simulation and the four-state run passed on the final database::
+
+  SCAN SHIFT PASS: 8 chains, lengths 135 1038 1038 1038 1038 1038 1038 1038, 4096 bits checked
+  FOUR-STATE PASS
+
+``make signoff`` ended with an error because sign-off's verdict was FAIL; every one of our own
+scripts passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15
+     - r17
+   * - core (um)
+     - 2,381 x 1,587
+     - 2,550.72 x 1,700.4
+   * - utilization, routed
+     - 60.8%
+     - 53.0%
+   * - cells after synthesis
+     - 61,730
+     - 61,304
+   * - setup WNS, slow corner (sign-off)
+     - -0.323 ns
+     - +0.233 ns
+   * - hold WNS, fast corner (sign-off)
+     - +0.077 ns
+     - +0.081 ns
+   * - slew, capacitance pins over (sign-off)
+     - 12, 3
+     - 2, 4
+   * - insertion delay, skew (our clock report)
+     - 2.687, 0.706 ns
+     - 2.428, 0.499 ns
+   * - SRAM pins ahead of the flop mean
+     - 1.176 to 1.195 ns
+     - 1.167 to 1.266 ns
+   * - power, sign-off
+     - 54.3 mW
+     - 56.5 mW
+   * - DRC, LVS, antennas
+     - pass
+     - pass

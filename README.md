@@ -20,7 +20,8 @@ stays open with 2 slew and 4 capacitance pins (the scan inputs' AND gates in shi
 which the repair stage now repairs with a margin and in shift mode too (commit 780fb08, not yet
 through a whole run). runs/signoff.csv comes from this run. Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
 0.499 ns of skew. The kit-update ECO is scripted (`flow/eco.tcl`) and has run on the earlier
-frozen database of r15 (run r18); it has not yet run on r17's.
+frozen database of r15 (run r18); it has not yet been signed off on r17's. Release 1.0 is not
+marked, because neither configuration is signed off.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. Two such changes followed: the
