@@ -68,4 +68,22 @@ to Metal5 capacitance``) and one with a Metal1 figure left as it was.
 Sign-off of the ECO database
 ----------------------------
 
-(below)
+``signoff run signoff/tlde_eco.toml`` on the ECO database, with the kit copies, from the tree of
+commit fd58b28::
+
+  figures: ... die_area_um2=3.8651e+06 ... setup_slack_ns=0.12458 hold_slack_ns=0.080093 timed_endpoints=37786
+  SIGNOFF FAIL tlde_eco (not signed off): 25 passed; failed: gatesim, rtl, power, ir, goals, record
+
+Sign-off's own extraction of the updated rules confirms the stage: setup +0.125 ns, hold +0.080 ns,
+electrical, frozen (pins, pin order, outline, clock tree, ports, logic), parasitics with the
+project's rules, DRC, LVS, antennas and routing all pass. The failures come from using r15's
+database in a tree whose RTL has since changed, not from the ECO: the gate-level runs, the rtl
+equivalence of registers and the power and IR runs (which need the workload bench on the final
+netlist) compare r15's netlist, with the old TxID check, against the reworked RTL and its cases::
+
+  fail registers: 700 of 6643 registers' next states differ from the RTL: registers.read_data[26], ...
+  error run: the workload test=workload fails on the final netlist: BENCH FAIL (20 errors, stopped early)
+
+The die-area goal fails on r15's outline (3.87 mm2 against at least 4.30), and the run had no
+``--record``. The ECO on r17's frozen database, which has the reworked RTL and the new outline, was
+started after this run and had not finished when this record was written.

@@ -40,24 +40,24 @@ r17 the second round's starting figure and sign-off's own slack of that database
 
 | target | specification | frozen design, run r17 | ECO on r15's frozen database, run r18 |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | see runs/r18 |
-| hold, fast corner | met | +0.081 ns in func and shift | see runs/r18 |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | WNS +0.125 ns with the updated rules (sign-off) |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns |
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | unchanged netlist function |
 | size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
 | utilization | 53% | 53.0% routed (floorplan check) | |
 | die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 3.87 mm2 (the old outline, fails the goal) |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | see runs/r18 |
-| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | see runs/r18 |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | 2.764 ns with r15's tree (fails) |
+| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | 0.732 ns with r15's tree (fails) |
 | SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.167 to 1.266 ns, spread 0.099 ns | |
 | static IR drop, power | 3% per rail | pass at 56.5 mW (sign-off) | |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops | |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
 | banned cells (kit update) | none | 0 | 0 |
-| cells changed by the ECO | at most 8% | | see runs/r18 |
-| DRC, LVS, antennas | clean | pass | see runs/r18 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | see runs/r18 |
+| cells changed by the ECO | at most 8% | | 0.18% (128 of 72,709) |
+| DRC, LVS, antennas | clean | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | SIGNOFF FAIL (r15's netlist predates the TxID rework; old outline) |
 
 ## Tools
 
