@@ -209,3 +209,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - r15's outline
      - 0
      - r18_eco_on_r15.rst
+
+   * - r19, ECO on r17's frozen database
+     - 780fb08
+     - ECO, sign-off without DRC, power and function runs
+     - +0.166
+     - 0
+     - +0.081
+     - 0
+     - not run
+     - 1.10
+     - 53.0%
+     - 0
+     - r19_eco_on_r17.rst

@@ -20,8 +20,11 @@ stays open with 2 slew and 4 capacitance pins (the scan inputs' AND gates in shi
 which the repair stage now repairs with a margin and in shift mode too (commit 780fb08, not yet
 through a whole run). runs/signoff.csv comes from this run. Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
 0.499 ns of skew. The kit-update ECO is scripted (`flow/eco.tcl`) and has run on the earlier
-frozen database of r15 (run r18); it has not yet been signed off on r17's. Release 1.0 is not
-marked, because neither configuration is signed off.
+frozen database of r15 (run r18) and on r17's (run r19). On r17's it changes 0.11% of the cells,
+keeps setup at +0.166 ns and hold at +0.081 ns with the updated rules, and meets every own ECO
+target (2.496 ns insertion, 0.517 ns skew); a partial sign-off leaves one capacitance pin at
+317 fF, and DRC, power and the function runs were not run on it. Release 1.0 is not marked,
+because neither configuration is signed off.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. Two such changes followed: the
@@ -38,26 +41,26 @@ r17 the second round's starting figure and sign-off's own slack of that database
 
 ## Targets and results
 
-| target | specification | frozen design, run r17 | ECO on r15's frozen database, run r18 |
+| target | specification | frozen design, run r17 | ECO on r17's frozen database, run r19 |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | WNS +0.125 ns with the updated rules (sign-off) |
-| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | WNS +0.166 ns with the updated rules (sign-off) |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.081 ns |
 | throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | unchanged netlist function |
 | size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
 | utilization | 53% | 53.0% routed (floorplan check) | |
-| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 3.87 mm2 (the old outline, fails the goal) |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | 2.764 ns with r15's tree (fails) |
-| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | 0.732 ns with r15's tree (fails) |
+| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 4.430 mm2 |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | 2.496 ns |
+| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | 0.517 ns |
 | SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.167 to 1.266 ns, spread 0.099 ns | |
 | static IR drop, power | 3% per rail | pass at 56.5 mW (sign-off) | |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops | |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
 | banned cells (kit update) | none | 0 | 0 |
-| cells changed by the ECO | at most 8% | | 0.18% (128 of 72,709) |
-| DRC, LVS, antennas | clean | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | SIGNOFF FAIL (r15's netlist predates the TxID rework; old outline) |
+| cells changed by the ECO | at most 8% | | 0.11% (78 of 72,073) |
+| DRC, LVS, antennas | clean | pass | LVS and antennas pass, DRC not run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | SIGNOFF FAIL (partial run: 1 capacitance pin at 317 fF; DRC, power and function runs not run) |
 
 ## Tools
 
