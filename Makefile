@@ -23,16 +23,24 @@ function:
 
 # Whole sign-off
 # Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the
-# final database, and the same for the kit-update ECO. It takes hours, so CI runs only its function checks and the
-# flow to placement. The run writes its figures to runs/signoff.csv, which is committed after a run that moved them.
+# final database, and the same for the kit-update ECO. The ECO starts from the final database as soon as it exists
+# and runs beside the frozen design's sign-off (8 + 6 cores); its sign-off follows, beside its hand-off views. It takes hours, so CI runs only
+# its function checks and the flow to placement. Each sign-off writes its figures to runs/signoff.csv, which is
+# committed after a run that moved them.
+SIGNOFF_THREADS ?= 6
 signoff: final views
 	status=0; \
-	signoff run signoff/tlde.toml --record --out build/signoff/tlde || status=1; \
+	( $(MAKE) eco > build/eco_make.log 2>&1; echo $$? > build/eco_make.status ) & eco=$$!; \
+	signoff run signoff/tlde.toml --record -j $(SIGNOFF_THREADS) --out build/signoff/tlde || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
-	$(MAKE) eco || status=1; \
+	wait $$eco; cat build/eco_make.log; \
+	if [ "$$(cat build/eco_make.status)" != 0 ]; then echo "signoff: make eco failed"; status=1; fi; \
+	( $(MAKE) views-eco > build/views_eco_make.log 2>&1; echo $$? > build/views_eco_make.status ) & views=$$!; \
 	signoff run signoff/tlde_eco.toml --record --out build/signoff/tlde_eco || status=1; \
 	$(MAKE) eco-check ECO_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef || status=1; \
+	wait $$views; cat build/views_eco_make.log; \
+	if [ "$$(cat build/views_eco_make.status)" != 0 ]; then echo "signoff: make views-eco failed"; status=1; fi; \
 	exit $$status

@@ -26,7 +26,7 @@ $(ECO_BUILD)/%.hash: FORCE
 
 ECO_INPUTS_kit = $(TLDE_ROOT)/scripts/kit_update.py $(TLDE_ROOT)/scripts/kit_update_check.py $(KIT_RULES) $(TECH_LEF)
 ECO_INPUTS_frozen_parasitics = $(ECO_FROZEN) $(TLDE_ROOT)/signoff/tlde_eco.toml $(KIT_FILES)
-ECO_SCRIPTS = $(FUNC_SDC) $(TLDE_ROOT)/constraints/tlde_shift.sdc $(TLDE_ROOT)/flow/eco.tcl $(TLDE_ROOT)/flow/rc.tcl $(KIT_FILES)
+ECO_SCRIPTS = $(FUNC_SDC) $(TLDE_ROOT)/constraints/tlde_shift.sdc $(TLDE_ROOT)/flow/eco.tcl $(TLDE_ROOT)/flow/rc.tcl $(TLDE_ROOT)/flow/drive_buffers.tcl $(KIT_FILES)
 ECO_INPUTS_eco1 = $(ECO_FROZEN) $(addprefix $(ECO_BUILD)/frozen_parasitics/parasitics/,$(ECO_SPEF_FILES)) $(ECO_SCRIPTS)
 ECO_INPUTS_pass1_parasitics = $(ECO_BUILD)/6_1_eco.odb $(TLDE_ROOT)/signoff/tlde_eco.toml $(KIT_FILES)
 ECO_INPUTS_eco2 = $(ECO_BUILD)/6_1_eco.odb $(addprefix $(ECO_BUILD)/pass1_parasitics/parasitics/,$(ECO_SPEF_FILES)) $(ECO_SCRIPTS)

@@ -146,39 +146,24 @@ foreach entry $macro_pins {
 puts "macro input buffers: $macro_buffers"
 
 # Slew and capacitance repair
+# As in the repair stage, 10% of both limits is kept in hand for the nets that are timed from estimates.
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 report_slack "repair_design"
 
-# Drivers of detoured nets
-# repair_design buffers by estimated wire length, so a net that the router took round a macro keeps its miss. Each
-# driver still over a slew or capacitance limit gets a buf_8 at its own place to drive the routed wire. Clock nets
-# are left alone, because the tree is frozen.
+# Drivers of detoured nets, and of nets near their limit (flow/drive_buffers.tcl)
+# In run r19 a register that read just under its 300 fF limit before pass 2 read 317 fF once its neighbours had
+# been rerouted, so drivers within 10% of a limit get a buffer too.
+source flow/drive_buffers.tcl
 report_check_types -max_slew -max_capacitance -violators > $reports/${pass}_electrical_design.rpt
-set drivers [dict create]
-set stream [open $reports/${pass}_electrical_design.rpt]
-foreach line [split [read $stream] "\n"] {
-    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { dict set drivers [get_full_name $net] [list $net $inst] }
-    }
-}
-close $stream
-set index 0
-foreach {name entry} $drivers {
-    lassign $entry net inst
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name ${pass}_drive_$index -net_name ${pass}_drive_net_$index
-    incr index
-}
+set index [insert_drive_buffers $reports/${pass}_near_limit.rpt 10 ${pass}_drive]
 puts "drive buffers: $index"
+# A drive buffer takes every load of its net, which can be more than the Liberty fanout limit of 8.
+if {$index} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts "fanout violators left [sta::max_fanout_violation_count]"
+}
 report_slack "drive buffers"
 
 # Setup repair
@@ -201,6 +186,9 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
 unset_path_exceptions -hold -from [get_ports {rst_dsp_n rst_cfg_n}]
 read_sdc constraints/tlde_shift.sdc
 puts [format "shift: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]
+# The scan inputs' AND gates are constant in func, so only shift sees their wires.
+set index [insert_drive_buffers $reports/${pass}_near_limit_shift.rpt 10 ${pass}_shift_drive]
+puts "shift: drive buffers $index; slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/${pass}_hold_shift.rpt
 puts [format "shift repair: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]

@@ -3,7 +3,7 @@
 # read optimistic, so the second round repairs what sign-off's extraction of the first finds.
 INPUTS_repair_parasitics = $(FLOW_BUILD)/5_route.odb $(TLDE_ROOT)/signoff/tlde.toml
 INPUTS_repair2_parasitics = $(FLOW_BUILD)/5_3_repair.odb $(TLDE_ROOT)/signoff/tlde.toml
-REPAIR_SCRIPTS = $(FUNC_SDC) $(TLDE_ROOT)/constraints/tlde_shift.sdc $(TLDE_ROOT)/flow/repair.tcl $(TLDE_ROOT)/flow/rc.tcl \
+REPAIR_SCRIPTS = $(FUNC_SDC) $(TLDE_ROOT)/constraints/tlde_shift.sdc $(TLDE_ROOT)/flow/repair.tcl $(TLDE_ROOT)/flow/rc.tcl $(TLDE_ROOT)/flow/drive_buffers.tcl \
                  $(TLDE_ROOT)/signoff/tlde.toml
 INPUTS_repair = $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/repair_parasitics/parasitics/slow_1p08V_125C.spef $(REPAIR_SCRIPTS)
 INPUTS_repair2 = $(FLOW_BUILD)/5_3_repair.odb $(FLOW_BUILD)/repair2_parasitics/parasitics/slow_1p08V_125C.spef \

@@ -116,33 +116,10 @@ set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 puts "repair_design: [expr {[clock seconds] - $start}] s, slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 
-# Drivers of detoured nets
-# repair_design buffers by estimated wire length, so a net that the router took round a macro or a crowded area keeps
-# its miss (an o21ai_1 with 4 ns of slew into the profile banks). Each driver still over a slew or capacitance limit
-# gets a buf_8 at its own place to drive the routed wire.
+# Drivers of detoured nets, and of nets near their limit (flow/drive_buffers.tcl)
+source flow/drive_buffers.tcl
 report_check_types -max_slew -max_capacitance -violators > $reports/repair_electrical_design.rpt
-set drivers [dict create]
-set stream [open $reports/repair_electrical_design.rpt]
-foreach line [split [read $stream] "\n"] {
-    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { dict set drivers [get_full_name $net] [list $net $inst] }
-    }
-}
-close $stream
-set index 0
-foreach {name entry} $drivers {
-    lassign $entry net inst
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name repair_drive_$index -net_name repair_drive_net_$index
-    incr index
-}
+set index [insert_drive_buffers $reports/repair_near_limit.rpt 10 repair_drive]
 puts "drive buffers: $index; slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 
 # A drive buffer takes every load of its net, up to 12 in run r17, over the Liberty fanout limit of 8. A second
@@ -197,7 +174,8 @@ puts [format "shift: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]
 # The scan inputs' AND gates are constant in func, so only shift sees their wires. In run r17 two of them drove
 # 382 fF against 300.
 repair_design -slew_margin 10 -cap_margin 10
-puts "shift: slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
+set index [insert_drive_buffers $reports/repair_near_limit_shift.rpt 10 repair_shift_drive]
+puts "shift: drive buffers $index; slew and capacitance violators left [sta::max_slew_violation_count], [sta::max_capacitance_violation_count]"
 repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/repair_hold_shift.rpt
 puts [format "shift repair: fast hold WNS %.3f ns" [sta::worst_slack -min -corner fast]]
