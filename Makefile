@@ -27,11 +27,13 @@ function:
 # and runs beside the frozen design's sign-off (8 + 6 cores); its sign-off follows, beside its hand-off views. It takes hours, so CI runs only
 # its function checks and the flow to placement. Each sign-off writes its figures to runs/signoff.csv, which is
 # committed after a run that moved them.
+# The release run is 'make signoff SIGNOFF_FLAGS="--record --release"', which applies the release bars in the same runs.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?= --record
 signoff: final views
 	status=0; \
 	( $(MAKE) eco > build/eco_make.log 2>&1; echo $$? > build/eco_make.status ) & eco=$$!; \
-	signoff run signoff/tlde.toml --record -j $(SIGNOFF_THREADS) --out build/signoff/tlde || status=1; \
+	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
@@ -39,7 +41,7 @@ signoff: final views
 	wait $$eco; cat build/eco_make.log; \
 	if [ "$$(cat build/eco_make.status)" != 0 ]; then echo "signoff: make eco failed"; status=1; fi; \
 	( $(MAKE) views-eco > build/views_eco_make.log 2>&1; echo $$? > build/views_eco_make.status ) & views=$$!; \
-	signoff run signoff/tlde_eco.toml --record --out build/signoff/tlde_eco || status=1; \
+	signoff run signoff/tlde_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tlde_eco || status=1; \
 	$(MAKE) eco-check ECO_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef || status=1; \
 	wait $$views; cat build/views_eco_make.log; \
 	if [ "$$(cat build/views_eco_make.status)" != 0 ]; then echo "signoff: make views-eco failed"; status=1; fi; \
