@@ -1251,11 +1251,20 @@ changes in TxID check and Schedule and throughput cut that to 0.072 ns on one en
    * - the same flow from a clean checkout
      - -0.323
      - run r15
+   * - two repair rounds, each from sign-off's extraction, 53% outline, clean checkout
+     - +0.233
+     - run r17
 
 In r14 the last miss was one path from the inverse transform's mode register into a bank
 write-data register. In r15, whose placement differs near the macros, 16 endpoints miss, from a
-peak list's power register into the list entries' confirmed flags. The routed database is repaired by a stage of its own (``flow/repair.tcl``), which
-starts from sign-off's extraction, so that what it repairs is what sign-off will judge.
+peak list's power register into the list entries' confirmed flags. The routed database is repaired
+by a stage of its own (``flow/repair.tcl``) in two rounds, each of which starts from sign-off's
+extraction of the database it reads, so that what it repairs is what sign-off will judge. Nets that a
+round changes are timed from placement estimates, which read optimistic once routed: in r17 two
+repaired nets came out at 2.58 ns of slew against 2.507 and one at 328 fF against 300. Each round
+therefore keeps 10% of the slew and capacitance limits in hand, in func and in shift, and puts a
+``buf_8`` at the driver of every net with a pin above 90% of either limit
+(``flow/drive_buffers.tcl``, shared with the ECO).
 
 Late kit update
 ===============

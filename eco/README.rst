@@ -38,10 +38,14 @@ layer values. Each pass works in this order:
    ``sg13g2_dlygate4sd3_1``, and a 4-input mux is split into three ``sg13g2_mux2_1`` at its place.
 2. Macro inputs whose slew now passes 0.40 ns get a buffer in front of the pin edge, as in the
    repair stage.
-3. Slew and capacitance are repaired (``repair_design``, then a ``buf_8`` at each driver that still
-   misses), then setup with a 0.15 ns margin.
+3. Slew and capacitance are repaired with 10% of each limit in hand (``repair_design``), then a
+   ``buf_8`` goes at each driver of a net with a pin above 90% of its slew or capacitance limit
+   (``flow/drive_buffers.tcl``), then setup with a 0.15 ns margin. In run r19 a store read-data
+   register that read just under 300 fF before the second pass read 317 fF once its neighbours had
+   been rerouted, which a list of violators alone could not catch.
 4. Hold is repaired in func and in shift with a 0.08 ns margin, using ``sg13g2_dlygate4sd3_1`` and
-   buffers.
+   buffers. In shift the drive buffers of step 3 are placed again, since the scan inputs' AND gates
+   are constant in func and only shift checks their nets.
 5. Every cell that kept its master and place is locked around detailed placement, so only the
    pass's own cells move.
 6. Nets that are new, changed pins, or touch a moved or resized cell lose their wires and are
