@@ -11,7 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/eco.mk
 
-.PHONY: ci units function early check-floorplan signoff
+.PHONY: ci units function early check-floorplan signoff release
 
 ci:
 	scripts/ci_steps.sh
@@ -27,7 +27,8 @@ function:
 # and runs beside the frozen design's sign-off (8 + 6 cores); its sign-off follows, beside its hand-off views. It takes hours, so CI runs only
 # its function checks and the flow to placement. Each sign-off writes its figures to runs/signoff.csv, which is
 # committed after a run that moved them.
-# The release run is 'make signoff SIGNOFF_FLAGS="--record --release"', which applies the release bars in the same runs.
+# The sign-off command compares a release run's figures with the record, and refuses --release beside --record
+# (SIGNOFF ERROR), so the release bars are a run of their own after the recorded one: 'make release'.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?= --record
 signoff: final views
@@ -45,4 +46,11 @@ signoff: final views
 	$(MAKE) eco-check ECO_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef || status=1; \
 	wait $$views; cat build/views_eco_make.log; \
 	if [ "$$(cat build/views_eco_make.status)" != 0 ]; then echo "signoff: make views-eco failed"; status=1; fi; \
+	exit $$status
+
+# Release bars on both configurations, on the databases that make signoff built and recorded
+release:
+	status=0; \
+	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde || status=1; \
+	signoff run signoff/tlde_eco.toml --release --out build/release/tlde_eco || status=1; \
 	exit $$status
