@@ -1,15 +1,29 @@
 name,figure,value
 tlde,bench_list_cycles,13512
-tlde,cell_area_um2,1.09461e+06
+tlde,cell_area_um2,1.0967e+06
 tlde,core_area_um2,4.32913e+06
 tlde,die_area_um2,4.42983e+06
 tlde,excepted_endpoints,3148
 tlde,exceptions,14
-tlde,hold_slack_ns,0.081475
+tlde,hold_slack_ns,0.08104
 tlde,max_delays_ns,68.333
 tlde,period_ns,8.333
-tlde,power_mw,56.4636
-tlde,setup_slack_ns,0.232915
+tlde,power_mw,56.918
+tlde,setup_slack_ns,0.135802
 tlde,synth_cells,61304
 tlde,timed_endpoints,38152
-tlde,wire_length_um,3.63513e+06
+tlde,wire_length_um,3.65228e+06
+tlde_eco,bench_list_cycles,13512
+tlde_eco,cell_area_um2,1.09745e+06
+tlde_eco,core_area_um2,4.32913e+06
+tlde_eco,die_area_um2,4.42983e+06
+tlde_eco,excepted_endpoints,3148
+tlde_eco,exceptions,14
+tlde_eco,hold_slack_ns,0.080419
+tlde_eco,max_delays_ns,68.333
+tlde_eco,period_ns,8.333
+tlde_eco,power_mw,57.4082
+tlde_eco,setup_slack_ns,0.169131
+tlde_eco,synth_cells,61304
+tlde_eco,timed_endpoints,38152
+tlde_eco,wire_length_um,3.652e+06
