@@ -222,3 +222,29 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 53.0%
      - 0
      - r19_eco_on_r17.rst
+
+   * - r20, make signoff, clean checkout
+     - 6855daa
+     - GDS, views, sign-off: SIGNOFF PASS
+     - +0.136
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1.10
+     - 53.0%
+     - 0
+     - r20_signoff_pass.rst
+
+   * - r20, ECO on r20's frozen database
+     - 6855daa
+     - ECO, views, sign-off: SIGNOFF PASS
+     - +0.169
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.10
+     - 53.0%
+     - 0
+     - r20_signoff_pass.rst

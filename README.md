@@ -8,23 +8,23 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed and repaired tlde at the 53% outline, cells colored by unit (run r17)](runs/r17_final.png)
+![Routed and repaired tlde at the 53% outline, cells colored by unit (run r20)](runs/r20_final.png)
 
-**Status: not signed off.** `make signoff` was run from a clean checkout of commit 3f46a21 (run
-r17, runs/r17_clean_checkout_signoff.rst). On the new outline (core 2,550.72 x 1,700.4 um, 53.0%
-utilization once routed) the verdict is SIGNOFF FAIL: 26 checks pass, DRC, LVS, antennas, IR
-drop and the die-area goal among them, and setup and hold are met in both modes (+0.233 ns setup
-at the slow corner, +0.081 ns hold at the fast one). The slack and record checks fail only because
-two pending rows no longer covered a miss (both rows are now removed), and the electrical check
-stays open with 2 slew and 4 capacitance pins (the scan inputs' AND gates in shift among them),
-which the repair stage now repairs with a margin and in shift mode too (commit 780fb08, not yet
-through a whole run). runs/signoff.csv comes from this run. Our own clock report passes: 2.428 ns of insertion delay (aim 2.4 ns, limit 2.7) and
-0.499 ns of skew. The kit-update ECO is scripted (`flow/eco.tcl`) and has run on the earlier
-frozen database of r15 (run r18) and on r17's (run r19). On r17's it changes 0.11% of the cells,
-keeps setup at +0.166 ns and hold at +0.081 ns with the updated rules, and meets every own ECO
-target (2.496 ns insertion, 0.517 ns skew); a partial sign-off leaves one capacitance pin at
-317 fF, and DRC, power and the function runs were not run on it. Release 1.0 is not marked,
-because neither configuration is signed off.
+**Status: signed off (SIGNOFF PASS) for both configurations; release 1.0 not yet marked.**
+`make signoff` ran from a clean checkout of commit 6855daa (run r20, runs/r20_signoff_pass.rst):
+the frozen design `tlde` and the kit-update ECO `tlde_eco` both give SIGNOFF PASS with
+`--record`, and runs/signoff.csv comes from that run. The frozen design meets setup at +0.136 ns
+(slow corner) and hold at +0.081 ns (fast corner) with no slew, capacitance or fanout violator;
+the ECO, with the updated extraction rules, meets +0.169 ns and +0.080 ns and changes 0.10% of the
+standard cells. Our own scripts pass on both databases: clock report (2.573 ns insertion, 0.472 ns
+skew; ECO 2.644 and 0.487 ns), floorplan check (53.0% utilization, die 4.43 mm2), scan shift through
+all 8 chains, the four-state run, and the ECO's own targets. The make itself ended with an error,
+because it was started with `--record --release`, which the sign-off command refuses; the two
+sign-offs and our clock report and ECO check were run by hand in the same checkout with
+`make signoff`'s own command lines (the record says so). Two aims are missed inside their limits:
+2.573 ns of insertion delay against the 2.4 ns aim (limit 2.7 ns), and +0.136 ns of setup against the
++0.15 ns aim. `signoff run --release` (`make release`) is running on both databases at the time of
+this commit; release 1.0 is marked only once it passes. Nothing is on the pending list.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. Two such changes followed: the
@@ -37,30 +37,32 @@ The flow's wire estimates scale capacitance as sign-off's extraction does (1.12 
 corner, 0.88 at the fast one, `flow/rc.tcl`), and clock wires are estimated with the routed
 trunk's figures. Our own clock report reads sign-off's slow SPEF on a routed database. The repair
 stage runs two rounds, each timed from sign-off's extraction of the database it starts from; in
-r17 the second round's starting figure and sign-off's own slack of that database agree to 1 ps.
+r17 the second round's starting figure and sign-off's own slack of that database agree to 1 ps, and in r20 both read +0.136 ns.
 
 ## Targets and results
 
-| target | specification | frozen design, run r17 | ECO on r17's frozen database, run r19 |
+| target | specification | frozen design, run r20 | ECO on r20's frozen database, run r20 |
 |---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.233 ns (aim +0.15) | WNS +0.166 ns with the updated rules (sign-off) |
-| hold, fast corner | met | +0.081 ns in func and shift | +0.081 ns |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | unchanged netlist function |
-| size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns with the updated rules |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns |
+| slew, capacitance, fanout | Liberty limits | no pin over (sign-off) | no pin over (sign-off) |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles (bench) |
+| size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | same netlist plus 60 cells |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
 | utilization | 53% | 53.0% routed (floorplan check) | |
 | die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 4.430 mm2 |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.428 ns (aim missed by 0.028 ns); 2.496 ns with 10% more wire capacitance | 2.496 ns |
-| clk_dsp skew | at most 0.6 ns | 0.499 ns; 0.514 ns with 10% more wire capacitance | 0.517 ns |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.167 to 1.266 ns, spread 0.099 ns | |
-| static IR drop, power | 3% per rail | pass at 56.5 mW (sign-off) | |
-| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops | |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns |
+| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree |
+| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
 | banned cells (kit update) | none | 0 | 0 |
-| cells changed by the ECO | at most 8% | | 0.11% (78 of 72,073) |
-| DRC, LVS, antennas | clean | pass | LVS and antennas pass, DRC not run |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (two stale pending rows; electrical open) | SIGNOFF FAIL (partial run: 1 capacitance pin at 317 fF; DRC, power and function runs not run) |
+| cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) |
+| DRC, LVS, antennas | clean | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| release bars | `signoff run --release` | running | running |
 
 ## Tools
 
@@ -88,6 +90,7 @@ tests need Python 3 with NumPy and pytest.
 | `make eco`, `make eco-check` | the kit-update ECO on the frozen routed database in `build/eco/`, and our own ECO targets |
 | `make views-eco` | the same hand-off views of the ECO database in `build/views_eco/` |
 | `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts, then the same for the ECO |
+| `make release` | `signoff run --release` on both configurations, after `make signoff` has recorded them |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
 reruns when the content of its inputs changes. CI runs the model tests, the unit tests,
