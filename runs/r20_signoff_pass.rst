@@ -134,3 +134,17 @@ The views of both databases were built, and their check passed.
      - SIGNOFF FAIL
      - SIGNOFF PASS
      - SIGNOFF PASS
+
+Release bars
+------------
+
+After the record was committed (commit eba9c33), the checkout was brought to that commit, which
+differs from 6855daa only in the Makefile (the release target and the eco-check order), the run
+table and runs/signoff.csv, and ``signoff run --release`` ran on both databases (``-j 6`` each,
+side by side)::
+
+  SIGNOFF PASS tlde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS tlde_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed in both (16 of 16 figures within their tolerance of runs/signoff.csv).
+This is release 1.0; commit eba9c33 is tagged v1.0.

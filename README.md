@@ -10,7 +10,7 @@ macros.
 
 ![Routed and repaired tlde at the 53% outline, cells colored by unit (run r20)](runs/r20_final.png)
 
-**Status: signed off (SIGNOFF PASS) for both configurations; release 1.0 not yet marked.**
+**Status: release 1.0, signed off (SIGNOFF PASS) for both configurations, tag v1.0 at commit eba9c33.**
 `make signoff` ran from a clean checkout of commit 6855daa (run r20, runs/r20_signoff_pass.rst):
 the frozen design `tlde` and the kit-update ECO `tlde_eco` both give SIGNOFF PASS with
 `--record`, and runs/signoff.csv comes from that run. The frozen design meets setup at +0.136 ns
@@ -23,8 +23,11 @@ because it was started with `--record --release`, which the sign-off command ref
 sign-offs and our clock report and ECO check were run by hand in the same checkout with
 `make signoff`'s own command lines (the record says so). Two aims are missed inside their limits:
 2.573 ns of insertion delay against the 2.4 ns aim (limit 2.7 ns), and +0.136 ns of setup against the
-+0.15 ns aim. `signoff run --release` (`make release`) is running on both databases at the time of
-this commit; release 1.0 is marked only once it passes. Nothing is on the pending list.
++0.15 ns aim. Release 1.0: `signoff run --release` (what `make release` runs) on both databases of run r20, in the
+same checkout at commit eba9c33 (6855daa plus the Makefile's release target, the eco-check order
+and the record of r20; no input of the flow or of sign-off's configurations differs), gives
+SIGNOFF PASS tlde (30 passed) and SIGNOFF PASS tlde_eco (31 passed), with every recorded figure
+matching runs/signoff.csv. Commit eba9c33 is tagged v1.0. Nothing is on the pending list.
 
 The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
 a review or a failing test, given in its commit message. Two such changes followed: the
@@ -62,7 +65,7 @@ r17 the second round's starting figure and sign-off's own slack of that database
 | cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) |
 | DRC, LVS, antennas | clean | pass | pass |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| release bars | `signoff run --release` | running | running |
+| release bars | `signoff run --release` | SIGNOFF PASS (release 1.0) | SIGNOFF PASS (release 1.0) |
 
 ## Tools
 
