@@ -139,8 +139,8 @@ Release bars
 ------------
 
 After the record was committed (commit eba9c33), the checkout was brought to that commit, which
-differs from 6855daa only in the Makefile (the release target and the eco-check order), the run
-table and runs/signoff.csv, and ``signoff run --release`` ran on both databases (``-j 6`` each,
+differs from 6855daa only in the Makefile (the release target and the eco-check order), two
+documentation files (the specification and eco/README.rst), the routed picture and runs/signoff.csv, and ``signoff run --release`` ran on both databases (``-j 6`` each,
 side by side)::
 
   SIGNOFF PASS tlde: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -24,7 +24,7 @@ sign-offs and our clock report and ECO check were run by hand in the same checko
 `make signoff`'s own command lines (the record says so). Two aims are missed inside their limits:
 2.573 ns of insertion delay against the 2.4 ns aim (limit 2.7 ns), and +0.136 ns of setup against the
 +0.15 ns aim. Release 1.0: `signoff run --release` (what `make release` runs) on both databases of run r20, in the
-same checkout at commit eba9c33 (6855daa plus the Makefile's release target, the eco-check order
+same checkout at commit eba9c33 (6855daa plus the Makefile's release target, the eco-check order, two documentation files
 and the record of r20; no input of the flow or of sign-off's configurations differs), gives
 SIGNOFF PASS tlde (30 passed) and SIGNOFF PASS tlde_eco (31 passed), with every recorded figure
 matching runs/signoff.csv. Commit eba9c33 is tagged v1.0. Nothing is on the pending list.
