@@ -9,7 +9,6 @@ include tb/bench.mk
 include tests/four_state/four_state.mk
 include flow/flow.mk
 include flow/views.mk
-include flow/eco.mk
 
 .PHONY: ci units function early check-floorplan signoff release
 
@@ -18,40 +17,26 @@ ci:
 
 units: unit-transform unit-front unit-lists unit-control
 
-function:
+function: $(KIT_FILES)
 	signoff run signoff/tlde.toml --only lock,design,bench,gatesim,coverage,mutants --out build/signoff_function
 
 # Whole sign-off
-# Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the
-# final database, and the same for the kit-update ECO. The ECO starts from the final database as soon as it exists
-# and runs beside the frozen design's sign-off (8 + 6 cores); its sign-off follows, beside its hand-off views. Two
-# makes at once would both stamp the ECO stages (views-eco reads the ECO database), so eco-check waits for the
-# views. It takes hours, so CI runs only its function checks and the flow to placement. Each sign-off writes its
+# Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the final
+# database. It takes hours, so CI runs only its function checks and the flow to placement. Each sign-off writes its
 # figures to runs/signoff.csv, which is committed after a run that moved them. The sign-off command compares a
 # release run's figures with the record and refuses --release beside --record (SIGNOFF ERROR), so the release bars
 # are a run of their own after the recorded one: 'make release'.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?= --record
-signoff: final views
+signoff: final views $(KIT_FILES)
 	status=0; \
-	( $(MAKE) eco > build/eco_make.log 2>&1; echo $$? > build/eco_make.status ) & eco=$$!; \
 	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
-	wait $$eco; cat build/eco_make.log; \
-	if [ "$$(cat build/eco_make.status)" != 0 ]; then echo "signoff: make eco failed"; status=1; fi; \
-	( $(MAKE) views-eco > build/views_eco_make.log 2>&1; echo $$? > build/views_eco_make.status ) & views=$$!; \
-	signoff run signoff/tlde_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tlde_eco || status=1; \
-	wait $$views; cat build/views_eco_make.log; \
-	if [ "$$(cat build/views_eco_make.status)" != 0 ]; then echo "signoff: make views-eco failed"; status=1; fi; \
-	$(MAKE) eco-check ECO_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
-# Release bars on both configurations, on the databases that make signoff built and recorded
-release:
-	status=0; \
-	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde || status=1; \
-	signoff run signoff/tlde_eco.toml --release --out build/release/tlde_eco || status=1; \
-	exit $$status
+# Release bars on the databases that make signoff built and recorded
+release: $(KIT_FILES)
+	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde

@@ -8,6 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Clock nets are held to 0.22 ns at the slow corner, which is sign-off's clock-pin bar of 150 ps at the typical corner.
+set_max_transition -clock_path 0.22 [all_clocks]
 
 # Test pins
 # Functional operation never shifts scan chains or bypasses the reset synchronizers, so both test controls stay low.
@@ -17,6 +19,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in[*]}]
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# Data nets are held to 0.80 ns of slew, a tenth of the clk_dsp period, well inside the library's 2.5 ns.
+set_max_transition 0.80 [current_design]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

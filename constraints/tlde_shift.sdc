@@ -8,6 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# The same nets as in func, so the same limits
+set_max_transition -clock_path 0.22 [all_clocks]
 
 # Test pins
 # Shift holds scan_en high to select the chains and scan_mode high to bypass the reset synchronizers.
@@ -16,6 +18,7 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 # Drivers, loads and derates
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_max_transition 0.80 [current_design]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

@@ -29,7 +29,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_DUAL)_fast_1p32V_m55C.lib
 
 # Synthesis
-# The three cells that the kit update bans are never used, so that the ECO's change budget is left for wire load.
+# The three cells that the kit update bans are never used.
 # The platform appends its own list, in which sg13g2_slgcp_1 stands; the clock_gate wrapper instantiates it directly.
 export DONT_USE_CELLS = sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 

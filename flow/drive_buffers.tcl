@@ -4,8 +4,8 @@
 # its miss (an o21ai_1 with 4 ns of slew into the profile banks in an early run). Such a net is also near its limit
 # before any repair: in run r19 a store read-data register that read just under 300 fF before the ECO read 317 fF once
 # its neighbours had been rerouted. Each driver of a net with a pin above (100 - margin)% of its slew or capacitance
-# limit therefore gets a buf_8 at its own place to drive the routed wire. Clock nets are left alone, because the tree
-# is built. Used by the repair stage (flow/repair.tcl) and the ECO (flow/eco.tcl).
+# limit therefore gets a buf_8 at its own place to drive the routed wire. The limits are STA's, the design limits of
+# the SDC where they are tighter than Liberty's. Clock nets are left alone, because the tree is built.
 
 # Pins whose slew or capacitance lies above (100 - margin)% of its limit, from the worst pins that STA reports, with
 # each line parsed; a report with no section for a check, or a line that can't be read, stops the run.

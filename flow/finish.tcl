@@ -47,7 +47,7 @@ write_verilog $::env(FLOW_BUILD)/6_final.v
 # Extracted timing
 # The parasitics are read once for each corner, so that each corner's hold sees its own annotation.
 define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/6_final.spef
 read_spef -corner slow $::env(FLOW_BUILD)/6_final.spef
 read_spef -corner fast $::env(FLOW_BUILD)/6_final.spef

@@ -5,7 +5,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 include $(TLDE_ROOT)/flow/config.mk
 
 export FLOW_BUILD ?= $(TLDE_ROOT)/build/flow
-export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export KIT_DIR ?= $(TLDE_ROOT)/build/kit
+export TECH_LEF = $(KIT_DIR)/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export PLATFORM_DIR TLDE_ROOT
 export THREADS = 8
@@ -25,7 +26,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FUNC_SDC) \
                    $(addprefix $(TLDE_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/place.tcl $(TLDE_ROOT)/flow/scan.tcl $(TLDE_ROOT)/flow/rc.tcl
 
-.PHONY: synth floorplan place report check-floorplan early clean-flow FORCE
+.PHONY: kit kit-check kit-check-faults synth floorplan place report check-floorplan early clean-flow FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -39,17 +40,59 @@ $(FLOW_BUILD)/%.hash: FORCE
 	@sha256sum $(INPUTS_$*) | sed 's|$(TLDE_ROOT)/||' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* inputs changed"; fi
 
+INPUTS_kit = $(TLDE_ROOT)/scripts/kit_update.py $(TLDE_ROOT)/scripts/kit_update_check.py $(KIT_RULES) $(KIT_TECH_LEF)
 INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_synth_odb = $(FLOW_BUILD)/1_synth.v $(TECH_LEF)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 
+# Updated kit
+# Release 1.1 is built on the kit as updated after release 1.0: 10% more wire capacitance on Metal1 to Metal5 in
+# build-time copies of the installed extraction rules and technology LEF, checked before anything reads them.
+# Synthesis, the GDS, the views and every sign-off configuration read the copies.
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+KIT_FILES = $(KIT_DIR)/IHP_rcx_patterns.rules $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/banned_cells.txt
+
+kit: $(KIT_FILES)
+
+$(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/banned_cells.txt: $(KIT_DIR)/IHP_rcx_patterns.rules
+$(KIT_DIR)/IHP_rcx_patterns.rules: $(FLOW_BUILD)/kit.hash
+	$(PYTHON) $(TLDE_ROOT)/scripts/kit_update.py --out $(KIT_DIR)
+	$(PYTHON) $(TLDE_ROOT)/scripts/kit_update_check.py --kit $(KIT_DIR) || { rm -f $(KIT_FILES); exit 1; }
+
+kit-check: $(KIT_FILES)
+	$(PYTHON) $(TLDE_ROOT)/scripts/kit_update_check.py --kit $(KIT_DIR)
+
+# Two bad copies that the check must reject: one with TopMetal1 scaled too, one with Metal1's area term left as it was
+KIT_FAULTS = $(TLDE_ROOT)/build/kit_faults
+kit-check-faults:
+	rm -rf $(KIT_FAULTS) && mkdir -p $(KIT_FAULTS)
+	$(PYTHON) $(TLDE_ROOT)/scripts/kit_update.py --out $(KIT_FAULTS)/top_metal --top-metal 6
+	$(PYTHON) $(TLDE_ROOT)/scripts/kit_update.py --out $(KIT_FAULTS)/unscaled
+	first=$$(grep -m1 CPERSQDIST $(KIT_TECH_LEF)); sed -i "0,/CPERSQDIST/s|^.*CPERSQDIST.*$$|$$first|" $(KIT_FAULTS)/unscaled/sg13g2_tech.lef
+	for copy in top_metal unscaled; do \
+	    if $(PYTHON) $(TLDE_ROOT)/scripts/kit_update_check.py --kit $(KIT_FAULTS)/$$copy > $(KIT_FAULTS)/$$copy.log; then \
+	        cat $(KIT_FAULTS)/$$copy.log; echo "kit-check-faults: the $$copy copy passed the check"; exit 1; fi; \
+	    grep -q '^FAIL ' $(KIT_FAULTS)/$$copy.log || { cat $(KIT_FAULTS)/$$copy.log; exit 1; }; \
+	    cat $(KIT_FAULTS)/$$copy.log; \
+	done
+	@echo "kit-check-faults: both bad copies rejected"
+
 # Synthesis
-$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth.hash
+# The netlist comes from the RTL alone. The database is made again from it when the technology LEF changes, since
+# ORFS reads the LEF only at that last step.
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash | $(KIT_FILES)
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	cp $(ORFS_RESULTS)/1_synth.odb $@.tmp
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/tlde/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_BUILD)/synth_odb.hash: $(FLOW_BUILD)/1_synth.v $(KIT_FILES)
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth_odb.hash
+	$(ORFS) do-1_synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@.tmp
 	mv $@.tmp $@
 
 # Floorplan, macros, pins and power grid
@@ -72,8 +115,8 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	cd $(TLDE_ROOT) && CHECK_DB=$(FLOW_BUILD)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Early sign-off on the placed database
-early: $(FLOW_BUILD)/3_place.odb
-	cd $(TLDE_ROOT) && signoff run signoff/tlde.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early
+early: $(FLOW_BUILD)/3_place.odb $(KIT_FILES)
+	cd $(TLDE_ROOT) && signoff run signoff/tlde.toml --early $(FLOW_BUILD)/3_place.odb -j $(THREADS) --out build/signoff_early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -81,7 +124,7 @@ clean-flow:
 # Clock tree, routing and final views
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/cts.tcl $(TLDE_ROOT)/flow/rc.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/route.tcl $(TLDE_ROOT)/flow/rc.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/5_4_repair.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_4_repair.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/finish.tcl $(KIT_DIR)/IHP_rcx_patterns.rules
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
@@ -108,14 +151,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
 # Fill, final database, DEF and netlist
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_4_repair.odb
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_4_repair.odb $(KIT_FILES)
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl
 
 # GDS
 # The technology file names its LEFs by absolute path, because KLayout reads relative ones from the DEF's folder and
 # silently drops the vias when they miss.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(TECH_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map

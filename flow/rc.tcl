@@ -1,9 +1,12 @@
 # Wire parasitics by corner
 
-# Sign-off's extraction scales wire capacitance by 1.12 at the slow corner and 0.88 at the fast one (the C_UNIT of
-# its SPEF files), and leaves resistance nominal. The estimates take the same factors. Unscaled, the routed slow
-# corner read 0.6 ns better in the flow than at sign-off.
-set ::rc_factors {slow 1.12 fast 0.88}
+# Sign-off extracts with the kit update's rules, whose Metal1 to Metal5 capacitance is 1.10 times the installed kit's,
+# and its SPEF files then scale capacitance by 1.12 at the slow corner and 0.88 at the fast one (C_UNIT), with
+# resistance nominal. The estimates take the product of both on the platform's layer values, which are nominal and
+# cover Metal1 to Metal5 only. Unscaled, the routed slow corner of run r10 read 0.6 ns better in the flow than at
+# sign-off.
+set kit_factor 1.10
+set ::rc_factors [list slow [expr {1.12 * $kit_factor}] fast [expr {0.88 * $kit_factor}]]
 
 proc corner_rc {command arguments} {
     foreach {corner factor} $::rc_factors {

@@ -1,8 +1,8 @@
 # Repair rounds on the routed database, each timed with sign-off's parasitics of the database it starts from
 # Round 1 starts from detailed routing, round 2 from round 1. The placement estimates that time a round's changed nets
 # read optimistic, so the second round repairs what sign-off's extraction of the first finds.
-INPUTS_repair_parasitics = $(FLOW_BUILD)/5_route.odb $(TLDE_ROOT)/signoff/tlde.toml
-INPUTS_repair2_parasitics = $(FLOW_BUILD)/5_3_repair.odb $(TLDE_ROOT)/signoff/tlde.toml
+INPUTS_repair_parasitics = $(FLOW_BUILD)/5_route.odb $(TLDE_ROOT)/signoff/tlde.toml $(KIT_FILES)
+INPUTS_repair2_parasitics = $(FLOW_BUILD)/5_3_repair.odb $(TLDE_ROOT)/signoff/tlde.toml $(KIT_FILES)
 REPAIR_SCRIPTS = $(FUNC_SDC) $(TLDE_ROOT)/constraints/tlde_shift.sdc $(TLDE_ROOT)/flow/repair.tcl $(TLDE_ROOT)/flow/rc.tcl $(TLDE_ROOT)/flow/drive_buffers.tcl \
                  $(TLDE_ROOT)/signoff/tlde.toml
 INPUTS_repair = $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/repair_parasitics/parasitics/slow_1p08V_125C.spef $(REPAIR_SCRIPTS)
@@ -14,12 +14,12 @@ INPUTS_repair2 = $(FLOW_BUILD)/5_3_repair.odb $(FLOW_BUILD)/repair2_parasitics/p
 repair: $(FLOW_BUILD)/5_4_repair.odb
 
 # Sign-off's extraction of a routed database
-$(FLOW_BUILD)/repair_parasitics.hash: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/repair_parasitics.hash: $(FLOW_BUILD)/5_route.odb $(KIT_FILES)
 $(FLOW_BUILD)/repair_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_BUILD)/repair_parasitics.hash
 	cd $(TLDE_ROOT) && signoff run signoff/tlde.toml --only parasitics -D layout=$(FLOW_BUILD)/5_route \
 	    -j $(THREADS) --out $(FLOW_BUILD)/repair_parasitics
 
-$(FLOW_BUILD)/repair2_parasitics.hash: $(FLOW_BUILD)/5_3_repair.odb
+$(FLOW_BUILD)/repair2_parasitics.hash: $(FLOW_BUILD)/5_3_repair.odb $(KIT_FILES)
 $(FLOW_BUILD)/repair2_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_BUILD)/repair2_parasitics.hash
 	cd $(TLDE_ROOT) && signoff run signoff/tlde.toml --only parasitics -D layout=$(FLOW_BUILD)/5_3_repair \
 	    -j $(THREADS) --out $(FLOW_BUILD)/repair2_parasitics

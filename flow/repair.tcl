@@ -38,7 +38,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # Sign-off parasitics
 # Placement estimates are made first, so that the resizer has a source for the nets it changes. Every routed net then
-# takes sign-off's extraction, which reads about 12% more wire capacitance at the slow corner than ours.
+# takes sign-off's extraction with the updated rules.
 # Global-route estimates can't be used here, because the stored guides of some nets no longer reach every pin after
 # detailed routing (RSZ-0074).
 estimate_parasitics -placement

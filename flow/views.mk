@@ -2,17 +2,9 @@
 VIEWS_DB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_GDS ?= $(FLOW_BUILD)/6_final.gds
 VIEWS_BUILD ?= $(TLDE_ROOT)/build/views
-VIEWS_RCX ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_RCX ?= $(KIT_DIR)/IHP_rcx_patterns.rules
 VIEWS_SOURCES = $(TLDE_ROOT)/signoff/power_sources.toml
 SHIFT_SDC = $(TLDE_ROOT)/constraints/tlde_shift.sdc
-
-# ECO views
-# The ECO stage writes its routed database to build/eco, and the kit update its copy of the extraction rules with
-# the added wire capacitance to build/kit.
-ECO_VIEWS_DB ?= $(TLDE_ROOT)/build/eco/6_final.odb
-ECO_VIEWS_GDS ?= $(TLDE_ROOT)/build/eco/6_final.gds
-ECO_VIEWS_BUILD ?= $(TLDE_ROOT)/build/views_eco
-ECO_VIEWS_RCX ?= $(TLDE_ROOT)/build/kit/IHP_rcx_patterns.rules
 
 VIEWS_CORNERS = slow typ fast
 VIEWS_LIBS_slow = $(SLOW_LIB_FILES)
@@ -25,7 +17,7 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS = tlde.lef tlde.v tlde_power.v pins.txt tlde.sdc tlde_shift.sdc tlde.gds \
         $(foreach corner,$(VIEWS_CORNERS),tlde_$(corner).spef tlde_$(corner).lib)
 
-.PHONY: views views-eco views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner FORCE
+.PHONY: views views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner FORCE
 
 views: $(VIEWS_BUILD)/check.log
 views-abstract: $(VIEWS_BUILD)/tlde.lef
@@ -33,10 +25,6 @@ views-spef: $(VIEWS_BUILD)/tlde_slow.spef
 views-models: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/tlde_$(corner).lib)
 views-sdc: $(VIEWS_BUILD)/tlde.sdc
 views-gds: $(VIEWS_BUILD)/tlde.gds
-
-views-eco:
-	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO_VIEWS_DB) VIEWS_GDS=$(ECO_VIEWS_GDS) \
-	    VIEWS_BUILD=$(ECO_VIEWS_BUILD) VIEWS_RCX=$(ECO_VIEWS_RCX)
 
 # Content stamps, as for the flow stages
 $(VIEWS_BUILD)/%.hash: FORCE
@@ -111,7 +99,7 @@ views-check-wrong-corner: $(VIEWS_BUILD)/tlde_slow.lib $(VIEWS_BUILD)/tlde_fast.
 
 # Every view present, not empty, and read back against the layout
 $(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/check_$(corner).log) \
-    $(VIEWS_DB) $(TLDE_ROOT)/flow/views_check.tcl $(VIEWS_SOURCES)
+    $(VIEWS_DB) $(TECH_LEF) $(TLDE_ROOT)/flow/views_check.tcl $(VIEWS_SOURCES)
 	@for view in $(addprefix $(VIEWS_BUILD)/,$(VIEWS)); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
 	$(VIEWS_ENV) VIEWS_LIBS="$(LIB_FILES)" VIEWS_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" VIEWS_SOURCES=$(VIEWS_SOURCES) \
 	    $(VIEWS_OPENROAD) -log $@.tmp flow/views_check.tcl > /dev/null || { grep -A40 '^views check failed' $@.tmp; exit 1; }

@@ -23,6 +23,7 @@ step() {
 }
 
 # A step that depends on an earlier one is still run, so that a missing input shows as its own failure
+step kit make kit-check kit-check-faults
 step model make model-test
 step units make units
 step function signoff run signoff/tlde.toml --only lock,design,bench,coverage,mutants --out build/ci/function

@@ -15,14 +15,37 @@ sdc = ["constraints/tlde_func.sdc"]
 name = "shift"
 sdc = ["constraints/tlde_shift.sdc"]
 
-# The layout under judgment; the flow's repair stage points it at the routed database to take sign-off's parasitics.
+# The layout under judgment and the kit update's copies. The flow's repair stage points layout at the routed database
+# to take sign-off's parasitics.
 [vars]
 layout = "build/flow/6_final"
+kit = "build/kit"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
+
+# Updated kit
+# The rules keep their file name, so that sign-off still spreads them to the slow and fast corners.
+[platform]
+lef = ["$kit/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+# Design slew limit of data nets, which both modes' SDC set (clock nets are held tighter there)
+[timing]
+max_slew_ns = 0.80
 
 # Clock-domain crossings
 [[crossing]]
