@@ -248,3 +248,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 53.0%
      - 0
      - r20_signoff_pass.rst
+
+   * - r21, updated kit and design slew limits, release 1.0's netlist
+     - 14e4129
+     - clock tree, then global route and its repair as a trial
+     - +0.029 placed, +0.114 tree
+     - 0
+     - -0.273 placed, +0.030 tree
+     - 0
+     - not routed
+     - 1.04 placed
+     - 51.6% placed
+     - 0
+     - r21_updated_kit_slew_limits.rst
