@@ -83,7 +83,7 @@ an ideal clock until the tree is built::
 Twelve of the 47 pins lie on the six nets from the ``scan_in`` AND gates to their chains' first
 flops (up to 3.60 ns, ``store/pending_data[19]/SCD``). Those gates are constant in func, so
 placement leaves their nets alone, and the repair stage buffers them in shift, as in release 1.0,
-whose placement has two of them over the library's limit. The other 35 pins read 0.80 to 0.98 ns
+whose placement has two scan-data pins over the library's limit. The other 35 pins read 0.80 to 0.98 ns
 after legalization (``interp/_6253_/S`` and its neighbours at 0.98 ns). The tree stage's repair and
 both repair rounds, which keep 10% in hand, come after them. The limits cost 1,769 cells and 0.4 points of
 utilization at placement.
