@@ -58,11 +58,22 @@ def fill_table(rng, entries):
     return table
 
 
+def fill_twin_tables(twin_rng):
+    """Equal chips in slots 3 and 4 of group 1 and in slots 8 and 12 of group 2, every other slot disabled,
+    so that ties across the two accumulator passes decide the slot."""
+    tables = [[twin_rng.getrandbits(16) for _ in range(16)] for _ in (0, 1)]
+    for g, pair in ((0, (3, 4)), (1, (8, 12))):
+        chips = twin_rng.getrandbits(16)
+        for slot in pair:
+            tables[g][slot] = (1 << 31) | chips
+    return tables
+
+
 def pack(sample):
     return ((sample[0] & 0xFFFF) << 16) | (sample[1] & 0xFFFF)
 
 
-def make_case(rng, depth, kind, taps, threshold, txid_threshold, ready_mode, hold, gaps):
+def make_case(rng, depth, kind, taps, threshold, txid_threshold, ready_mode, hold, gaps, twins=False):
     lane_length = rng.choice(LANE_LENGTHS)
     offset = model.delay_offset(lane_length)
     band = (2 * lane_length - 3) >> 2
@@ -72,7 +83,10 @@ def make_case(rng, depth, kind, taps, threshold, txid_threshold, ready_mode, hol
         place_taps(rng, profiles[1], taps, 0, lane_length)
 
     found = [model.peak_search(p, threshold, depth, offset, lane_length) for p in profiles]
-    tables = [fill_table(rng, found[g]) for g in (0, 1)]
+    if twins:
+        tables = fill_twin_tables(random.Random(7))
+    else:
+        tables = [fill_table(rng, found[g]) for g in (0, 1)]
     checked = [model.txid_check(profiles[g], copy.deepcopy(found[g]), tables[g], txid_threshold, offset)
                for g in (0, 1)]
     run_number = rng.getrandbits(16)
@@ -117,6 +131,9 @@ def main():
     for mode in (1, 2, 3, 4):
         cases.append(("ties", 0, 1, 100, mode, 3000 if mode == 4 else 0, 0))
         cases.append(("noise", depth // 2, 8000000, 100000, mode, 0, 0))
+
+    # ties between the passes of the TxID check, last so that the cases above keep their vectors
+    cases.append(("noise", depth // 2, 8000000, 0, 0, 0, 0, True))
 
     os.makedirs(args.out, exist_ok=True)
     words = [len(cases) | (depth << 16)]

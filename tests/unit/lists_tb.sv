@@ -7,7 +7,7 @@ module lists_tb;
 
     localparam real PERIOD_NS = 8.333;
     localparam PEAK_LATENCY = 4;
-    localparam TXID_CYCLES = 576;
+    localparam TXID_CYCLES = 618;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -277,6 +277,81 @@ module lists_tb;
         txid_cycles_seen = cycles;
     endtask
 
+    // TxID schedule monitor
+    // Cycle t of a check is 38 s + c for count c of step s, and step 16 is the tail. A valid entry is read in
+    // counts 1 to 37 of its step, and its confirm comes in count 9 of the next step.
+    int txid_cycle = 0;
+    int txid_confirms = 0;
+    reg txid_monitor_group = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            int       s;
+            int       c;
+            reg       expect_read;
+            reg [9:0] entry_address;
+            reg [9:0] expect_address;
+            s = txid_cycle / 38;
+            c = txid_cycle % 38;
+            expect_read = 1'b0;
+            expect_address = 10'd0;
+            if (txid_cycle > 0 && s < PEAK_DEPTH && c >= 1) begin
+                expect_read = txid_monitor_group ? list_valid_g2[s] : list_valid_g1[s];
+                entry_address = (txid_monitor_group ? list_delay_g2[s*10 +: 10] : list_delay_g1[s*10 +: 10])
+                                - delay_offset;
+                if (c <= 16) begin
+                    expect_address = entry_address + 10'(c + 7);
+                end else if (c == 17) begin
+                    expect_address = entry_address;
+                end else if (c == 18) begin
+                    expect_address = entry_address - 10'd2;
+                end else if (c == 19) begin
+                    expect_address = entry_address - 10'd1;
+                end else if (c <= 35) begin
+                    expect_address = entry_address + 10'(c - 12);
+                end else begin
+                    expect_address = entry_address + 10'(c - 35);
+                end
+            end
+            if (txid_read_request !== expect_read
+                || (expect_read && (txid_read_address !== expect_address || txid_read_group !== txid_monitor_group))) begin
+                $display("ERROR: TxID cycle %0d, read %b at %0d of group %0d, expected %b at %0d", txid_cycle,
+                         txid_read_request, txid_read_address, txid_read_group + 1, expect_read, expect_address);
+                errors = errors + 1;
+            end
+            if (confirm_write) begin
+                if (txid_cycle == 0 || s < 1 || c != 9 || confirm_index !== 4'(s - 1)
+                    || confirm_group !== txid_monitor_group) begin
+                    $display("ERROR: TxID cycle %0d, confirm of group %0d entry %0d", txid_cycle, confirm_group + 1,
+                             confirm_index);
+                    errors = errors + 1;
+                end
+                txid_confirms++;
+            end
+            if (txid_start) begin
+                txid_cycle <= 1;
+                txid_monitor_group <= txid_group;
+            end else if (txid_cycle != 0 && txid_cycle < TXID_CYCLES) begin
+                txid_cycle <= txid_cycle + 1;
+            end else begin
+                txid_cycle <= 0;
+            end
+        end
+    end
+
+    task automatic check_confirms(input int g, input int first);
+        int expected;
+        expected = 0;
+        for (int i = 0; i < PEAK_DEPTH; i++) begin
+            expected += int'(vector(first + g * PEAK_DEPTH + i)[58]);
+        end
+        if (txid_confirms != expected) begin
+            $display("ERROR: group %0d had %0d confirm writes, expected %0d", g + 1, txid_confirms, expected);
+            errors = errors + 1;
+        end
+        txid_confirms = 0;
+    endtask
+
     // Stream monitor
     reg [63:0] expected_words [$];
     reg        expected_last [$];
@@ -371,8 +446,10 @@ module lists_tb;
         check_list(0, peak_lists, "peak list");
         check_list(1, peak_lists, "peak list");
 
+        txid_confirms = 0;
         run_txid(0);
         check_list(0, txid_lists, "TxID marks");
+        check_confirms(0, txid_lists);
         expect_word(vector(2), 1'b0);
         for (int i = 0; i < PEAK_DEPTH; i++) begin
             expect_word(vector(txid_lists + i), 1'b0);
@@ -387,6 +464,7 @@ module lists_tb;
 
         run_txid(1);
         check_list(1, txid_lists, "TxID marks");
+        check_confirms(1, txid_lists);
         for (int i = 0; i < PEAK_DEPTH; i++) begin
             expect_word(vector(txid_lists + PEAK_DEPTH + i), i == PEAK_DEPTH - 1);
         end
