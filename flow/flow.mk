@@ -42,7 +42,7 @@ $(FLOW_BUILD)/%.hash: FORCE
 
 INPUTS_kit = $(TLDE_ROOT)/scripts/kit_update.py $(TLDE_ROOT)/scripts/kit_update_check.py $(KIT_RULES) $(KIT_TECH_LEF)
 INPUTS_synth = $(SYNTH_INPUTS)
-INPUTS_synth_odb = $(FLOW_BUILD)/1_synth.v $(TECH_LEF)
+INPUTS_synth_odb = $(FLOW_BUILD)/1_yosys.v $(TECH_LEF) $(TLDE_ROOT)/flow/synth_netlist.tcl
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 
@@ -82,17 +82,21 @@ kit-check-faults:
 # Synthesis
 # The netlist comes from the RTL alone. The database is made again from it when the technology LEF changes, since
 # ORFS reads the LEF only at that last step.
-$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash | $(KIT_FILES)
+$(FLOW_BUILD)/1_yosys.v: $(FLOW_BUILD)/synth.hash | $(KIT_FILES)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/tlde/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
 	mv $@.tmp $@
 
-$(FLOW_BUILD)/synth_odb.hash: $(FLOW_BUILD)/1_synth.v $(KIT_FILES)
+# The netlist that sign-off and the floorplan read is Yosys's without ABC's buffers (flow/synth_netlist.tcl), and
+# synth_stat.txt keeps Yosys's own count by unit, buffers included.
+$(FLOW_BUILD)/synth_odb.hash: $(FLOW_BUILD)/1_yosys.v $(KIT_FILES) $(TLDE_ROOT)/flow/synth_netlist.tcl
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/synth_odb.hash
 	$(ORFS) do-1_synth
-	cp $(ORFS_RESULTS)/1_synth.odb $@.tmp
+	cd $(TLDE_ROOT) && SYNTH_ODB_IN=$(ORFS_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit \
+	    -log $(FLOW_BUILD)/1_synth_netlist.log flow/synth_netlist.tcl
+	mv $(FLOW_BUILD)/1_synth.v.tmp $(FLOW_BUILD)/1_synth.v
 	mv $@.tmp $@
 
 # Floorplan, macros, pins and power grid
