@@ -1,8 +1,8 @@
 // Interpolator: turns the pilot store into 1,024 samples of the even and odd grid-carrier lanes.
-// A column is one even and one odd grid carrier, and a store word holds two columns. Both lanes share
-// the position x_q(n), so one four-column window slides for both. Column j is rotated by i^(j mod 4) on
-// its way in, and a Catmull-Rom cubic of each lane leaves every cycle, lane E to the group-1 banks and
-// lane O to the group-2 banks at bitrev10(n).
+// A column is one even and one odd grid carrier, and a store word holds two columns. We make two passes
+// over the store with one Catmull-Rom filter, lane E into the group-1 banks and then lane O into the
+// group-2 banks, each at bitrev10(n), while the transform works on lane E. Column j is rotated by
+// i^(j mod 4) on its way in, and one sample leaves every cycle.
 // Store reads win the port and so have a fixed latency, which lets us read each word just in time and
 // take its columns to the common instant straight from the store's output register.
 module interpolator (
@@ -18,15 +18,16 @@ module interpolator (
     output reg          done,
 
     output reg          bank_write,
+    output wire         bank_group,
     output reg  [9:0]   bank_address,
-    output wire [31:0]  bank_data_g1,
-    output wire [31:0]  bank_data_g2,
+    output wire [31:0]  bank_data,
 
     output reg          read_request,
     output wire [8:0]   read_word,
     input  wire [255:0] read_data,
     output reg          interp_active,
-    output reg  [9:0]   interp_words_done
+    output reg  [9:0]   interp_words_done,
+    output reg          odd_pending
 );
 
     // Run constants
@@ -76,6 +77,7 @@ module interpolator (
     localparam STATE_DRAIN = 2'd3;
 
     reg [1:0]  state;
+    reg        lane;
     reg [1:0]  fill_count;
     reg [9:0]  sample;
     reg [27:0] position;
@@ -83,6 +85,12 @@ module interpolator (
     reg [10:0] pulled;
 
     assign launch = start && state == STATE_IDLE;
+    assign bank_group = lane;
+
+    // Pass O starts at the edge that takes pass E's last bank write
+    wire last_write = bank_write && bank_address == 10'h3FF;
+    wire odd_launch = last_write && !lane;
+    wire pass_launch = launch || odd_launch;
 
     // The fill shifts column 0 in twice, then columns 1 and 2, for the clamped taps of j = 0
     wire filling = state == STATE_FILL;
@@ -96,23 +104,30 @@ module interpolator (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
+            lane <= 1'b0;
             fill_count <= 2'd0;
             sample <= 10'd0;
             position <= 28'd0;
             base <= 1'b0;
             pulled <= 11'd0;
             interp_active <= 1'b0;
+            odd_pending <= 1'b0;
             done <= 1'b0;
         end else begin
-            done <= bank_write && bank_address == 10'h3FF;
-            if (bank_write && bank_address == 10'h3FF)
+            done <= odd_launch;
+            if (last_write)
                 interp_active <= 1'b0;
+            if (launch)
+                odd_pending <= 1'b1;
+            else if (last_write && lane)
+                odd_pending <= 1'b0;
             if (pull)
                 pulled <= pulled + 11'd1;
             case (state)
                 STATE_IDLE: begin
                     if (launch) begin
                         state <= STATE_FILL;
+                        lane <= 1'b0;
                         interp_active <= 1'b1;
                         fill_count <= 2'd0;
                         pulled <= 11'd0;
@@ -135,8 +150,14 @@ module interpolator (
                         state <= STATE_DRAIN;
                 end
                 default: begin
-                    if (bank_write && bank_address == 10'h3FF)
+                    if (odd_launch) begin
+                        state <= STATE_FILL;
+                        lane <= 1'b1;
+                        fill_count <= 2'd0;
+                        pulled <= 11'd0;
+                    end else if (last_write) begin
                         state <= STATE_IDLE;
+                    end
                 end
             endcase
         end
@@ -151,7 +172,7 @@ module interpolator (
             interp_words_done <= 10'd0;
         end else begin
             read_request <= word_start;
-            if (launch)
+            if (pass_launch)
                 interp_words_done <= 10'd0;
             else if (read_request)
                 interp_words_done <= interp_words_done + 10'd1;
@@ -200,8 +221,8 @@ module interpolator (
     // requested once the second column has been scheduled.
     // Stored halves carry 12-bit values sign-extended to 16, so only the low 12 bits of each are used
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] even_word = column_low[0] ? read_data[191:128] : read_data[63:0];
-    wire [63:0] odd_word = column_low[0] ? read_data[255:192] : read_data[127:64];
+    wire [63:0] lane_word = column_low[0] ? (lane ? read_data[255:192] : read_data[191:128])
+                                          : (lane ? read_data[127:64] : read_data[63:0]);
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire [3:0] symbol_mask = (4'd1 << symbol_shift) - 4'd1;
@@ -209,41 +230,30 @@ module interpolator (
     wire       symbol_half = symbol_low[symbol_shift];
     wire [3:0] weight_shift = 4'd4 - {1'b0, symbol_shift};
 
-    // Weights and halves are found a cycle ahead, from the column before it reaches the store data
+    // Weight and half are found a cycle ahead, from the column before it reaches the store data
     wire [2:0] column_ahead = column_delay[1];
-    wire [3:0] age_even = (symbol_mod - {column_ahead, 1'b0}) & symbol_mask;
-    wire [3:0] age_odd = (symbol_mod - {column_ahead, 1'b1}) & symbol_mask;
+    wire [3:0] age = (symbol_mod - {column_ahead, lane}) & symbol_mask;
 
-    reg [3:0] weight_even;
-    reg [3:0] weight_odd;
-    reg       latest_high_even;
-    reg       latest_high_odd;
+    reg [3:0] weight;
+    reg       latest_high;
 
     always @(posedge clk) begin
-        weight_even <= (symbol_mask ^ age_even) << weight_shift;
-        weight_odd <= (symbol_mask ^ age_odd) << weight_shift;
-        latest_high_even <= symbol_half ^ (symbol_mod < age_even);
-        latest_high_odd <= symbol_half ^ (symbol_mod < age_odd);
+        weight <= (symbol_mask ^ age) << weight_shift;
+        latest_high <= symbol_half ^ (symbol_mod < age);
     end
 
     // Column half, registered
     // We register the half select on its own because its select fans out to the outputs of all four
     // store macros, which leaves too little of the cycle for the time step behind it.
-    reg [47:0] even_pilots;
-    reg [47:0] odd_pilots;
-    reg [3:0]  weight_even_selected;
-    reg [3:0]  weight_odd_selected;
-    reg        latest_high_even_selected;
-    reg        latest_high_odd_selected;
+    reg [47:0] pilots;
+    reg [3:0]  weight_selected;
+    reg        latest_high_selected;
     reg [1:0]  quarter_selected;
 
     always @(posedge clk) begin
-        even_pilots <= {even_word[59:48], even_word[43:32], even_word[27:16], even_word[11:0]};
-        odd_pilots <= {odd_word[59:48], odd_word[43:32], odd_word[27:16], odd_word[11:0]};
-        weight_even_selected <= weight_even;
-        weight_odd_selected <= weight_odd;
-        latest_high_even_selected <= latest_high_even;
-        latest_high_odd_selected <= latest_high_odd;
+        pilots <= {lane_word[59:48], lane_word[43:32], lane_word[27:16], lane_word[11:0]};
+        weight_selected <= weight;
+        latest_high_selected <= latest_high;
         quarter_selected <= column_low[1:0];
     end
 
@@ -251,37 +261,33 @@ module interpolator (
     function [24:0] time_pair;
         input [11:0] low;
         input [11:0] high;
-        input        latest_high;
+        input        latest_high_half;
         reg   [11:0] latest;
         reg   [11:0] previous;
         begin
-            latest = latest_high ? high : low;
-            previous = latest_high ? low : high;
+            latest = latest_high_half ? high : low;
+            previous = latest_high_half ? low : high;
             time_pair = {latest, {previous[11], previous} - {latest[11], latest}};
         end
     endfunction
 
-    reg [99:0] pair;
-    reg [3:0]  weight_even_held;
-    reg [3:0]  weight_odd_held;
+    reg [49:0] pair;
+    reg [3:0]  weight_held;
     reg [1:0]  quarter;
 
     always @(posedge clk) begin
-        pair <= {time_pair(even_pilots[23:12], even_pilots[47:36], latest_high_even_selected),
-                 time_pair(even_pilots[11:0], even_pilots[35:24], latest_high_even_selected),
-                 time_pair(odd_pilots[23:12], odd_pilots[47:36], latest_high_odd_selected),
-                 time_pair(odd_pilots[11:0], odd_pilots[35:24], latest_high_odd_selected)};
-        weight_even_held <= weight_even_selected;
-        weight_odd_held <= weight_odd_selected;
+        pair <= {time_pair(pilots[23:12], pilots[47:36], latest_high_selected),
+                 time_pair(pilots[11:0], pilots[35:24], latest_high_selected)};
+        weight_held <= weight_selected;
         quarter <= quarter_selected;
     end
 
     function [15:0] time_sample;
         input [24:0] latest_change;
-        input [3:0]  weight;
+        input [3:0]  sample_weight;
         reg   [15:0] product;
         begin
-            product = $signed(latest_change[12:0]) * $signed({1'b0, weight});
+            product = $signed(latest_change[12:0]) * $signed({1'b0, sample_weight});
             time_sample = {latest_change[24:13], 4'd0} + product;
         end
     endfunction
@@ -305,18 +311,17 @@ module interpolator (
         end
     endfunction
 
-    reg [67:0] column;
+    reg [33:0] column;
 
     always @(posedge clk) begin
-        column <= {rotate(time_sample(pair[99:75], weight_even_held), time_sample(pair[74:50], weight_even_held), quarter),
-                   rotate(time_sample(pair[49:25], weight_odd_held), time_sample(pair[24:0], weight_odd_held), quarter)};
+        column <= rotate(time_sample(pair[49:25], weight_held), time_sample(pair[24:0], weight_held), quarter);
     end
 
     // Tap window, entry 0 is column j - 1; beyond the last column the last one repeats
     wire       window_running = control_delay[5][2];
     wire       window_shift = control_delay[5][1];
     wire       window_fresh = control_delay[5][0];
-    reg [67:0] window [0:3];
+    reg [33:0] window [0:3];
     reg [4:0]  fraction;
 
     always @(posedge clk) begin
@@ -329,7 +334,7 @@ module interpolator (
         fraction <= fraction_delay[5];
     end
 
-    // Frequency filters, seven cycles from the window to the bank word
+    // Frequency filter, seven cycles from the window to the bank word
     reg [6:0] filter_valid;
 
     always @(posedge clk or negedge rst_n) begin
@@ -339,24 +344,14 @@ module interpolator (
             filter_valid <= {filter_valid[5:0], window_running};
     end
 
-    catmull_rom_filter filter_e (
+    catmull_rom_filter filter (
         .clk      (clk),
-        .tap0     (window[0][67:34]),
-        .tap1     (window[1][67:34]),
-        .tap2     (window[2][67:34]),
-        .tap3     (window[3][67:34]),
+        .tap0     (window[0]),
+        .tap1     (window[1]),
+        .tap2     (window[2]),
+        .tap3     (window[3]),
         .fraction (fraction),
-        .sample   (bank_data_g1)
-    );
-
-    catmull_rom_filter filter_o (
-        .clk      (clk),
-        .tap0     (window[0][33:0]),
-        .tap1     (window[1][33:0]),
-        .tap2     (window[2][33:0]),
-        .tap3     (window[3][33:0]),
-        .fraction (fraction),
-        .sample   (bank_data_g2)
+        .sample   (bank_data)
     );
 
     // Bank address
@@ -369,7 +364,7 @@ module interpolator (
             output_sample <= 10'd0;
         end else begin
             bank_write <= filter_valid[6];
-            if (launch)
+            if (pass_launch)
                 output_sample <= 10'd0;
             else if (filter_valid[6])
                 output_sample <= output_sample + 10'd1;
@@ -378,6 +373,11 @@ module interpolator (
                                  output_sample[4], output_sample[5], output_sample[6], output_sample[7],
                                  output_sample[8], output_sample[9]};
         end
+    end
+
+    // A run starts only from idle, which the run engine guarantees by starting runs from its own idle state
+    always @(posedge clk) begin
+        assert (!(start && state != STATE_IDLE));
     end
 
 endmodule

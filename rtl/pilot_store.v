@@ -1,8 +1,9 @@
 // Pilot store: four single-port macros holding the two latest pilots of every stored grid carrier.
 // Grid carrier i lives in macro i mod 4, word i >> 2, and each pilot writes one half of the word
 // through the bit mask. The interpolator's reads take the port whenever they come. A combiner write
-// waits in the one pending register while the port is taken or while a running interpolation has not
-// yet read its word, and the combiner sees that as back-pressure.
+// waits in the one pending register while the port is taken, while pass E has not yet read its word,
+// or while it would overwrite a lane O pilot that pass O has not yet read, and the combiner sees that
+// as back-pressure.
 module pilot_store (
     input  wire         clk,
     input  wire         rst_n,
@@ -20,7 +21,8 @@ module pilot_store (
     input  wire [8:0]   read_word,
     output reg  [255:0] read_data,
     input  wire         interp_active,
-    input  wire [9:0]   interp_words_done
+    input  wire [9:0]   interp_words_done,
+    input  wire         odd_pending
 );
 
     // Pending write
@@ -37,7 +39,12 @@ module pilot_store (
 
     wire [8:0] pending_word = pending_index[10:2];
     wire       word_unread = interp_active && {1'b0, pending_word} >= interp_words_done;
-    wire       port_free = !read_request && hold_count == 2'd0 && !word_unread;
+
+    // Lane O reads odd indices only, and every odd index needs both halves, because l_L + 1 is even and
+    // so only even indices have a previous pilot of weight 0. While pass E runs, lane O has read nothing.
+    wire       odd_unread = odd_pending && pending_index[0] &&
+                            (interp_active || {1'b0, pending_word} >= interp_words_done);
+    wire       port_free = !read_request && hold_count == 2'd0 && !word_unread && !odd_unread;
     wire       issue = pending_valid && (!pending_enable || port_free);
     wire       issue_write = issue && pending_enable;
 
@@ -141,6 +148,14 @@ module pilot_store (
     always @(posedge clk) begin
         if (read_pending)
             read_data <= macro_read_data;
+    end
+
+    // Interlock check at the macro pins
+    wire odd_macro_write = macro_write[1] || macro_write[3];
+
+    always @(posedge clk) begin
+        assert (!(interp_active && macro_write != 4'd0 && {1'b0, address} >= interp_words_done));
+        assert (!(odd_pending && odd_macro_write && (interp_active || {1'b0, address} >= interp_words_done)));
     end
 
 endmodule

@@ -10,9 +10,9 @@ module profile_banks (
     input  wire [1:0]  owner_g2,
 
     input  wire        interp_write,
+    input  wire        interp_group,
     input  wire [9:0]  interp_address,
-    input  wire [31:0] interp_data_g1,
-    input  wire [31:0] interp_data_g2,
+    input  wire [31:0] interp_data,
 
     input  wire [1:0]  run_fft,
     input  wire [2:0]  run_pattern,
@@ -114,7 +114,8 @@ module profile_banks (
             wire [1:0] owner = INDEX[1] ? owner_g2 : owner_g1;
             assign transform_owns[bank] = owner == OWNER_TRANSFORM;
             assign reader_hit[bank] = owner == OWNER_READER && read_request && read_group == INDEX[1] && read_parity == INDEX[0];
-            assign interp_hit[bank] = owner == OWNER_INTERPOLATOR && interp_write && interp_parity == INDEX[0];
+            assign interp_hit[bank] = owner == OWNER_INTERPOLATOR && interp_write && interp_group == INDEX[1] &&
+                                      interp_parity == INDEX[0];
         end
     endgenerate
 
@@ -155,10 +156,10 @@ module profile_banks (
         write_word_g2_p0 <= transform_owns[2] ? transform_write_word_p0 : interp_address[9:1];
         write_word_g2_p1 <= transform_owns[3] ? transform_write_word_p1 : interp_address[9:1];
 
-        write_data_g1_p0 <= transform_owns[0] ? transform_write_data_g1_p0 : interp_data_g1;
-        write_data_g1_p1 <= transform_owns[1] ? transform_write_data_g1_p1 : interp_data_g1;
-        write_data_g2_p0 <= transform_owns[2] ? transform_write_data_g2_p0 : interp_data_g2;
-        write_data_g2_p1 <= transform_owns[3] ? transform_write_data_g2_p1 : interp_data_g2;
+        write_data_g1_p0 <= transform_owns[0] ? transform_write_data_g1_p0 : interp_data;
+        write_data_g1_p1 <= transform_owns[1] ? transform_write_data_g1_p1 : interp_data;
+        write_data_g2_p0 <= transform_owns[2] ? transform_write_data_g2_p0 : interp_data;
+        write_data_g2_p1 <= transform_owns[3] ? transform_write_data_g2_p1 : interp_data;
     end
 
     // Macros
@@ -249,8 +250,13 @@ module profile_banks (
         end
     end
 
+    // An interpolator write must find its group's banks still with the interpolator. Pass O ends
+    // thousands of cycles before transform O takes the group 2 banks, and this would catch it if not.
+    wire interp_owner = interp_group ? owner_g2 == OWNER_INTERPOLATOR : owner_g1 == OWNER_INTERPOLATOR;
+
     always @(posedge clk) begin
         assert (transform_write_held == transform_read_history[6]);
+        assert (!(interp_write && !interp_owner));
     end
 
 endmodule

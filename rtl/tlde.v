@@ -259,10 +259,11 @@ module tlde #(
     wire [255:0] store_read_data;
     wire         interp_active;
     wire [9:0]   interp_words_done;
+    wire         odd_pending;
     wire         bank_write;
+    wire         bank_group;
     wire [9:0]   bank_address;
-    wire [31:0]  bank_data_g1;
-    wire [31:0]  bank_data_g2;
+    wire [31:0]  bank_data;
 
     pilot_combiner combiner (
         .clk             (clk_dsp),
@@ -312,7 +313,8 @@ module tlde #(
         .read_word         (store_read_word),
         .read_data         (store_read_data),
         .interp_active     (interp_active),
-        .interp_words_done (interp_words_done)
+        .interp_words_done (interp_words_done),
+        .odd_pending       (odd_pending)
     );
 
     interpolator interp (
@@ -328,10 +330,11 @@ module tlde #(
         .read_data         (store_read_data),
         .interp_active     (interp_active),
         .interp_words_done (interp_words_done),
+        .odd_pending       (odd_pending),
         .bank_write        (bank_write),
+        .bank_group        (bank_group),
         .bank_address      (bank_address),
-        .bank_data_g1      (bank_data_g1),
-        .bank_data_g2      (bank_data_g2)
+        .bank_data         (bank_data)
     );
 
     // Profile banks, with the transform and the separation pass
@@ -351,9 +354,9 @@ module tlde #(
         .owner_g1           (owner_g1),
         .owner_g2           (owner_g2),
         .interp_write       (bank_write),
+        .interp_group       (bank_group),
         .interp_address     (bank_address),
-        .interp_data_g1     (bank_data_g1),
-        .interp_data_g2     (bank_data_g2),
+        .interp_data        (bank_data),
         .run_fft            (run_fft),
         .run_pattern        (run_pattern),
         .fft_start          (fft_start),

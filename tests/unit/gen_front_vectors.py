@@ -9,9 +9,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import tlde_model as model  # noqa: E402
 
 
-def carrier_line(gap, enable, fft, pattern, pn, frame_first, symbol_last, symbol_first, k, re, im):
+PRELOAD_SYMBOL = 4092
+
+
+def carrier_line(gap, enable, fft, pattern, pn, frame_first, symbol_last, symbol_first, k, re, im, preload=0):
     return ((gap << 56) | (enable << 55) | (fft << 53) | (pattern << 50) | (pn << 49) | (frame_first << 48)
-            | (symbol_last << 47) | (symbol_first << 46) | (k << 32) | ((re & 0xFFF) << 12) | (im & 0xFFF))
+            | (symbol_last << 47) | (symbol_first << 46) | (preload << 45) | (k << 32) | ((re & 0xFFF) << 12)
+            | (im & 0xFFF))
 
 
 class Front:
@@ -35,8 +39,12 @@ class Front:
         return self.rng.randrange(-2048, 2048)
 
     def symbol(self, frame_first, fft_control, pattern_control, enable, busy_gap, enable_off_carriers=0,
-               enable_after=1):
-        """One data symbol of Kmax(fft_control) + 1 carriers. busy_gap = probability of an idle gap."""
+               enable_after=1, preload=False):
+        """One data symbol of Kmax(fft_control) + 1 carriers. busy_gap = probability of an idle gap.
+        preload sets the data symbol count before this symbol to PRELOAD_SYMBOL, which the testbench
+        forces into the combiner during an idle gap of 8 cycles before the symbol's first carrier."""
+        if preload:
+            self.d = PRELOAD_SYMBOL
         if frame_first:
             self.frame = (fft_control, pattern_control)
             self.d = 0
@@ -48,9 +56,12 @@ class Front:
         for k in range(kmax + 1):
             re, im = self.value(), self.value()
             gap = self.rng.randrange(1, 4) if self.rng.random() < busy_gap else 0
+            if preload and k == 0:
+                gap = 8
             line_enable = enable if k >= enable_off_carriers else enable_after
             self.lines.append(carrier_line(gap, line_enable, fft_control, pattern_control, pn,
-                                           int(frame_first and k == 0), int(k == kmax), int(k == 0), k, re, im))
+                                           int(frame_first and k == 0), int(k == kmax), int(k == 0), k, re, im,
+                                           int(preload and k == 0)))
             if self.frame is None:
                 continue
             pattern = self.frame[1]
@@ -105,6 +116,27 @@ def main():
     for d in range(5):
         front.symbol(d == 0, 0, 5, 1, 0.0)
     front.extreme = False
+
+    # 2K PP6 at full rate, one run at d = 3 (J = 36), and a 2K PP1 frame right after it with no gap. The
+    # PP1 frame's second symbol writes odd indices at 12 cycles a word and catches up with lane O's pass
+    # near its last words (59 cycles a word), so those writes must wait, while writes to even indices
+    # and to words 18 and above go through.
+    for d in range(4):
+        front.symbol(d == 0, 0, 5, 1, 0.0)
+    for d in range(8):
+        front.symbol(d == 0, 0, 0, 1, 0.0)
+
+    # 2K PP2 at full rate with the symbol count taken to saturation. From d = 4,093 on every symbol has
+    # an odd index, so the symbol after a trigger writes odd grid carriers at once, and those writes must
+    # wait for pass O's read of their word. Enable is low for the second symbol at d = 4,095, whose
+    # trigger would meet the busy interpolator.
+    for d in range(4):
+        front.symbol(d == 0, 0, 1, 1, 0.0)
+    front.symbol(False, 0, 1, 1, 0.0, preload=True)
+    front.symbol(False, 0, 1, 1, 0.0)
+    front.symbol(False, 0, 1, 1, 0.0)
+    front.symbol(False, 0, 1, 0, 0.0)
+    front.symbol(False, 0, 1, 1, 0.0)
 
     # 8K PP1 at full rate, one run at d = 7 from the windowed store
     for d in range(8):

@@ -18,9 +18,9 @@ module transform_tb;
     logic [1:0]  owner_g1 = 2'd0;
     logic [1:0]  owner_g2 = 2'd0;
     logic        interp_write = 1'b0;
+    logic        interp_group = 1'b0;
     logic [9:0]  interp_address = 10'd0;
-    logic [31:0] interp_data_g1 = 32'd0;
-    logic [31:0] interp_data_g2 = 32'd0;
+    logic [31:0] interp_data = 32'd0;
     logic [1:0]  run_fft = 2'd0;
     logic [2:0]  run_pattern = 3'd0;
     logic        fft_start = 1'b0;
@@ -42,9 +42,9 @@ module transform_tb;
         .owner_g1           (owner_g1),
         .owner_g2           (owner_g2),
         .interp_write       (interp_write),
+        .interp_group       (interp_group),
         .interp_address     (interp_address),
-        .interp_data_g1     (interp_data_g1),
-        .interp_data_g2     (interp_data_g2),
+        .interp_data        (interp_data),
         .run_fft            (run_fft),
         .run_pattern        (run_pattern),
         .fft_start          (fft_start),
@@ -244,17 +244,21 @@ module transform_tb;
     end
 
     // Steps of a run
+    // The interpolator writes lane E to group 1, then lane O to group 2, each in bit-reversed order
     task automatic write_lanes(input int index);
         owner_g1 <= 2'd0;
         owner_g2 <= 2'd0;
-        for (int n = 0; n < POINTS; n++) begin
-            logic [9:0] address;
-            for (int bit_index = 0; bit_index < 10; bit_index++)
-                address[bit_index] = n[9 - bit_index];
-            @(negedge clk);
-            interp_write <= 1'b1;
-            interp_address <= address;
-            {interp_data_g1, interp_data_g2} <= case_input[index * POINTS + n];
+        for (int group = 0; group < 2; group++) begin
+            for (int n = 0; n < POINTS; n++) begin
+                logic [9:0] address;
+                for (int bit_index = 0; bit_index < 10; bit_index++)
+                    address[bit_index] = n[9 - bit_index];
+                @(negedge clk);
+                interp_write <= 1'b1;
+                interp_group <= group[0];
+                interp_address <= address;
+                interp_data <= group == 0 ? case_input[index * POINTS + n][63:32] : case_input[index * POINTS + n][31:0];
+            end
         end
         @(negedge clk);
         interp_write <= 1'b0;
