@@ -7,8 +7,8 @@ demodulator's FFT, keeps the scattered pilots of the data symbols, and after eve
 turns them into a 1,024-tap delay profile for each of the two transmitter groups. It then lists the
 strongest taps of each group, checks each listed tap against a transmitter's identification sequence,
 and sends both lists to the measurement processor. It is one flat block on IHP SG13G2 that runs at
-120 MHz, with eight SRAM macros and about 60,000 standard cells after synthesis. The first plan
-of 33,000 cells was an estimate, and the size is now the measured one (Cell count).
+120 MHz, with eight SRAM macros and about 46,000 standard cells after synthesis in release 1.1.
+The first plan of 33,000 cells was an estimate, and the size is the measured one (Cell count).
 
 What the block shows at its pins and registers, with every protocol rule that a testbench checks,
 is given in the interface document. The faults found in the reviews of this plan, and their fixes,
@@ -24,7 +24,7 @@ Names
    * - item
      - name
    * - top module and sign-off level
-     - ``tlde`` (one flat level), ECO configuration ``tlde_eco``
+     - ``tlde`` (one flat level)
    * - clocks
      - ``clk_dsp`` 8.333 ns, ``clk_cfg`` 20 ns, both 40 ns in scan shift
    * - resets
@@ -52,75 +52,166 @@ store keeps the two most recent pilots of every grid carrier.
 When the last pilot of an odd data symbol has landed, and every carrier holds two pilots of the
 current frame, the run engine starts a run. The interpolator takes every grid carrier to one common
 instant and splits the carriers into an even lane E, which holds H1 + H2, and an odd lane O, which
-holds H1 - H2. Each lane is rotated by i^j and interpolated on its own grid to 1,024 points, lane E
-into the group 1 banks and lane O into the group 2 banks. The transform turns lane E and then lane O
-into delay profiles in place. One more pass over both profiles then separates the groups, tap by tap,
-with a butterfly whose twiddle removes the one-carrier offset between the lanes. The peak search takes
-the taps of this pass as they leave the butterfly and fills both lists at once. The TxID check then
-works through group 1 and group 2 in turn. The header and group 1's list leave on ``res_`` while
-group 2 is checked, and the run ends when group 2's last word has been accepted.
+holds H1 - H2. Each lane is rotated by i^j and interpolated on its own grid to 1,024 points. The
+interpolator makes two passes over the pilot store with one filter. Pass E writes lane E into the
+group 1 banks, and pass O then writes lane O into the group 2 banks while the transform turns lane E
+into a delay profile in place. The transform then turns lane O into its profile. One more pass over
+both profiles separates the groups, tap by tap, with a butterfly whose twiddle removes the
+one-carrier offset between the lanes. The peak search takes the taps of this pass as they leave the
+butterfly and fills both lists at once. The TxID check then works through group 1 and group 2 in
+turn. The header and group 1's list leave on ``res_`` while group 2 is checked, and the run ends
+when group 2's last word has been accepted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 15 15
+   :widths: 18 46 12 12 12
 
    * - unit (module)
      - function
      - planned cells
-     - unit alone, depth 12
+     - release 1.0
+     - release 1.1
    * - pilot combiner (``pilot_combiner``)
      - pin registers, four-entry carrier buffer, frame and symbol count, pilot detection, reference
        sign, sign strip, store address, run trigger
      - 1,500
-     - 1,197
+     - 1,634
+     - 1,634
    * - pilot store (``pilot_store``)
-     - 4 single-port 512x64 macros, half-word writes, read-before-write interlock
+     - 4 single-port 512x64 macros, half-word writes, store interlock for pass E and for lane O
      - 600
-     - 680
+     - 849
+     - 853
    * - interpolator (``interpolator``)
-     - time interpolation per grid carrier, lane rotation, two exact Catmull-Rom cubics in Horner form
+     - time interpolation per grid carrier, lane rotation, one exact Catmull-Rom cubic in Horner
+       form used by lane E and lane O in turn (two side by side in release 1.0)
      - 6,000
-     - 15,274
+     - 19,846
+     - 10,497
    * - transform (``profile_banks``)
      - 4 two-port 512x32 profile banks, 1,024-point inverse radix-2 transform in place and the
        separation pass on one butterfly, twiddles from a quarter-wave table in logic
      - 7,000
-     - 8,753
-   * - mode constants (``mode_constants``)
+     - 11,236
+     - 11,203
+   * - mode constants (``mode_constants``, two copies)
      - J, step, R, K and B of each mode and pattern
      -
-     - 83
-   * - peak search (``peak_search``)
+     - 279
+     - 267
+   * - peak search (``peak_search``, ``peak_list``)
      - two tap power units, threshold, in-band test, two sorted lists of ``PEAK_DEPTH`` entries
      - 1,200 + 920 per step of ``PEAK_DEPTH``
-     - 9,721
+     - 9,399
+     - 9,283
    * - TxID check (``txid_check``)
-     - 16 complex slot accumulators, 16 table slots per group
+     - ring of 8 complex slot accumulators used in two passes a step (16 accumulators in release
+       1.0), 16 table slots per group
      - 3,800
-     - 6,862
+     - 11,140
+     - 8,208
    * - register bank and port (``reg_bank``, ``cfg_port``, ``cfg_target``)
-     - clk_cfg four-phase port, handshake crossing, clk_dsp registers and transmitter tables
+     - clk_cfg four-phase port, handshake crossing, clk_dsp registers and transmitter tables, list
+       read-back
      - 2,500
-     - 2,810 + 172
+     - 4,054
+     - 4,054
    * - result stream (``result_stream``)
      - 64-bit valid/ready formatter with an output skid entry
      - 400
-     - 1,897
+     - 2,393
+     - 2,393
    * - run engine (``run_engine``)
      - run sequence, drop and overrun counts, status
      - 500
-     - 317
+     - 447
+     - 447
+   * - top level (``tlde``)
+     - reset synchronizers and core reset stages
+     -
+     - 35
+     - 35
+   * - total
+     -
+     - 34,540
+     - 61,312
+     - 48,874
+
+The last two columns are the flow's synthesis by unit at ``PEAK_DEPTH`` = 8, as Yosys counts it in
+``build/flow/synth_stat.txt``, with ABC's buffers and with each macro counted as one cell. Release 1.0
+is commit eba9c33 and release 1.1 is commit e05a066, which holds the interpolator and TxID changes.
+A unit's clock gates and macro wrappers are counted with it.
 
 Cell count
 ----------
 
 The unit estimates add up to 34,540 cells at ``PEAK_DEPTH`` = 12, against a target of about 33,000.
-Each unit synthesized on its own with the typical library gives the right-hand column above, 47,786
-cells in all. The flow's synthesis of the whole design counts more, 64,693 cells at depth 12 and
-60,229 at depth 8 (run r03), of which about 4,000 are buffers that ABC leaves. The interpolator is
-the largest overrun, because exact arithmetic at one sample a cycle in two lanes does not fit in
-6,000 cells. The peak search needs two power units since the groups are separated after the
-transform, and the stream and the register bank each carry a full list-selection mux.
+The flow's first synthesis of the whole design counted 64,693 cells at depth 12 and 60,229 at depth 8
+(run r03), and release 1.0 was signed off at 61,304 (run r20). The interpolator was the largest
+overrun, because exact arithmetic at one sample a cycle does not fit in 6,000 cells, and it carried
+two cubic filters side by side although the one butterfly transforms the lanes in turn. The TxID
+check held one accumulator per slot, and the stream and the register bank each carried a full
+list-selection mux. The peak search needs two power units, since the groups are separated after the
+transform.
+
+Release 1.1 recovers area with the function unchanged bit for bit. Its limits are a synthesized
+size of at most 52,000 cells, with an aim of 48,000, and a die of at most 4.15 mm2. Each change was
+reviewed before its RTL was written (design review record) and measured in the flow's synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - change (section)
+     - unit, release 1.0
+     - unit, release 1.1
+     - unit alone, typical corner
+   * - one filter for both lanes in two passes (Frequency interpolation)
+     - 19,846
+     - 10,497
+     - 15,439 to 8,262
+   * - ring of 8 slot accumulators, two passes a step (TxID check)
+     - 11,140
+     - 8,208
+     - 8,936 to 6,703
+
+The right-hand column comes from ``scripts/unit_cells.sh``, which synthesizes one module alone at
+depth 12. The TxID check also lost 341 flops (1,358 to 1,017).
+
+The synthesized count changed its meaning in release 1.1, and the drop must be read with that in
+mind. ABC's area script buffers every long net for its own delay model. In release 1.0 those
+buffers stayed in the synthesized netlist, and the floorplan stage removed them before anything
+else read it. Synthesis now removes them itself (``flow/synth_netlist.tcl``), so the netlist that
+sign-off counts holds the cells that reach the layout, and ``build/flow/synth_stat.txt`` keeps
+Yosys's count by unit with the buffers. Sign-off's count leaves out the eight macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - synthesized size
+     - release 1.0 (eba9c33)
+     - release 1.1 (e05a066)
+   * - Yosys, buffers and macros included
+     - 61,312
+     - 48,874
+   * - ABC's buffers removed
+     - 3,498
+     - 2,821
+   * - standard cells without those buffers
+     - 57,806
+     - 46,045
+   * - standard cells as sign-off counted them
+     - 61,304 (run r20, buffers included)
+     - not recorded yet
+
+So release 1.0's 61,304 cells included 3,498 buffers that never reached its layout, and on the
+same footing release 1.0 had 57,806 cells. Release 1.1 takes 11,761 cells out of the logic, and the
+other 3,498 of the drop from 61,304 are buffers that were never placed. The release 1.1 figures
+are from ``make synth`` at commit e05a066 (``build/flow/1_synth_netlist.log``)::
+
+  [INFO RSZ-0026] Removed 2821 buffers.
+  synthesized cells: 48874 with ABC's buffers, 46053 without
 
 ``PEAK_DEPTH`` moves the count by about 920 cells a step (460 per entry in each list, an estimate), and
 no setting in the accepted range of 8 to 16 reaches 33,000. It is therefore set to 8, the end of the
@@ -201,6 +292,16 @@ value at mu = m / 32, exact, with no coefficient table. The bank word is sat16((
 re and im separately. Lane E goes to the group 1 banks and lane O to the group 2 banks, both at
 sample address a = bitrev10(n). For 2K PP1 (J = 284), output 0 takes j = 0 with m = 16, and
 output 1023 takes j = 282.
+
+The two lanes share x_q, the read schedule and the filter, so we run them one after the other
+through one filter. Pass E reads the store, takes the even carrier of each column and writes lane E.
+Pass O starts at the edge that takes pass E's last bank write, reads the store again in the same
+order, takes the odd carrier of each column and writes lane O. Each pass takes 1,043 cycles, and
+every bank word is the one that the two filters of release 1.0 gave side by side. Pass O ends
+4,087 cycles before the transform first reads a group 2 bank, in every mode, because it never waits
+and the transform of lane E takes 5,130 cycles. The run engine therefore has no step for it, and the
+profile banks assert that an interpolator write always finds its group's banks owned by the
+interpolator, which would catch a pass O that runs late.
 
 Transform
 ---------
@@ -516,15 +617,47 @@ between the best and the second best slot. In the rate run below (seed 31), aski
 exceed the second by amp(n) / 4 removed no false confirm and one wrong slot, and it raised the misses
 from 24 to 35.
 
-The check runs after the pass, group 1 and then group 2, in 16 steps of exactly 36 cycles each. Step
-i checks list entry i, and steps for entries past ``PEAK_DEPTH`` or not valid take their cycles and
-change nothing, so the check of a group takes 576 cycles at every depth. A step reads 21 samples
-from the group's two banks in its 36 cycles: p(n - 2) to p(n + 2) and the 16 window samples.
-Consecutive addresses lie in different banks, so two reads can share a cycle, and the 21 reads fit
-in the 36 cycles even one at a time. Each of the 16 accumulators belongs to one slot and adds the
-sample with its own chip, and the 16 scores then pass one compare. In the cycle
-before a group's first step the check copies the enable and chips of the group's 16 slots and
-``TXID_THRESHOLD``, and uses that copy for the whole group (Interface, Requests that meet).
+The check runs after the pass, group 1 and then group 2, in 16 steps of 38 cycles each and a tail of
+10 cycles. Step i checks list entry i, and steps for entries past ``PEAK_DEPTH`` or not valid take
+their cycles and change nothing, so the check of a group takes 618 cycles from start to done at
+every depth. The 16 slots are accumulated in two passes over one ring of 8 complex accumulators. The
+first pass holds slots 0 to 3 and 8 to 11, the second slots 4 to 7 and 12 to 15, and each pass reads
+the 16 window samples again. A step therefore reads 37 samples, one a cycle, in the order below. The
+reads of p(n), p(n - 2) and p(n - 1) fill the gap in which the first pass is scored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - count in the step
+     - read
+     - accumulators
+   * - 1 to 16
+     - first pass window, p(n + 8 + j)
+     - first pass, samples in counts 4 to 19
+   * - 17 to 19
+     - p(n), p(n - 2), p(n - 1)
+     - first pass scored in counts 20 to 23
+   * - 20 to 35
+     - second pass window, p(n + 8 + j)
+     - second pass, samples in counts 23 to 37 and the next step's count 0
+   * - 36 and 37
+     - p(n + 1), p(n + 2)
+     - second pass scored in the next step's counts 1 to 4
+
+Every place of the ring adds the sample with the chip of the slot that it holds, and the ring moves
+one place a cycle, so after a pass's last sample each place holds one slot. Two scoring units at
+places 0 and 4 then take the slots in increasing order within each half (0 to 7 and 8 to 15) across
+both passes, so the best score and the tie rule come out as with one accumulator per slot. The
+first sample of a pass loads the ring instead of adding to it, so nothing of one pass or step reaches
+the next. The entry of step i is confirmed in count 9 of step i + 1, after its second pass has been
+scored, and the tail finishes step 15 without reads. The valid bit of the previous step is cleared
+at start and at the end of the tail, so group 2's first step never finishes an entry of group 1. In
+the cycle before a group's first step the check copies the enable and chips of the group's 16 slots
+and ``TXID_THRESHOLD``, and uses that copy for the whole group (Interface, Requests that meet).
+
+A ring of 4 accumulators would need steps of about 72 cycles and take the schedule to about 14,660
+cycles, over the limit, so two passes are as far as the ring can be folded.
 
 The example sequences of the channel model (``SIGNATURE_CHIPS``) keep the aperiodic cross-correlation
 of every pair at most 6 at lags -1, 0 and 1. The sequences enabled in one group should have that
@@ -663,12 +796,13 @@ interface document sets out (Interface, Result stream).
    * - phase
      - derivation
      - cycles
-   * - interpolation, both lanes
+   * - interpolation pass E, lane E
      - 1,024 points at one a cycle, store read, a register on the selected store half, and the
        filter pipeline (unit test)
      - 1,043
-   * - transform, lane E
-     - 10 stages of 512 butterflies without a gap, 7-cycle loop and done
+   * - transform, lane E, with interpolation pass O beside it
+     - 10 stages of 512 butterflies without a gap, 7-cycle loop and done. Pass O takes 1,043 of
+       these cycles.
      - 5,130
    * - transform, lane O
      - as lane E
@@ -677,22 +811,24 @@ interface document sets out (Interface, Result stream).
      - 1,024 taps, loop and done
      - 1,034
    * - TxID check, group 1
-     - 16 steps of 36
-     - 576
+     - 16 steps of 38 and a tail of 10
+     - 618
    * - TxID check, group 2, header and group 1 streamed beside it
-     - 16 steps of 36
-     - 576
+     - 16 steps of 38 and a tail of 10
+     - 618
    * - stream of group 2's entries
      - ``PEAK_DEPTH`` words (16 at most) and the output pipeline
      - at most 20
    * - total
      -
-     - 13,509
+     - 13,593
 
-The phases leave 491 cycles (3.5%) under the limit. The trigger latency from the pin register to the
+The phases leave 407 cycles (2.9%) under the limit. The trigger latency from the pin register to the
 landed store write, and the cycle or two between phases, come out of that margin. The testbench
-measures the worst pair of the sustained workload (``tests/cases/workload``) at 13,512 cycles
-(commit 856fa55).
+measures the worst pair of the sustained workload (``tests/cases/workload``) at 13,596 cycles
+(commit c8d3bbd, the TxID check on its ring). The interpolator's second pass adds no cycle, and on
+its own it left all 11 testbench logs unchanged line for line (13,512 cycles at commit 5d8ade6, as in
+release 1.0).
 
 The register on the store half was added after placement, because the half select fanned out to
 all four store outputs and took about 4.8 ns of buffers once placed. It costs one cycle a run.
@@ -739,21 +875,41 @@ wrapper ties both masks to all ones. The rules the RTL and the testbench depend 
    address of one bank in one cycle, because within a stage each address is read and written by one
    butterfly only, and the next stage reads it 249 cycles after that write or later. The two-port
    wrapper asserts the rule.
-3. A store macro takes one read or one write per cycle and the interpolator's reads win. While a
-   run's interpolation is active, a combiner write to word w waits until the interpolator has read
-   word w. Otherwise the combiner writes freely. It holds one pending write, and ``dm_ready`` falls
-   while it cannot take another carrier.
+3. A store macro takes one read or one write per cycle and the interpolator's reads win. While pass
+   E is active, a combiner write to word w waits until pass E has read word w. From the start of a
+   run until pass O ends, a combiner write to an odd store index also waits until pass O has read
+   its word. Otherwise the combiner writes freely. It holds one pending write, and ``dm_ready``
+   falls while it cannot take another carrier.
 4. The butterfly loop, from the edge at which a bank samples a read address to the edge at which it
    samples the write-back, is 7 edges: DOUT register, operand register at the butterfly, two
    multiply stages, one stage of add, subtract, scale and round, and the write register in the
    channel. The transform asserts the loop length.
 
-The interlock cannot deadlock, because the interpolator reads every word once, in order, and never
-waits for the combiner. It reaches word w after about 4096 * Dx * w / Kmax cycles. The combiner, at
-one carrier a cycle, reaches the same word after about 4 * Dx * w cycles, later by a factor of
-Kmax / 1024 (at least 1.66, in 2K), so the interlock seldom holds a write at all. Note also that the
-symbol written during a run's interpolation only replaces the older pilot of carriers with
-delta = 0, which has weight 0 in that run.
+The store interlock keeps every pilot that a run reads unchanged from the trigger to its read.
+Pass E reads each word once, in order, and never waits for the combiner, so its rule cannot
+deadlock. It reaches word w after about 4096 * Dx * w / Kmax cycles. The combiner, at one carrier a
+cycle, reaches the same word after about 4 * Dx * w cycles, later by a factor of Kmax / 1024 (at
+least 1.66, in 2K), so the rule seldom holds a write at all. The symbol written during pass E
+(l_L + 1) only replaces the older pilot of carriers with delta = 0, which has weight 0 in that run.
+
+Lane O reads only odd store indices (macros 1 and 3). N_P2 is even and a run ends on an odd d, so
+l_L + 1 is even, and delta = 0 only on even indices. Every odd index therefore needs both of its
+pilots until pass O has read it, and the rule for pass O holds every write to an odd index whose
+word pass O has not read, and only those. Pass O also reads each word once, in order, and never
+waits, so this rule cannot deadlock either. It reads one word every 4096 / (2J - 3) cycles.
+
+In practice the pass O rule holds a write only once the data symbol count of a frame has saturated
+at 4,095. Every later symbol then has the same odd index and triggers, and the symbol after a run's
+trigger writes odd indices at once. In 2K PP2, for example, those writes wait for pass O to read
+word 0, about 1,050 cycles after the trigger, and ``dm_ready`` is low for up to 1,024 cycles once a
+run (the front end's unit test, which forces the count to 4,092). Pass O then keeps ahead of the
+combiner, and no pilot is lost. In every other case pass O is ahead of the first odd-index write:
+
+* In one frame the first such write belongs to symbol l_L + 2, which starts at least Kmax + 1
+  carriers after the trigger, and pass O reads a word faster than the combiner's 4 * Dx carriers.
+* The first symbol of a new frame has l = N_P2, which is even, so it writes only even indices, and
+  it cannot overtake pass E. Its second symbol starts at least Kmax + 1 carriers later, by which time
+  pass O has read its last word, provided that every carrier is delivered (Interface, Transfers).
 
 Clocks, resets, modes and crossings
 ===================================
