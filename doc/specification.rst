@@ -942,10 +942,14 @@ Resets
 ------
 
 Each reset pin goes through its own ``reset_sync`` (three flops), so it is asserted and released on
-its own clock and the clock must run during reset. The synchronizer output clears the port handshake
-registers first (``dm_ready``, ``res_valid``, ``cfg_ack``), and one further register stage resets the
-rest of the domain. A port therefore closes one cycle before the logic behind it, and opens no
-earlier than that logic. A clk_dsp reset clears the run engine, the lists, the frame and symbol count,
+its own clock and the clock must run during reset. The synchronizer output resets the port handshake
+registers (``dm_ready``, ``res_valid``, ``cfg_ack``) and one further register stage, the core reset
+stage, which resets the rest of the domain. The synchronizer output clears the core reset stage
+directly, so on assertion the port and the logic behind it enter reset in the same cycle. On
+release the core stage follows one cycle after the port registers, and a port opens no earlier than
+the logic behind it. The plan also had the port close one cycle before the logic. The RTL does not
+do that, and release 1.1 leaves it as it is (design review record). A neighbour still sees the
+handshake outputs change only at clock edges of the domain. A clk_dsp reset clears the run engine, the lists, the frame and symbol count,
 the store's interlock state, the registers and the counts. It leaves the SRAM contents, which are
 never used before a new frame has filled them. A clk_cfg reset clears the port only. ``scan_mode``
 bypasses both synchronizers. Synchronizers and port registers sit on ungated clock branches.
@@ -963,13 +967,14 @@ shift and is constrained there.
 Scan
 ----
 
-Every flop is an sg13g2_sdfrbpq_1, 7,253 in all. The floorplan stage swaps each flop for its scan
+Every flop is an sg13g2_sdfrbpq_1, 7,401 in release 1.0 (run r20) and 5,953 in the synthesis of
+release 1.1 (commit e05a066). The floorplan stage swaps each flop for its scan
 twin before the power grid is built, because the swap fails on IHP once the grid exists. After
 global placement our own script (``flow/scan.tcl``) stitches 8 chains. Chain 0 takes every clk_cfg
 flop, and the clk_dsp flops are ordered along a Hilbert curve over the core and cut into seven runs
 of equal length, so that neighbours in a chain are neighbours on the die. The stages of each
 synchronizer stay together and in order, and the last plain flop of a chain is moved to its end so
-that no chain ends on a synchronizer. The chain lengths from run a2698d9 are:
+that no chain ends on a synchronizer. The chain lengths of release 1.0 (run r20) are:
 
 .. list-table::
    :header-rows: 1
@@ -983,11 +988,14 @@ that no chain ends on a synchronizer. The chain lengths from run a2698d9 are:
      - 135
    * - 1 to 7
      - clk_dsp
-     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017 (within 0.6%)
+     - 1,038 each
+
+The chains of release 1.1 are not measured yet. Its clk_dsp chains will be shorter by the flops that
+the area recovery removed.
 
 Each ``scan_in`` reaches its first flop through an AND with ``scan_en``, and the last flop reaches
 ``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is 0.
-The 16 gates stand by their pins. The ``scan_en`` net reaches some 7,300 loads, so it is released from
+The 16 gates stand by their pins. The ``scan_en`` net reaches about one load per flop, so it is released from
 case analysis while the placement repair builds its buffer tree. Falling-edge flops and latches would
 need lockup latches, and the scan stage stops if it finds any.
 
@@ -1001,6 +1009,9 @@ The floorplan check traces every chain in the database, and the scan shift simul
 (``scripts/scan_shift_sim.sh``) writes the netlist, checks that ``scan_out`` is 0 with ``scan_en``
 low, and shifts 512 random bits through every chain with both clocks at 25 MHz. It passes on the
 placed design (4,096 bits) and fails on a chain length off by one and on a broken stitch.
+
+The spare flops (Floorplan, Spare cells) are sg13g2_sdfrbpq_1 as well, but they are on no chain, and
+the floorplan check and the chain counts leave them out.
 
 Port budgets
 ============
