@@ -12,9 +12,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 remove_buffers
 
 # Die and core
-# The core is 2,550.72 x 1,700.4 um (3:2), sized in the specification for 53% utilization at the routed size. Its
-# margins of 10.08 and 11.34 um put its corner on the site grid.
-initialize_floorplan -site CoreSite -die_area {0 0 2570.88 1723.08} -core_area {10.08 11.34 2560.80 1711.74}
+# Release 1.1's cells and macros take about 2.13 mm2 once routed, the macros 1.203 mm2 of it. At 53% the core needs
+# 2.13 / 0.53 = 4.02 mm2, which at 3:2 is 2,455.6 x 1,637.1 um, rounded here to 5,116 sites and 433 rows. The macros,
+# keep-outs, pin ranges and the floorplan check all follow these two figures. Margins of 10.08 and 11.34 um put the
+# core's corner on the site grid.
+set core_width 2455.68
+set core_height 1636.74
+set margin_x 10.08
+set margin_y 11.34
+set sites [expr {$core_width / 0.48}]
+if {abs($sites - round($sites)) > 1e-6} { error "core width $core_width um is not a whole number of 0.48 um sites" }
+set die_area [list 0 0 [format %.2f [expr {$core_width + 2 * $margin_x}]] [format %.2f [expr {$core_height + 2 * $margin_y}]]]
+set core_area [list $margin_x $margin_y [format %.2f [expr {$margin_x + $core_width}]] [format %.2f [expr {$margin_y + $core_height}]]]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
 # Tracks
 # Metal1 to Metal5 use the cells' own grid (0.48 um across, 0.42 um up). The platform's tracks miss it.

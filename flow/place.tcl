@@ -83,6 +83,7 @@ set_case_analysis 0 [get_ports scan_en]
 # their loads then show as unconstrained. A rebuilt timing graph finds them again.
 sta::network_changed_non_sdc
 set_dont_touch $clock_gates
+source flow/spares.tcl
 
 # Detailed placement
 detailed_placement
@@ -106,6 +107,13 @@ write_db $::env(FLOW_BUILD)/3_place.unchecked.odb
 sta::redirect_string_begin
 check_setup -verbose
 set setup_text [sta::redirect_string_end]
+# Spare flops have their clocks tied low (flow/spares.tcl), and they are the one kind of unclocked register let through.
+set spare_clocks [regexp -all -inline -line {^  spare_[0-9]+_flop_[0-9]+/CLK\n} $setup_text]
+if {[regexp {Warning: There (?:is|are) ([0-9]+) unclocked register/latch pins?\.\n} $setup_text header count] &&
+    $count == [llength $spare_clocks]} {
+    set setup_text [string map [list $header ""] $setup_text]
+    foreach line $spare_clocks { set setup_text [string map [list $line ""] $setup_text] }
+}
 if {[string trim $setup_text] ne ""} {
     puts $setup_text
     error "check_setup is not clean"

@@ -1,4 +1,4 @@
-# Holds the placed tlde database to its floorplan: core, utilization, macros, halos, rows, pins, layers, don't use
+# Holds the placed tlde database to its floorplan: core, utilization, macros, halos, rows, pins, layers, spares, don't use
 # Run: CHECK_DB=build/flow/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 read_db $::env(CHECK_DB)
@@ -34,8 +34,17 @@ proc target {key ok text} {
 proc um {value} { return [ord::dbu_to_microns $value] }
 
 # Core
-# The database gives the rows' outline as the core. The core's top is one margin below the die, since 1,700.4 um is
-# not a whole number of rows.
+# The expected core is the one that flow/floorplan.tcl sets. The database gives the rows' outline as the core, and the
+# core's top is one margin below the die, since the core height need not be a whole number of rows.
+set script [open $::env(TLDE_ROOT)/flow/floorplan.tcl]
+set floorplan_text [read $script]
+close $script
+if {![regexp -line {^set core_width ([0-9.]+)$} $floorplan_text -> width] ||
+    ![regexp -line {^set core_height ([0-9.]+)$} $floorplan_text -> height]} {
+    result 0 "flow/floorplan.tcl sets core_width and core_height"
+    set width 0
+    set height 0
+}
 set die [$block getDieArea]
 set rows [$block getCoreArea]
 set core_x [um [$rows xMin]]
@@ -45,10 +54,10 @@ set margin_y [expr {$core_y - [um [$die yMin]]}]
 set core_width [expr {[um [$die xMax]] - $margin_x - $core_x}]
 set core_height [expr {[um [$die yMax]] - $margin_y - $core_y}]
 result [expr {abs($margin_x - 10) <= 1.5 && abs($margin_y - 10) <= 1.5}] [format "margins %.2f and %.2f um (about 10, on the site grid)" $margin_x $margin_y]
-result [expr {abs($core_width - 2550.72) <= 0.5 && abs($core_height - 1700.4) <= 0.5}] \
-    [format "core %.2f x %.2f um (2,550.72 x 1,700.4)" $core_width $core_height]
+result [expr {abs($core_width - $width) <= 0.005 && abs($core_height - $height) <= 0.005}] \
+    [format "core %.2f x %.2f um (%.2f x %.2f in flow/floorplan.tcl)" $core_width $core_height $width $height]
 set die_area [expr {([um [$die xMax]] - [um [$die xMin]]) * ([um [$die yMax]] - [um [$die yMin]])}]
-result [expr {$die_area >= 4300000 && $die_area <= 4550000}] [format "die %.0f um2 (the outlines at 54.5%% and 51.5%%, 4,300,000 to 4,550,000)" $die_area]
+result [expr {$die_area <= 4150000}] [format "die %.0f um2 (the specification's limit is 4,150,000)" $die_area]
 result [expr {abs($core_width / $core_height - 1.5) <= 0.01}] [format "aspect %.3f (3:2, long side east-west)" [expr {$core_width / $core_height}]]
 
 # Utilization
@@ -79,18 +88,31 @@ target utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [expr {$routed ? "on this routed database" : "before the tree and repairs"}]]
 
 # Macros, in core coordinates: name pattern, x, y, orientation, width, height, pin edge, side facing the middle column
+# Both stacks are flush with the north edge, the pilot store with the west one and the profile banks with the east
+# one. From the north, a channel of 120 um (store) or 130 um (banks) lies below each R0 macro and a 10 um gap below
+# each upper MX macro.
 set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set expected {
-    store 3 0       1509.06 R0 784.48 191.34 bottom east
-    store 2 0       1197.72 MX 784.48 191.34 top    east
-    store 1 0        996.38 R0 784.48 191.34 bottom east
-    store 0 0        685.04 MX 784.48 191.34 top    east
-    bank g1_p1 1865.23 1480.63 R0 685.49 219.77 bottom west
-    bank g1_p0 1865.23 1130.86 MX 685.49 219.77 top    west
-    bank g2_p1 1865.23  901.09 R0 685.49 219.77 bottom west
-    bank g2_p0 1865.23  551.32 MX 685.49 219.77 top    west
+set store_width 784.48
+set store_height 191.34
+set bank_width 685.49
+set bank_height 219.77
+set bank_x [expr {$core_width - $bank_width}]
+set expected {}
+set y $core_height
+foreach {key orient space} {3 R0 120 2 MX 10 1 R0 120 0 MX 0} {
+    set y [expr {$y - $store_height}]
+    lappend expected store $key 0 $y $orient $store_width $store_height [expr {$orient eq "R0" ? "bottom" : "top"}] east
+    set y [expr {$y - $space}]
 }
+set store_region [list 0 $y $store_width $core_height]
+set y $core_height
+foreach {key orient space} {g1_p1 R0 130 g1_p0 MX 10 g2_p1 R0 130 g2_p0 MX 0} {
+    set y [expr {$y - $bank_height}]
+    lappend expected bank $key $bank_x $y $orient $bank_width $bank_height [expr {$orient eq "R0" ? "bottom" : "top"}] west
+    set y [expr {$y - $space}]
+}
+set bank_region [list $bank_x $y $core_width $core_height]
 set stores {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -105,11 +127,11 @@ set halos {}
 foreach {kind key x y orient width height pin_edge middle_side} $expected {
     if {$kind eq "store"} {
         set inst [lindex $stores $key]
-        set region {0 685.04 784.48 1700.4}
+        set region $store_region
     } else {
         set inst ""
         foreach entry $banks { if {[regexp "bank_${key}(\\.|/|$)" [lindex $entry 0]]} { set inst [lindex $entry 1] } }
-        set region {1865.23 551.32 2550.72 1700.4}
+        set region $bank_region
     }
     if {$inst eq ""} { result 0 "macro $kind $key found"; continue }
     set box [$inst getBBox]
@@ -121,7 +143,8 @@ foreach {kind key x y orient width height pin_edge middle_side} $expected {
     result [expr {abs($lx - $x) < 0.01 && abs($ly - $y) < 0.01 && [$inst getOrient] eq $orient && [$inst isFixed]}] \
         [format "%s at %.2f %.2f %s fixed (%.2f %.2f %s)" $name $lx $ly [$inst getOrient] $x $y $orient]
     lassign $region rx1 ry1 rx2 ry2
-    result [expr {$lx >= $rx1 - 0.005 && $ly >= $ry1 - 0.005 && $hx <= $rx2 + 0.005 && $hy <= $ry2 + 0.005}] "$name inside its region $region"
+    result [expr {$lx >= $rx1 - 0.005 && $ly >= $ry1 - 0.005 && $hx <= $rx2 + 0.005 && $hy <= $ry2 + 0.005}] \
+        "$name inside its region [lmap value $region { format %.2f $value }]"
     set halo [list $lx $ly $hx $hy]
     if {$pin_edge eq "bottom"} { lset halo 1 [expr {$ly - 10}] } else { lset halo 3 [expr {$hy + 10}] }
     if {$middle_side eq "east"} { lset halo 2 [expr {$hx + 20}] } else { lset halo 0 [expr {$lx - 20}] }
@@ -149,14 +172,27 @@ foreach inst [$block getInsts] {
 result [expr {$intruders == 0}] "no standard cell in a macro halo ($intruders found)"
 
 # Rows per channel
-# A channel is the space between two facing pin edges, less both halos. Its rows must span the stack's full width.
-# The row grid starts at the core's bottom edge, so a 100 um pilot store channel holds 25 whole rows (26 would fit
-# off the grid) and the lower 110 um profile bank channel 28.
-set channels {
-    "pilot store, slots 3 and 2"      0       784.48 1399.06 1499.06 25
-    "pilot store, slots 1 and 0"      0       784.48  886.38  986.38 25
-    "profile banks, group 1"          1865.23 2550.72 1360.63 1470.63 29
-    "profile banks, group 2"          1865.23 2550.72  781.09  891.09 28
+# A channel is the space between two facing pin edges, less both halos. Its rows must span the stack's full width, and
+# every whole row of the grid inside it must be there. The row grid starts at the core's bottom edge, so a 100 um
+# pilot store channel holds 25 or 26 whole rows and a 110 um profile bank channel 28 or 29, by where it falls.
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set channels {}
+foreach {label kind upper lower} {
+    "pilot store, slots 3 and 2"  store 3     2
+    "pilot store, slots 1 and 0"  store 1     0
+    "profile banks, group 1"      bank  g1_p1 g1_p0
+    "profile banks, group 2"      bank  g2_p1 g2_p0
+} {
+    set top ""
+    set bottom ""
+    foreach {entry_kind key x y orient width height pin_edge middle_side} $expected {
+        if {$entry_kind ne $kind} continue
+        if {$key eq $upper} { set top [expr {$y - 10}] }
+        if {$key eq $lower} { set bottom [expr {$y + $height + 10}]; set x1 $x; set x2 [expr {$x + $width}] }
+    }
+    set first [expr {int(ceil($bottom / $row_height - 1e-6))}]
+    set last [expr {int(floor($top / $row_height + 1e-6))}]
+    lappend channels $label $x1 $x2 $bottom $top [expr {$last - $first}]
 }
 foreach {label x1 x2 y1 y2 minimum} $channels {
     set count 0
@@ -172,16 +208,18 @@ foreach {label x1 x2 y1 y2 minimum} $channels {
 }
 
 # Pin sides, in core coordinates: pattern, edge, lowest and highest position along it
-set pin_rules {
-    clk_dsp   left   0     20
-    rst_dsp_n left   0     20
-    dm_*      left   0     675
-    res_*     top    784.48 1865.23
-    cfg_*     bottom 784.48 1865.23
-    scan_*    bottom 784.48 1865.23
-    clk_cfg   bottom 784.48 1865.23
-    rst_cfg_n bottom 784.48 1865.23
-}
+# The demodulator pins stay below the pilot store stack less its halo, and the north and south pins over the middle
+# column.
+set store_south [lindex $store_region 1]
+set pin_rules [list \
+    clk_dsp   left   0            20 \
+    rst_dsp_n left   0            20 \
+    dm_*      left   0            [expr {$store_south - 10}] \
+    res_*     top    $store_width $bank_x \
+    cfg_*     bottom $store_width $bank_x \
+    scan_*    bottom $store_width $bank_x \
+    clk_cfg   bottom $store_width $bank_x \
+    rst_cfg_n bottom $store_width $bank_x]
 set die_x1 [um [$die xMin]]
 set die_y1 [um [$die yMin]]
 set die_x2 [um [$die xMax]]
@@ -205,8 +243,21 @@ foreach {pattern edge low high} $pin_rules {
         }
         if {!$placed} { incr wrong }
     }
-    result [expr {$count > 0 && $wrong == 0}] "$count ports $pattern on the $edge edge between $low and $high um ($wrong elsewhere)"
+    result [expr {$count > 0 && $wrong == 0}] [format "%d ports %s on the %s edge between %.2f and %.2f um (%d elsewhere)" \
+        $count $pattern $edge $low $high $wrong]
 }
+# The register port lies west of the test pins on the south edge
+set port_east 0
+set test_west 1e9
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        set px [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+        if {[regexp {^(cfg_|clk_cfg|rst_cfg_n)} [$term getName]]} { set port_east [expr {max($port_east, $px)}] }
+        if {[string match scan_* [$term getName]]} { set test_west [expr {min($test_west, $px)}] }
+    }
+}
+result [expr {$port_east < $test_west}] [format "register port pins end at %.2f um, west of the test pins from %.2f um" $port_east $test_west]
 set scan_ports [llength [lsearch -all [lmap term [$block getBTerms] { $term getName }] {scan_[io]*\[*\]}]]
 result [expr {$scan_ports == 16}] "eight scan inputs and eight scan outputs ($scan_ports ports)"
 
@@ -342,16 +393,19 @@ proc chain_loads {net} {
     }
     return $found
 }
+# Spare flops (spare_*) are held apart from the chains and checked with the other spares below.
+proc is_spare {name} { return [regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} $name] }
 set all_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
+    if {[is_spare [$inst getName]]} continue
     set master [$inst getMaster]
     if {[string match sg13g2_sdf* [$master getName]]} { incr all_flops } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} { incr plain_flops }
 }
 result [expr {$plain_flops == 0}] "every flop is a scan flop ($plain_flops without a scan twin)"
 set enables {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} continue
     set net [[$inst findITerm SCE] getNet]
     set source [expr {$net eq "NULL" ? "" : [driving_port $net]}]
     dict incr enables [expr {$source eq "" ? "other" : $source}]
@@ -405,6 +459,150 @@ set shortest [tcl::mathfunc::min {*}$dsp_lengths]
 set longest [tcl::mathfunc::max {*}$dsp_lengths]
 set spread [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
 result [expr {$spread <= 5.0}] [format "clk_dsp chains %s within 5%% (%.2f%%)" $dsp_lengths $spread]
+
+# Spare cells
+# Clusters of spare_CLUSTER_KIND_INDEX cells from flow/spares.tcl, each with the mix below and its own hold ties. They
+# number 0.8 to 1.5% of the other standard cells, and each cluster has a neighbour within 320 um (a 280 um lattice
+# plus the 40 um that a cluster may move to find room).
+set spare_mix {
+    flop  sg13g2_sdfrbpq_1 2
+    mux2  sg13g2_mux2_1    1
+    a21o  sg13g2_a21o_1    1
+    a21oi sg13g2_a21oi_1   1
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    2
+    inv   sg13g2_inv_2     2
+    buf   sg13g2_buf_2     2
+    tiehi sg13g2_tiehi     1
+    tielo sg13g2_tielo     1
+    hold  sg13g2_tielo     4
+}
+set spare_masters [dict create]
+set wanted [dict create]
+foreach {kind master count} $spare_mix {
+    dict set spare_masters $kind $master
+    dict set wanted $kind $count
+}
+set spare_gates 0
+set other_cells 0
+set clusters [dict create]
+set wrong_master {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
+        incr other_cells
+        continue
+    }
+    dict lappend clusters $cluster [list $kind $inst]
+    if {$kind ne "hold"} { incr spare_gates }
+    if {![dict exists $spare_masters $kind] || [$master getName] ne [dict get $spare_masters $kind]} { lappend wrong_master [$inst getName] }
+}
+set share [expr {$other_cells ? 100.0 * $spare_gates / $other_cells : 0}]
+result [expr {$share >= 0.8 && $share <= 1.5}] [format "%d spare gates in %d clusters, %.2f%% of %d cells (0.8 to 1.5%%)" \
+    $spare_gates [dict size $clusters] $share $other_cells]
+
+set short_clusters {}
+dict for {cluster members} $clusters {
+    set counts [dict create]
+    foreach member $members { dict incr counts [lindex $member 0] }
+    if {[lsort -stride 2 $counts] ne [lsort -stride 2 $wanted]} { lappend short_clusters $cluster }
+}
+result [expr {[dict size $clusters] > 0 && ![llength $short_clusters] && ![llength $wrong_master]}] \
+    "every cluster holds the full mix ([llength $short_clusters] clusters off: [lrange $short_clusters 0 4]; wrong cells: [lrange $wrong_master 0 4])"
+
+# Spacing, from each cluster's centre to the nearest other one
+set centres {}
+dict for {cluster members} $clusters {
+    set xs {}
+    set ys {}
+    foreach member $members {
+        set box [[lindex $member 1] getBBox]
+        lappend xs [um [$box xMin]] [um [$box xMax]]
+        lappend ys [um [$box yMin]] [um [$box yMax]]
+    }
+    lappend centres [list $cluster [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set largest 0
+set loneliest ""
+foreach centre $centres {
+    lassign $centre cluster x y
+    set nearest 1e9
+    foreach other $centres {
+        if {[lindex $other 0] eq $cluster} continue
+        set nearest [expr {min($nearest, hypot([lindex $other 1] - $x, [lindex $other 2] - $y))}]
+    }
+    if {$nearest > $largest} { set largest $nearest; set loneliest $cluster }
+}
+result [expr {[llength $centres] > 1 && $largest <= 320}] \
+    [format "largest gap to a neighbouring cluster %.1f um, at cluster %s (at most 320)" $largest $loneliest]
+
+# Reach, from points every 20 um on the rows, clear of macros and keep-outs, to the nearest cluster centre. A 280 um
+# lattice leaves at most 198 um, and 40 um more where a cluster had to move.
+set obstacles {}
+foreach blockage [$block getBlockages] { lappend obstacles [$blockage getBBox] }
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] } }
+set farthest 0
+set farthest_point {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] - [$rows yMin]) % [ord::microns_to_dbu 20] >= [$box dy]} continue
+    set y [expr {[um [$box yMin]] + $row_height / 2}]
+    for {set x [expr {[um [$box xMin]] + 10}]} {$x < [um [$box xMax]]} {set x [expr {$x + 20}]} {
+        set covered 0
+        foreach obstacle $obstacles {
+            if {$x >= [um [$obstacle xMin]] && $x <= [um [$obstacle xMax]] && $y >= [um [$obstacle yMin]] && $y <= [um [$obstacle yMax]]} { set covered 1; break }
+        }
+        if {$covered} continue
+        set nearest 1e9
+        foreach centre $centres { set nearest [expr {min($nearest, hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y))}] }
+        if {$nearest > $farthest} { set farthest $nearest; set farthest_point [list [expr {$x - $core_x}] [expr {$y - $core_y}]] }
+    }
+}
+result [expr {[llength $centres] && $farthest <= 240}] [format "every row point within %.1f um of a cluster, farthest at %s (at most 240)" \
+    $farthest [lmap value $farthest_point { format %.0f $value }]]
+
+# Connections
+# Every spare input sits on a hold net: driven by a tie cell of its own cluster, with only that cluster's spares as
+# loads. No spare output drives anything, no spare lies on a chain, and no spare clock pin is reached from a clock port.
+set untied {}
+set driving {}
+set chained {}
+set clocked {}
+set touch_wrong {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        lassign $member kind inst
+        set name [$inst getName]
+        if {$kind eq "flop" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} { lappend touch_wrong $name }
+        if {[dict exists $stitched $name]} { lappend chained $name }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$kind eq "hold"} continue
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { lappend driving [$iterm getName] }
+                continue
+            }
+            set tied [expr {$net ne "NULL" && ![llength [$net getBTerms]]}]
+            if {$tied} {
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {![regexp "^spare_${cluster}_" $other_name]} { set tied 0 }
+                    if {[$other isOutputSignal] && ![string match "spare_${cluster}_hold_*" $other_name]} { set tied 0 }
+                }
+            }
+            if {!$tied} { lappend untied [$iterm getName] }
+            if {[[$iterm getMTerm] getName] eq "CLK" && $net ne "NULL" && [driving_port $net] ne ""} { lappend clocked [$iterm getName] }
+        }
+    }
+}
+result [expr {![llength $untied]}] "every spare input held by its cluster's tie cells ([llength $untied] not: [lrange $untied 0 4])"
+result [expr {![llength $driving]}] "no spare output connected ([llength $driving] connected: [lrange $driving 0 4])"
+result [expr {![llength $chained]}] "no spare on a scan chain ([llength $chained] found: [lrange $chained 0 4])"
+result [expr {![llength $clocked]}] "no spare clock pin on a clock tree ([llength $clocked] found: [lrange $clocked 0 4])"
+result [expr {![llength $touch_wrong]}] "dont_touch on every spare but the flops ([llength $touch_wrong] wrong: [lrange $touch_wrong 0 4])"
 
 # Don't use
 set config [open $::env(TLDE_ROOT)/flow/config.mk]
