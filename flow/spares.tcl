@@ -38,7 +38,7 @@ set cells {}
 foreach {kind master_name count} $mix {
     set master [[ord::get_db] findMaster $master_name]
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr spare_inputs $count }
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} { incr spare_inputs $count }
     }
     for {set i 0} {$i < $count} {incr i} { lappend cells [list $kind $i $master] }
 }

@@ -88,7 +88,7 @@ target utilization [expr {$utilization >= $low && $utilization <= $high}] \
     [expr {$routed ? "on this routed database" : "before the tree and repairs"}]]
 
 # Macros, in core coordinates: name pattern, x, y, orientation, width, height, pin edge, side facing the middle column
-# Both stacks are flush with the north edge, the pilot store with the west one and the profile banks with the east
+# Positions follow the core of flow/floorplan.tcl. Both stacks are flush with the north edge, the pilot store with the west one and the profile banks with the east
 # one. From the north, a channel of 120 um (store) or 130 um (banks) lies below each R0 macro and a 10 um gap below
 # each upper MX macro.
 set store_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -97,22 +97,22 @@ set store_width 784.48
 set store_height 191.34
 set bank_width 685.49
 set bank_height 219.77
-set bank_x [expr {$core_width - $bank_width}]
+set bank_x [expr {$width - $bank_width}]
 set expected {}
-set y $core_height
+set y $height
 foreach {key orient space} {3 R0 120 2 MX 10 1 R0 120 0 MX 0} {
     set y [expr {$y - $store_height}]
     lappend expected store $key 0 $y $orient $store_width $store_height [expr {$orient eq "R0" ? "bottom" : "top"}] east
     set y [expr {$y - $space}]
 }
-set store_region [list 0 $y $store_width $core_height]
-set y $core_height
+set store_region [list 0 $y $store_width $height]
+set y $height
 foreach {key orient space} {g1_p1 R0 130 g1_p0 MX 10 g2_p1 R0 130 g2_p0 MX 0} {
     set y [expr {$y - $bank_height}]
     lappend expected bank $key $bank_x $y $orient $bank_width $bank_height [expr {$orient eq "R0" ? "bottom" : "top"}] west
     set y [expr {$y - $space}]
 }
-set bank_region [list $bank_x $y $core_width $core_height]
+set bank_region [list $bank_x $y $width $height]
 set stores {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -560,8 +560,12 @@ foreach row [$block getRows] {
         if {$nearest > $farthest} { set farthest $nearest; set farthest_point [list [expr {$x - $core_x}] [expr {$y - $core_y}]] }
     }
 }
-result [expr {[llength $centres] && $farthest <= 240}] [format "every row point within %.1f um of a cluster, farthest at %s (at most 240)" \
-    $farthest [lmap value $farthest_point { format %.0f $value }]]
+if {[llength $centres]} {
+    result [expr {$farthest <= 240}] [format "every row point within %.1f um of a cluster, farthest at %s (at most 240)" \
+        $farthest [lmap value $farthest_point { format %.0f $value }]]
+} else {
+    result 0 "every row point within 240 um of a cluster (no cluster found)"
+}
 
 # Connections
 # Every spare input sits on a hold net: driven by a tie cell of its own cluster, with only that cluster's spares as
@@ -578,7 +582,7 @@ dict for {cluster members} $clusters {
         if {$kind eq "flop" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} { lappend touch_wrong $name }
         if {[dict exists $stitched $name]} { lappend chained $name }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL"} continue
+            if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
             if {[$iterm isOutputSignal]} {
                 if {$kind eq "hold"} continue
