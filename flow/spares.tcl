@@ -30,8 +30,7 @@ set mix {
 
 # Every spare input is held low by the cluster's own tie cells (kind hold), at most 8 inputs each for the Liberty
 # fanout limit. A spare flop then has its clock low and its reset asserted, so it joins neither the clock tree nor a
-# chain, and its Q stays 0 from power-up, which keeps gate simulation from random states and equivalence free of an
-# unknown register.
+# chain, and its Q stays 0 from power-up, even in a gate simulation from a random start.
 set hold_fanout 8
 set spare_inputs 0
 set cells {}
@@ -64,9 +63,8 @@ foreach row $rows_of_cluster {
 }
 
 # Stacks and channels
-# Lattice points over a macro stack are dropped. Each channel between two pin edges gets a line of clusters along its
-# middle instead, 50 um or more from either pin edge, where they leave the DOUT capture and write registers' rows by
-# the pins alone.
+# Each channel between two pin edges gets a line of clusters along its middle, 50 um or more from either pin edge,
+# where they leave the rows of the DOUT capture and write registers by the pins alone.
 set stacks [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict lappend stacks [[$inst getMaster] getName] [$inst getBBox] }
@@ -100,6 +98,7 @@ proc inside {x y box} {
     lassign $box x1 y1 x2 y2
     return [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
 }
+
 # A point over a stack moves out to the stack's nearest edge inside the core when that edge is less than half a pitch
 # away, so that the strip of logic beside the stack keeps its spares. Points deeper in are dropped.
 proc off_stack {x y box core pitch clearance} {
@@ -181,7 +180,7 @@ set offsets [lsort -real -index 0 $offsets]
 
 # Clusters
 set spare_file [open $::env(FLOW_BUILD)/spare_cells.txt w]
-puts $spare_file "# cluster, centre x and y (um), then its cells"
+puts $spare_file "# cluster, centre x and y in die coordinates (um), then its cells"
 set cluster 0
 set spares {}
 set hold_nets {}

@@ -248,3 +248,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 53.0%
      - 0
      - r20_signoff_pass.rst
+
+   * - r22, spare cells and the 1.1 outline, release 1.0's netlist
+     - f0d70b3
+     - detailed placement
+     - +0.328
+     - 0
+     - -0.273
+     - not routed
+     - not routed
+     - 1.03
+     - 55.7%
+     - 0
+     - r22_spare_cells_outline.rst
