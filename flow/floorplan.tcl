@@ -8,9 +8,6 @@ foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_sdc constraints/tlde_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Synthesis buffers
-remove_buffers
-
 # Die and core
 # Release 1.1's cells and macros take about 2.13 mm2 once routed, the macros 1.203 mm2 of it. At 53% the core needs
 # 2.13 / 0.53 = 4.02 mm2, which at 3:2 is 2,455.6 x 1,637.1 um, rounded here to 5,116 sites and 433 rows. The macros,

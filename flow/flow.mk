@@ -24,7 +24,7 @@ FUNC_SDC = $(TLDE_ROOT)/constraints/tlde_func.sdc
 SYNTH_INPUTS = $(VERILOG_FILES) $(FUNC_SDC) $(TLDE_ROOT)/flow/config.mk
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.odb $(FUNC_SDC) \
                    $(addprefix $(TLDE_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(TLDE_ROOT)/flow/place.tcl $(TLDE_ROOT)/flow/scan.tcl $(TLDE_ROOT)/flow/rc.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FUNC_SDC) $(addprefix $(TLDE_ROOT)/flow/,place.tcl scan.tcl spares.tcl rc.tcl)
 
 .PHONY: kit kit-check kit-check-faults synth floorplan place report check-floorplan early clean-flow FORCE
 
