@@ -32,16 +32,14 @@ module reg_bank #(
     output wire                       drop_clear,
     output wire                       overrun_clear,
 
-    input  wire [PEAK_DEPTH-1:0]      list_valid_g1,
-    input  wire [PEAK_DEPTH*10-1:0]   list_delay_g1,
-    input  wire [PEAK_DEPTH*32-1:0]   list_level_g1,
-    input  wire [PEAK_DEPTH-1:0]      list_confirmed_g1,
-    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g1,
-    input  wire [PEAK_DEPTH-1:0]      list_valid_g2,
-    input  wire [PEAK_DEPTH*10-1:0]   list_delay_g2,
-    input  wire [PEAK_DEPTH*32-1:0]   list_level_g2,
-    input  wire [PEAK_DEPTH-1:0]      list_confirmed_g2,
-    input  wire [PEAK_DEPTH*4-1:0]    list_slot_g2
+    output wire                       list_read,
+    output wire                       list_group,
+    output wire [3:0]                 list_index,
+    input  wire                       list_valid,
+    input  wire                       list_confirmed,
+    input  wire [3:0]                 list_slot,
+    input  wire [9:0]                 list_delay,
+    input  wire [31:0]                list_level
 );
 
     localparam [7:0] VERSION = 8'd1;
@@ -110,23 +108,16 @@ module reg_bank #(
         end
     endgenerate
 
-    // List read-back
-    wire [31:0] level_word_g1 [0:PEAK_DEPTH-1];
-    wire [31:0] entry_word_g1 [0:PEAK_DEPTH-1];
-    wire [31:0] level_word_g2 [0:PEAK_DEPTH-1];
-    wire [31:0] entry_word_g2 [0:PEAK_DEPTH-1];
+    // List read-back through the result stream's entry selection
+    wire        list_hit = access_address[15:9] == 7'b0000_001 && access_address[7:3] < PEAK_DEPTH;
+    wire [31:0] list_word = access_address[2] ? {list_valid, list_confirmed, list_slot, 16'd0, list_delay}
+                                              : list_level;
+
+    assign list_read = access && !access_write && list_hit;
+    assign list_group = access_address[8];
+    assign list_index = access_address[6:3];
 
     genvar index;
-    generate
-        for (index = 0; index < PEAK_DEPTH; index = index + 1) begin : list_word
-            assign level_word_g1[index] = list_level_g1[index*32 +: 32];
-            assign entry_word_g1[index] = {list_valid_g1[index], list_confirmed_g1[index],
-                                           list_slot_g1[index*4 +: 4], 16'd0, list_delay_g1[index*10 +: 10]};
-            assign level_word_g2[index] = list_level_g2[index*32 +: 32];
-            assign entry_word_g2[index] = {list_valid_g2[index], list_confirmed_g2[index],
-                                           list_slot_g2[index*4 +: 4], 16'd0, list_delay_g2[index*10 +: 10]};
-        end
-    endgenerate
 
     // Read selection, an AND-OR over every mapped word
     wire [31:0] common_word [0:7];
@@ -162,19 +153,8 @@ module reg_bank #(
                 read_value = read_value | table_word[word];
             end
         end
-        for (word = 0; word < PEAK_DEPTH; word = word + 1) begin
-            if (access_address[15:2] == 14'h080 + {word[12:0], 1'b0}) begin
-                read_value = read_value | level_word_g1[word];
-            end
-            if (access_address[15:2] == 14'h081 + {word[12:0], 1'b0}) begin
-                read_value = read_value | entry_word_g1[word];
-            end
-            if (access_address[15:2] == 14'h0C0 + {word[12:0], 1'b0}) begin
-                read_value = read_value | level_word_g2[word];
-            end
-            if (access_address[15:2] == 14'h0C1 + {word[12:0], 1'b0}) begin
-                read_value = read_value | entry_word_g2[word];
-            end
+        if (list_hit) begin
+            read_value = read_value | list_word;
         end
     end
 

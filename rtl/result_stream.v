@@ -2,7 +2,8 @@
 // start_g1 releases the header and group 1's list, start_g2 group 2's list, whose last word carries
 // res_last. A word source walks the lists into an output register with a one-word skid buffer behind it.
 // res_ready comes straight from the pin into the load enables of those two registers, while the source
-// only sees whether the skid buffer is free, which is a register.
+// only sees whether the skid buffer is free, which is a register. The entry selection also serves the
+// register bank's list reads, and a read takes it for its one cycle while the source waits.
 module result_stream #(
     parameter PEAK_DEPTH = 12
 ) (
@@ -28,6 +29,15 @@ module result_stream #(
     input  wire [PEAK_DEPTH-1:0]    list_confirmed_g2,
     input  wire [PEAK_DEPTH*4-1:0]  list_slot_g2,
 
+    input  wire                     read_request,
+    input  wire                     read_group,
+    input  wire [3:0]               read_index,
+    output reg                      read_valid,
+    output reg                      read_confirmed,
+    output reg  [3:0]               read_slot,
+    output reg  [9:0]               read_delay,
+    output reg  [31:0]              read_level,
+
     output reg                      res_valid,
     output reg  [63:0]              res_data,
     output reg                      res_last,
@@ -46,7 +56,8 @@ module result_stream #(
     reg       skid_valid;
 
     wire source_valid = source_open && (!sending_group2 || group2_released);
-    wire source_fire = source_valid && !skid_valid;
+    // A register read of a list owns the entry selection in its cycle, so the source waits
+    wire source_fire = source_valid && !skid_valid && !read_request;
     wire source_last = sending_group2 && entry == PEAK_DEPTH - 1;
 
     always @(posedge clk or negedge rst_n) begin
@@ -87,15 +98,41 @@ module result_stream #(
 
     wire [63:0] header_word = {4'hA, run_number, run_symbol, run_fft, run_pattern, DEPTH_FIELD, 22'd0};
 
-    wire [63:0] entry_word_g1 = {4'h1, list_valid_g1[entry], list_confirmed_g1[entry], list_slot_g1[entry*4 +: 4],
-                                 12'd0, list_delay_g1[entry*10 +: 10],
-                                 list_level_g1[entry*32 +: 32]};
+    // Entry selection, shared with the register bank's list reads
+    wire       select_group = read_request ? read_group : sending_group2;
+    wire [3:0] select_index = read_request ? read_index : entry;
 
-    wire [63:0] entry_word_g2 = {4'h2, list_valid_g2[entry], list_confirmed_g2[entry], list_slot_g2[entry*4 +: 4],
-                                 12'd0, list_delay_g2[entry*10 +: 10],
-                                 list_level_g2[entry*32 +: 32]};
+    integer n;
 
-    wire [63:0] source_word = sending_header ? header_word : sending_group2 ? entry_word_g2 : entry_word_g1;
+    // An AND-OR over both lists maps to fewer cells than an indexed select
+    always @(*) begin
+        read_valid = 1'b0;
+        read_confirmed = 1'b0;
+        read_slot = 4'd0;
+        read_delay = 10'd0;
+        read_level = 32'd0;
+        for (n = 0; n < PEAK_DEPTH; n = n + 1) begin
+            if (!select_group && select_index == n[3:0]) begin
+                read_valid = read_valid | list_valid_g1[n];
+                read_confirmed = read_confirmed | list_confirmed_g1[n];
+                read_slot = read_slot | list_slot_g1[n*4 +: 4];
+                read_delay = read_delay | list_delay_g1[n*10 +: 10];
+                read_level = read_level | list_level_g1[n*32 +: 32];
+            end
+            if (select_group && select_index == n[3:0]) begin
+                read_valid = read_valid | list_valid_g2[n];
+                read_confirmed = read_confirmed | list_confirmed_g2[n];
+                read_slot = read_slot | list_slot_g2[n*4 +: 4];
+                read_delay = read_delay | list_delay_g2[n*10 +: 10];
+                read_level = read_level | list_level_g2[n*32 +: 32];
+            end
+        end
+    end
+
+    wire [3:0]  group_field = sending_group2 ? 4'h2 : 4'h1;
+    wire [63:0] entry_word = {group_field, read_valid, read_confirmed, read_slot, 12'd0, read_delay, read_level};
+
+    wire [63:0] source_word = sending_header ? header_word : entry_word;
 
     // Output register and skid buffer
     wire output_load = res_ready || !res_valid;

@@ -146,6 +146,14 @@ module tlde #(
     wire [PEAK_DEPTH*32-1:0] list_level_g2;
     wire [PEAK_DEPTH-1:0]    list_confirmed_g2;
     wire [PEAK_DEPTH*4-1:0]  list_slot_g2;
+    wire                     list_read;
+    wire                     list_read_group;
+    wire [3:0]               list_read_index;
+    wire                     list_read_valid;
+    wire                     list_read_confirmed;
+    wire [3:0]               list_read_slot;
+    wire [9:0]               list_read_delay;
+    wire [31:0]              list_read_level;
 
     reg_bank #(
         .PEAK_DEPTH (PEAK_DEPTH)
@@ -174,16 +182,14 @@ module tlde #(
         .overrun_count     (overrun_count),
         .drop_clear        (drop_clear),
         .overrun_clear     (overrun_clear),
-        .list_valid_g1     (list_valid_g1),
-        .list_delay_g1     (list_delay_g1),
-        .list_level_g1     (list_level_g1),
-        .list_confirmed_g1 (list_confirmed_g1),
-        .list_slot_g1      (list_slot_g1),
-        .list_valid_g2     (list_valid_g2),
-        .list_delay_g2     (list_delay_g2),
-        .list_level_g2     (list_level_g2),
-        .list_confirmed_g2 (list_confirmed_g2),
-        .list_slot_g2      (list_slot_g2)
+        .list_read         (list_read),
+        .list_group        (list_read_group),
+        .list_index        (list_read_index),
+        .list_valid        (list_read_valid),
+        .list_confirmed    (list_read_confirmed),
+        .list_slot         (list_read_slot),
+        .list_delay        (list_read_delay),
+        .list_level        (list_read_level)
     );
 
     // Run sequence
@@ -475,6 +481,14 @@ module tlde #(
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
+        .read_request      (list_read),
+        .read_group        (list_read_group),
+        .read_index        (list_read_index),
+        .read_valid        (list_read_valid),
+        .read_confirmed    (list_read_confirmed),
+        .read_slot         (list_read_slot),
+        .read_delay        (list_read_delay),
+        .read_level        (list_read_level),
         .res_valid         (res_valid),
         .res_ready         (res_ready),
         .res_data          (res_data),

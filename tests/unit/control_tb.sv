@@ -100,6 +100,14 @@ module control_tb;
     logic [PEAK_DEPTH*32-1:0] list_level_g2;
     logic [PEAK_DEPTH-1:0]    list_confirmed_g2;
     logic [PEAK_DEPTH*4-1:0]  list_slot_g2;
+    wire                      list_read;
+    wire                      list_group;
+    wire [3:0]                list_index;
+    logic                     list_valid;
+    logic                     list_confirmed;
+    logic [3:0]               list_slot;
+    logic [9:0]               list_delay;
+    logic [31:0]              list_level;
     logic                     frame_valid = 1'b1;
     logic [1:0]               frame_fft = 2'd2;
     logic [2:0]               frame_pattern = 3'd5;
@@ -169,17 +177,33 @@ module control_tb;
         .overrun_count     (overrun_count),
         .drop_clear        (drop_clear),
         .overrun_clear     (overrun_clear),
-        .list_valid_g1     (list_valid_g1),
-        .list_delay_g1     (list_delay_g1),
-        .list_level_g1     (list_level_g1),
-        .list_confirmed_g1 (list_confirmed_g1),
-        .list_slot_g1      (list_slot_g1),
-        .list_valid_g2     (list_valid_g2),
-        .list_delay_g2     (list_delay_g2),
-        .list_level_g2     (list_level_g2),
-        .list_confirmed_g2 (list_confirmed_g2),
-        .list_slot_g2      (list_slot_g2)
+        .list_read         (list_read),
+        .list_group        (list_group),
+        .list_index        (list_index),
+        .list_valid        (list_valid),
+        .list_confirmed    (list_confirmed),
+        .list_slot         (list_slot),
+        .list_delay        (list_delay),
+        .list_level        (list_level)
     );
+
+    // Stand-in for the stream's entry selection: the pattern lists during a list read, and a word that
+    // no list holds in any other cycle, so that a read taking the fields outside its cycle shows
+    always @(*) begin
+        if (list_read && list_index < PEAK_DEPTH) begin
+            list_valid = list_group ? list_valid_g2[list_index] : list_valid_g1[list_index];
+            list_confirmed = list_group ? list_confirmed_g2[list_index] : list_confirmed_g1[list_index];
+            list_slot = list_group ? list_slot_g2[list_index*4 +: 4] : list_slot_g1[list_index*4 +: 4];
+            list_delay = list_group ? list_delay_g2[list_index*10 +: 10] : list_delay_g1[list_index*10 +: 10];
+            list_level = list_group ? list_level_g2[list_index*32 +: 32] : list_level_g1[list_index*32 +: 32];
+        end else begin
+            list_valid = 1'b1;
+            list_confirmed = 1'b1;
+            list_slot = 4'hF;
+            list_delay = 10'h2AA;
+            list_level = 32'hDEAD_BEEF;
+        end
+    end
 
     logic        trigger = 1'b0;
     logic [1:0]  trigger_fft = 2'd0;
@@ -351,6 +375,22 @@ module control_tb;
         end
     end
 
+    // The list selection is requested exactly in the service cycle of a list read
+    int list_reads_served = 0;
+
+    always @(posedge clk_dsp) begin
+        logic expected;
+        expected = access && !held_write && held_address[15:9] == 7'b0000_001 && int'(held_address[7:3]) < PEAK_DEPTH;
+        if (expected) list_reads_served++;
+        if (expected || list_read) begin
+            check_runs[CHECK_READ_VALUE]++;
+            if (list_read !== expected) fail(CHECK_READ_VALUE, $sformatf("list_read %b outside a list read", list_read));
+            else if (list_group !== held_address[8] || list_index !== held_address[6:3]) begin
+                fail(CHECK_READ_VALUE, "list selection with another group or index");
+            end
+        end
+    end
+
     // Pin rules of the four-phase port, seen at the falling clk_cfg edge
     logic previous_ack = 1'b0;
     logic previous_req = 1'b0;
@@ -504,6 +544,8 @@ module control_tb;
             if (s < 16) expect_equal(CHECK_READ_VALUE, table_g1[s*17 +: 17], {written[31], written[15:0]}, "table_g1 output");
             else expect_equal(CHECK_READ_VALUE, table_g2[(s-16)*17 +: 17], {written[31], written[15:0]}, "table_g2 output");
         end
+        cfg_write(16'h0200, 32'hFFFF_FFFF);
+        cfg_write(16'h0304 + 16'(8 * (PEAK_DEPTH - 1)), 32'hFFFF_FFFF);
         for (int i = 0; i < 16; i++) begin
             for (int group = 1; group <= 2; group++) begin
                 logic [15:0] base;
@@ -605,6 +647,33 @@ module control_tb;
                 expect_equal(CHECK_CFG_RESET, value, 32'h0001_0000 + offset_cfg, "abandoned write");
             end
         end
+    endtask
+
+    // List reads cut by either reset: served once and with the list's value, or abandoned with the port
+    task automatic test_list_reset(int offset, logic cfg_domain);
+        logic [31:0] rdata;
+        logic completed;
+        fork
+            cfg_access(1'b0, 16'h0304 + 16'(8 * (offset % PEAK_DEPTH)), 32'd0,
+                       cfg_domain ? CHECK_CFG_RESET : CHECK_DSP_RESET, rdata, completed);
+            begin
+                if (cfg_domain) begin
+                    cfg_idle(offset);
+                    rst_cfg_n = 1'b0;
+                    cfg_idle(4);
+                    rst_cfg_n = 1'b1;
+                end else begin
+                    dsp_idle(offset);
+                    rst_dsp_n = 1'b0;
+                    dsp_idle(3 + offset % 3);
+                    rst_dsp_n = 1'b1;
+                end
+            end
+        join
+        check_runs[cfg_domain ? CHECK_CFG_RESET : CHECK_DSP_RESET]++;
+        if (!cfg_domain && !completed) fail(CHECK_DSP_RESET, "list read lost in a clk_dsp reset");
+        wait (rst_cfg_n && dsp_core_stage);
+        cfg_idle(16);
     endtask
 
     // An access in the first cycle after a reset ends
@@ -918,6 +987,11 @@ module control_tb;
             test_cfg_reset(1'b1, offset);
         end
 
+        for (int offset = 0; offset < 14; offset++) begin
+            test_list_reset(offset, 1'b0);
+            test_list_reset(offset % 8, 1'b1);
+        end
+
         test_first_cycle_cfg(1'b0);
         test_first_cycle_cfg(1'b1);
         for (int delay = 0; delay < 6; delay++) begin
@@ -936,6 +1010,8 @@ module control_tb;
         test_engine();
 
         cfg_read(16'h0000, value);
+        $display("list reads served: %0d", list_reads_served);
+        if (list_reads_served < 2 * PEAK_DEPTH) fail(CHECK_READ_VALUE, "too few list reads served");
         $display("clk_dsp reset cases: %0d served before, %0d after", dsp_reset_cases[0], dsp_reset_cases[1]);
         $display("clk_cfg reset cases: %0d abandoned, %0d abandoned after capture, %0d completed",
                  cfg_reset_cases[0], cfg_reset_cases[1], cfg_reset_cases[2]);

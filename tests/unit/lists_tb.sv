@@ -61,6 +61,15 @@ module lists_tb;
     wire [3:0] confirm_index;
     wire [3:0] confirm_slot;
 
+    reg         read_request = 1'b0;
+    reg         read_group = 1'b0;
+    reg  [3:0]  read_index = 4'd0;
+    wire        read_valid;
+    wire        read_confirmed;
+    wire [3:0]  read_slot;
+    wire [9:0]  read_delay;
+    wire [31:0] read_level;
+
     wire        res_valid;
     wire [63:0] res_data;
     wire        res_last;
@@ -146,6 +155,14 @@ module lists_tb;
         .list_level_g2     (list_level_g2),
         .list_confirmed_g2 (list_confirmed_g2),
         .list_slot_g2      (list_slot_g2),
+        .read_request      (read_request),
+        .read_group        (read_group),
+        .read_index        (read_index),
+        .read_valid        (read_valid),
+        .read_confirmed    (read_confirmed),
+        .read_slot         (read_slot),
+        .read_delay        (read_delay),
+        .read_level        (read_level),
         .res_valid         (res_valid),
         .res_data          (res_data),
         .res_last          (res_last),
@@ -349,6 +366,35 @@ module lists_tb;
         endcase
     end
 
+    // Register reads of the lists through the stream's entry selection, one in read_rate cycles at random
+    int read_rate = 0;
+    int reads_checked = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && read_request) begin
+            reg [47:0] got;
+            reg [47:0] expected;
+            int i;
+            i = int'(read_index);
+            got = {read_valid, read_confirmed, read_slot, read_delay, read_level};
+            expected = read_group ? {list_valid_g2[i], list_confirmed_g2[i], list_slot_g2[i*4 +: 4],
+                                     list_delay_g2[i*10 +: 10], list_level_g2[i*32 +: 32]}
+                                  : {list_valid_g1[i], list_confirmed_g1[i], list_slot_g1[i*4 +: 4],
+                                     list_delay_g1[i*10 +: 10], list_level_g1[i*32 +: 32]};
+            if (got !== expected) begin
+                $display("ERROR: read of group %0d entry %0d is %h, expected %h", read_group + 1, i, got, expected);
+                errors = errors + 1;
+            end
+            reads_checked++;
+        end
+        #1;
+        if (read_rate != 0) begin
+            read_request = $urandom_range(read_rate - 1) == 0;
+            read_group = 1'($urandom_range(1));
+            read_index = 4'($urandom_range(PEAK_DEPTH - 1));
+        end
+    end
+
     // One case: both searches, then the TxID check of each group, streamed as the engine orders them
     task automatic run_case;
         int peak_lists;
@@ -411,6 +457,41 @@ module lists_tb;
         end
     endtask
 
+    // The stream with res_ready high and list reads in the start cycle and in three cycles in which the
+    // source has a word: each of the three holds the source for one cycle, the one in the start cycle costs
+    // nothing
+    task automatic measure_stream_reads;
+        int cycles;
+        ready_mode = 0;
+        read_rate = 0;
+        expect_word(vector(2), 1'b0);
+        for (int i = 0; i < 2 * PEAK_DEPTH; i++) begin
+            expect_word(vector(3 + 1024 + 16 + 2 * PEAK_DEPTH + i), i == 2 * PEAK_DEPTH - 1);
+        end
+        start_g1 = 1'b1;
+        read_request = 1'b1;
+        read_group = 1'b1;
+        read_index = 4'(PEAK_DEPTH - 1);
+        cycles = 0;
+        do begin
+            next_cycle;
+            start_g1 = 1'b0;
+            start_g2 = cycles == 0;
+            read_request = cycles == 0 || cycles == 3 || cycles == 2 * PEAK_DEPTH - 2;
+            read_group = cycles[0];
+            read_index = 4'(cycles % PEAK_DEPTH);
+            cycles++;
+        end while (!finished && cycles < 1000);
+        start_g2 = 1'b0;
+        read_request = 1'b0;
+        $display("FIGURE stream_read_cycles %0d", cycles);
+        if (cycles != 2 * PEAK_DEPTH + 5) begin
+            $display("ERROR: stream with three list reads took %0d cycles from start_g1 to the last word", cycles);
+            errors = errors + 1;
+        end
+        repeat (3) next_cycle;
+    endtask
+
     // Whole stream with res_ready high: 1 + 2 * PEAK_DEPTH words, the last in cycle 2 * PEAK_DEPTH + 2
     task automatic measure_stream;
         int cycles;
@@ -461,15 +542,23 @@ module lists_tb;
 
         for (int c = 0; c < cases; c++) begin
             base = 1 + c * RECORD;
+            read_rate = c % 4 == 0 ? 0 : c % 4 == 1 ? 2 : c % 4 == 2 ? 3 : 7;
+            if (read_rate == 0) begin
+                read_request = 1'b0;
+            end
             run_case;
         end
+        read_rate = 0;
+        read_request = 1'b0;
         measure_stream;
+        measure_stream_reads;
 
         $display("FIGURE peak_latency %0d", peak_latency_seen);
         $display("FIGURE txid_cycles %0d", txid_cycles_seen);
-        $display("checked %0d cases, %0d words, %0d runs streamed, %0d confirmed entries", cases, words_seen,
-                 finished_seen, confirms_checked);
-        if (errors == 0 && words_seen == (cases + 1) * (1 + 2 * PEAK_DEPTH) && confirms_checked > 0) begin
+        $display("checked %0d cases, %0d words, %0d runs streamed, %0d confirmed entries, %0d list reads", cases,
+                 words_seen, finished_seen, confirms_checked, reads_checked);
+        if (errors == 0 && words_seen == (cases + 2) * (1 + 2 * PEAK_DEPTH) && confirms_checked > 0
+            && reads_checked > 1000) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL (%0d errors)", errors);
