@@ -7,7 +7,7 @@ demodulator's FFT, keeps the scattered pilots of the data symbols, and after eve
 turns them into a 1,024-tap delay profile for each of the two transmitter groups. It then lists the
 strongest taps of each group, checks each listed tap against a transmitter's identification sequence,
 and sends both lists to the measurement processor. It is one flat block on IHP SG13G2 that runs at
-120 MHz, with eight SRAM macros and about 46,000 standard cells after synthesis in release 1.1.
+120 MHz, with eight SRAM macros and about 44,500 standard cells after synthesis in release 1.1.
 The first plan of 33,000 cells was an estimate, and the size is the measured one (Cell count).
 
 What the block shows at its pins and registers, with every protocol rule that a testbench checks,
@@ -87,40 +87,41 @@ when group 2's last word has been accepted.
        form used by lane E and lane O in turn (two side by side in release 1.0)
      - 6,000
      - 19,846
-     - 10,497
+     - 10,374
    * - transform (``profile_banks``)
      - 4 two-port 512x32 profile banks, 1,024-point inverse radix-2 transform in place and the
        separation pass on one butterfly, twiddles from a quarter-wave table in logic
      - 7,000
      - 11,236
-     - 11,203
+     - 11,214
    * - mode constants (``mode_constants``, two copies)
      - J, step, R, K and B of each mode and pattern
      -
      - 279
-     - 267
+     - 272
    * - peak search (``peak_search``, ``peak_list``)
      - two tap power units, threshold, in-band test, two sorted lists of ``PEAK_DEPTH`` entries
      - 1,200 + 920 per step of ``PEAK_DEPTH``
      - 9,399
-     - 9,283
+     - 9,359
    * - TxID check (``txid_check``)
      - ring of 8 complex slot accumulators used in two passes a step (16 accumulators in release
        1.0), 16 table slots per group
      - 3,800
      - 11,140
-     - 8,208
+     - 8,085
    * - register bank and port (``reg_bank``, ``cfg_port``, ``cfg_target``)
      - clk_cfg four-phase port, handshake crossing, clk_dsp registers and transmitter tables, list
-       read-back
+       reads through the result stream's entry selection (its own selection in release 1.0)
      - 2,500
      - 4,054
-     - 4,054
+     - 2,689
    * - result stream (``result_stream``)
-     - 64-bit valid/ready formatter with an output skid entry
+     - 64-bit valid/ready formatter with an output skid entry, and the one entry selection over
+       both lists, shared with the register bank's list reads
      - 400
      - 2,393
-     - 2,393
+     - 2,268
    * - run engine (``run_engine``)
      - run sequence, drop and overrun counts, status
      - 500
@@ -135,12 +136,14 @@ when group 2's last word has been accepted.
      -
      - 34,540
      - 61,312
-     - 48,874
+     - 47,230
 
 The last two columns are the flow's synthesis by unit at ``PEAK_DEPTH`` = 8, as Yosys counts it in
 ``build/flow/synth_stat.txt``, with ABC's buffers and with each macro counted as one cell. Release 1.0
-is commit eba9c33 and release 1.1 is commit e05a066, which holds the interpolator and TxID changes.
-A unit's clock gates and macro wrappers are counted with it.
+is commit eba9c33, and release 1.1 is commit 31f206b, which holds the interpolator, TxID and list
+selection changes. A unit's clock gates and macro wrappers are counted with it. Units that a change
+does not touch move by up to about 1% from one synthesis to the next (the interpolator read 10,497
+cells at commit e05a066 and 10,374 at 31f206b with the same RTL).
 
 Cell count
 ----------
@@ -168,15 +171,20 @@ reviewed before its RTL was written (design review record) and measured in the f
      - unit alone, typical corner
    * - one filter for both lanes in two passes (Frequency interpolation)
      - 19,846
-     - 10,497
+     - 10,374
      - 15,439 to 8,262
    * - ring of 8 slot accumulators, two passes a step (TxID check)
      - 11,140
-     - 8,208
+     - 8,085
      - 8,936 to 6,703
+   * - one list selection for the stream and the register bank (Peak search)
+     - 4,054 and 2,393
+     - 2,689 and 2,268
+     - 2,162 to 1,579 and 1,782 to 1,520
 
 The right-hand column comes from ``scripts/unit_cells.sh``, which synthesizes one module alone at
-depth 12. The TxID check also lost 341 flops (1,358 to 1,017).
+depth 12. The TxID check also lost 341 flops (1,358 to 1,017). A carry-save form of the peak
+search's power units was measured as well and came out larger, so it was not taken (Peak search).
 
 The synthesized count changed its meaning in release 1.1, and the drop must be read with that in
 mind. ABC's area script buffers every long net for its own delay model. In release 1.0 those
@@ -191,27 +199,29 @@ Yosys's count by unit with the buffers. Sign-off's count leaves out the eight ma
 
    * - synthesized size
      - release 1.0 (eba9c33)
-     - release 1.1 (e05a066)
+     - release 1.1 (31f206b)
    * - Yosys, buffers and macros included
      - 61,312
-     - 48,874
+     - 47,230
    * - ABC's buffers removed
      - 3,498
-     - 2,821
+     - 2,681
    * - standard cells without those buffers
      - 57,806
-     - 46,045
+     - 44,541
    * - standard cells as sign-off counted them
      - 61,304 (run r20, buffers included)
      - not recorded yet
 
 So release 1.0's 61,304 cells included 3,498 buffers that never reached its layout, and on the
-same footing release 1.0 had 57,806 cells. Release 1.1 takes 11,761 cells out of the logic, and the
-other 3,498 of the drop from 61,304 are buffers that were never placed. The release 1.1 figures
-are from ``make synth`` at commit e05a066 (``build/flow/1_synth_netlist.log``)::
+same footing release 1.0 had 57,806 cells. Release 1.1 takes 13,265 cells out of the logic (23%),
+and the other 3,498 of the drop from 61,304 are buffers that were never placed. The release 1.0
+column is the synthesis of commit eba9c33 with ``flow/synth_netlist.tcl`` run on its database, and
+the release 1.1 column is ``make synth`` (``build/flow/1_synth_netlist.log``). Both counts include
+the eight macros. At commit 31f206b the log reads::
 
-  [INFO RSZ-0026] Removed 2821 buffers.
-  synthesized cells: 48874 with ABC's buffers, 46053 without
+  [INFO RSZ-0026] Removed 2681 buffers.
+  synthesized cells: 47230 with ABC's buffers, 44549 without
 
 ``PEAK_DEPTH`` moves the count by about 920 cells a step (460 per entry in each list, an estimate), and
 no setting in the accepted range of 8 to 16 reaches 33,000. It is therefore set to 8, the end of the
@@ -968,7 +978,7 @@ Scan
 ----
 
 Every flop is an sg13g2_sdfrbpq_1, 7,401 in release 1.0 (run r20) and 5,953 in the synthesis of
-release 1.1 (commit e05a066). The floorplan stage swaps each flop for its scan
+release 1.1 (commit 31f206b). The floorplan stage swaps each flop for its scan
 twin before the power grid is built, because the swap fails on IHP once the grid exists. After
 global placement our own script (``flow/scan.tcl``) stitches 8 chains. Chain 0 takes every clk_cfg
 flop, and the clk_dsp flops are ordered along a Hilbert curve over the core and cut into seven runs
@@ -1067,10 +1077,13 @@ it needs no abstracts, no shared IR budget and no flat timing script.
 Core size
 ---------
 
-The outline is derived from the design as routed, because the first estimate of 33,000 cells was
-far off. In the first routed database (run r15) standard cells and macros took 60.8% of the old
-3.779 mm2 core, 2.297 mm2 in all. The eight macros take 4 x (150,102 + 150,650) um2 = 1.203 mm2, so
-the cells after scan, tree and repair take 1.094 mm2.
+The outline is derived from the routed size, because the first estimate of 33,000 cells was far off.
+In the first routed database (run r15) standard cells and macros took 2.297 mm2. The eight macros take
+4 x (150,102 + 150,650) um2 = 1.203 mm2, so the cells after scan, tree and repair took 1.094 mm2.
+Release 1.0 set its core from that figure (2,550.72 x 1,700.4 um, die 4.430 mm2). Release 1.1
+recovers area with the function unchanged, and its limit asks for at least 15% fewer synthesized
+cells, so its routed cells are expected at about 0.85 x 1.094 = 0.93 mm2, and cells and macros at
+about 2.13 mm2. The routed size of release 1.1 is not measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -1078,80 +1091,233 @@ the cells after scan, tree and repair take 1.094 mm2.
 
    * - item
      - value
-   * - cells and macros, routed (run r15)
-     - 2.297 mm2
+   * - cells and macros, routed (expected)
+     - 2.13 mm2
    * - core at 53% utilization
-     - 2.297 / 0.53 = 4.334 mm2
-   * - core, 3:2 with the long side east-west
-     - 2,550.72 x 1,700.4 um = 4.337 mm2
+     - 2.13 / 0.53 = 4.02 mm2
+   * - core at 3:2, long side east-west
+     - 2,455.6 x 1,637.1 um
+   * - core on the site grid (5,116 sites of 0.48 um, 433 rows of 3.78 um)
+     - 2,455.68 x 1,636.74 um = 4.019 mm2
    * - die, with margins of 10.08 and 11.34 um
-     - 2,570.88 x 1,723.08 um = 4.430 mm2
+     - 2,475.84 x 1,659.42 um = 4.108 mm2
 
-The width is a whole number of 0.48 um sites. The height is the old 1,587 um plus 30 rows of
-3.78 um, so every macro moves by whole rows and each channel keeps its row count. The die lies
-between the outlines at 54.5% and 51.5% utilization (4.30 to 4.55 mm2), the band that the
-sign-off limits hold it to. Placement of the present netlist, before the tree and the repairs, reads
-51.1% (1.011 mm2 of cells), and the tree and repairs add about two points.
+The die stays under the specification's die-area limit of 4.15 mm2 with 0.04 mm2 to spare. The core
+width and height are set in one place, at the top of ``flow/floorplan.tcl``, and everything else in
+the floorplan follows from them: the macro positions, the keep-outs, the pin ranges and what the
+floorplan check expects. The width must be a whole number of sites, and the floorplan stage stops
+otherwise. The height need not be a whole number of rows. Release 1.0's core, set in the same two
+lines, gives exactly release 1.0's floorplan, with every macro, keep-out, row and pin in place
+(run r22).
 
-The extra area over the first core goes to the middle column and to the regions below the stacks.
-The placement picture of run r15 shows the middle column full from north to south with the
-interpolator, the butterfly, the lists and the register bank, so the column grows by 169.75 um to
-1,080.75 um. The stacks stay flush with the north edge, so the 113.4 um of extra height goes to the
-lower west and lower east regions.
+Placement of release 1.0's netlist on the new core reads 55.7% before the tree and repairs (run
+r22), 3.2 points over the band of 49.5 to 52.5% that the floorplan check accepts at that stage. The
+core is sized for the smaller netlist of release 1.1, which must bring the utilization into the band.
+Its placement is not measured yet.
 
 Regions
 -------
 
 The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses a macro stack
-from north to south. All north-south traffic goes through the middle column. Coordinates are core
-coordinates in um.
+from north to south. All north-south traffic goes through the middle column. Both stacks are flush
+with the north core edge, the pilot store with the west edge and the profile banks with the east
+edge. Each stack is built from the north edge down, with a channel below each R0 macro (120 um in
+the store stack, 130 um in the bank stack) and a 10 um gap below each upper MX macro. The macros
+have all their signal pins on one long edge (y = 0 in R0), so each R0 and MX pair faces a shared
+channel. The store stack is therefore 4 x 191.34 + 120 + 10 + 120 = 1,015.36 um tall and the bank
+stack 4 x 219.77 + 130 + 10 + 130 = 1,149.08 um. With a core of W x H, the regions are (core
+coordinates in um, the last two columns at the release 1.1 core):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 18 22 22 18 20
 
    * - region
      - x
      - y
-     - contents
+     - x at 1.1
+     - y at 1.1
    * - pilot store stack
      - 0 to 784.48
-     - 685.04 to 1,700.4
-     - store macros 3 (R0), 2 (MX), 1 (R0), 0 (MX) from the north
+     - H - 1,015.36 to H
+     - 0 to 784.48
+     - 621.38 to 1,636.74
    * - lower west
      - 0 to 784.48
-     - 0 to 685.04
-     - ``dm_`` pins, pin registers, combiner, reset synchronizers
+     - 0 to H - 1,015.36
+     - 0 to 784.48
+     - 0 to 621.38
    * - middle column
-     - 784.48 to 1,865.23
-     - 0 to 1,700.4
-     - interpolator (west side), butterfly and twiddles (east side), register bank and port
-       (south), lists and result stream (north)
+     - 784.48 to W - 685.49
+     - 0 to H
+     - 784.48 to 1,770.19
+     - 0 to 1,636.74
    * - profile bank stack
-     - 1,865.23 to 2,550.72
-     - 551.32 to 1,700.4
-     - banks g1 p1 (R0), g1 p0 (MX), g2 p1 (R0), g2 p0 (MX) from the north
+     - W - 685.49 to W
+     - H - 1,149.08 to H
+     - 1,770.19 to 2,455.68
+     - 487.66 to 1,636.74
    * - lower east
-     - 1,865.23 to 2,550.72
-     - 0 to 551.32
-     - TxID accumulators
+     - W - 685.49 to W
+     - 0 to H - 1,149.08
+     - 1,770.19 to 2,455.68
+     - 0 to 487.66
 
-The macros have all their signal pins on one long edge (y = 0 in R0), so each R0 and MX pair faces a
-shared channel. The store stack is 4 x 191.34 + 120 + 10 + 120 = 1,015.36 um tall, with 120 um
-channels inside each pair and 10 um between the pairs. The bank stack is 4 x 219.77 + 130 + 10 + 130 =
-1,149.08 um tall. Both stacks are flush with the north edge, and with the west or east edge.
+The contents stay as in release 1.0. The lower west holds the ``dm_`` pins, the pin registers, the
+combiner and the reset synchronizers. The middle column holds the interpolator (west side), the
+butterfly and twiddles (east side), the register bank and port (south), and the lists and result
+stream (north). The lower east holds the TxID accumulators. The macros sit at these lower-left
+corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - macro
+     - orientation
+     - position
+     - at 1.1
+   * - store 3, 2, 1, 0
+     - R0, MX, R0, MX
+     - x 0, y H - 191.34, H - 502.68, H - 704.02, H - 1,015.36
+     - y 1,445.40, 1,134.06, 932.72, 621.38
+   * - banks g1 p1, g1 p0, g2 p1, g2 p0
+     - R0, MX, R0, MX
+     - x W - 685.49, y H - 219.77, H - 569.54, H - 799.31, H - 1,149.08
+     - x 1,770.19, y 1,416.97, 1,067.20, 837.43, 487.66
+
+The middle column is 985.71 um wide at 1.1, against 1,080.75 um in release 1.0, and the lower west
+and lower east regions lose 63.66 um of height.
 
 Channel rows
 ------------
 
 Each channel keeps a 10 um halo at both pin edges, and stack sides that face the middle column keep
 20 um. A store channel leaves 100 um (26.5 rows of 3.78 um) and a bank channel 110 um (29.1 rows).
-With rows counted from the core origin and the macro positions above, the row grid leaves 25 whole
-rows in each store channel and 29 and 28 in the two bank channels. A store channel then holds
-25 x 3.78 x 784.48 = 74,100 um2 and the smaller bank channel 28 x 3.78 x 685.49 = 72,550 um2.
-The DOUT capture and write registers of one channel need about 18,000 um2, so a channel is about a
-quarter full. The floorplan check in CI (``scripts/check_floorplan.tcl``) counts the rows of every
-channel on the placed database.
+The row grid starts at the core's bottom edge, so the number of whole rows in a channel depends on
+where the channel falls: 25 or 26 in a store channel and 28 or 29 in a bank channel. At the 1.1 core
+the store channels hold 25 and 26 rows and both bank channels 28. The smaller store channel then
+holds 25 x 3.78 x 784.48 = 74,100 um2 and a bank channel 28 x 3.78 x 685.49 = 72,550 um2, the same
+minimum as in release 1.0. The DOUT capture and write registers of one channel need about
+18,000 um2, so a channel is about a quarter full. The floorplan check in CI
+(``scripts/check_floorplan.tcl``) computes the whole rows of every channel from the macro positions
+and requires all of them to span the stack's width.
+
+Pins
+----
+
+The pin sides and their order stay as in release 1.0, and the ranges follow the macros, rounded
+inwards to 10 um. In die coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - pins
+     - edge
+     - range
+     - at 1.1 (um)
+   * - ``clk_dsp``, ``rst_dsp_n``
+     - west
+     - 12 to 24 um, at the southwest corner
+     - 12 to 24
+   * - ``dm_*``
+     - west
+     - from 30 um to at least 25 um below the store stack
+     - 30 to 600
+   * - ``res_*``
+     - north
+     - the middle column less at least 35 um at each side
+     - 830 to 1,740
+   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
+     - south
+     - the same stretch as ``res_*`` less its east 280 um
+     - 830 to 1,460
+   * - ``scan_*``
+     - south
+     - the east 260 um of that stretch
+     - 1,480 to 1,740
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a functional fix after tape-out can be made in metal alone.
+They stand in clusters, each with the mix that a small logic fix needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 15 30
+
+   * - kind
+     - cell
+     - per cluster
+     - use
+   * - ``flop``
+     - sg13g2_sdfrbpq_1
+     - 2
+     - a register, the design's own scan flop
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - 1
+     - a select
+   * - ``a21o``, ``a21oi``
+     - sg13g2_a21o_1, sg13g2_a21oi_1
+     - 1 each
+     - AND-OR, AND-OR-invert
+   * - ``nand2``, ``nor2``
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - two-input logic
+   * - ``inv``, ``buf``
+     - sg13g2_inv_2, sg13g2_buf_2
+     - 2 each
+     - inversion, drive
+   * - ``tiehi``, ``tielo``
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1 each
+     - a new constant
+   * - ``hold``
+     - sg13g2_tielo
+     - 4
+     - holds the cluster's 31 spare inputs low, at most 8 each
+
+A cluster thus holds 15 spare gates and 4 hold ties in two abutting rows of 38.4 um, 272 um2 of
+cells. Every instance is named ``spare_CLUSTER_KIND_INDEX`` (for example ``spare_07_nand2_1``), and
+every net that holds spare inputs ``spare_CLUSTER_held_INDEX``. ``spare_cells.txt`` in the flow's
+build folder lists each cluster's centre in die coordinates and its cells.
+
+The clusters stand on a square lattice of 280 um, centred in the core. A lattice point over a macro
+stack moves out to the stack's nearest edge inside the core if that edge is less than 140 um away,
+and is dropped otherwise. Each channel gets a line of clusters along its middle, at the lattice's x
+positions, 50 um from both pin edges, where the channel registers next to the pins are not
+disturbed. A cluster takes the nearest free place within 40 um of its point. At the 1.1 core this
+gives 52 clusters (40 beside the stacks and 12 in the channels), which is 780 spare gates and
+14,150 um2 of cells, 0.35 points of utilization. The count is meant to come to about 1% of the
+placed cells, and the floorplan check accepts 0.8 to 1.5%. On release 1.0's netlist it is 1.12% of
+69,667 cells (run r22). On release 1.1's netlist it is not measured yet. Every cluster has another
+within 320 um, and every point on the rows is within 240 um of a cluster centre (193 um in run r22).
+
+The spares are created by ``flow/spares.tcl`` in the placement stage, after global placement and the
+placement repairs and before detailed placement, so they are not in the synthesized count but are in
+the utilization. Their inputs are tied low and their outputs are open. A spare flop therefore has its
+clock low and its reset asserted, so it is never a clock-tree sink and its Q stays 0 from power-up.
+Spare flops are not stitched into the scan chains. The spares are placed FIRM, so no later stage
+moves them. Every spare, hold tie and hold net except the flops is dont_touch, which keeps the
+resizer from sizing, buffering or removing them. The flops are left without dont_touch because the
+tree builder stops on a dont_touch flop (ODB-0370). With every input tied and Q open, no repair
+reaches them. check_setup reports the spare flops' clock pins as unclocked, and the placement stage
+accepts exactly those pins.
+
+A metal-only ECO reaches a spare by name. The ECO script lifts dont_touch from the spare and its hold
+net, disconnects the inputs that it needs from the hold net, connects them and the output to the
+fix, and routes the changed nets incrementally. A spare flop used for a new register gets its CLK on
+a leaf net of its own clock and its RESET_B on the domain's reset. The cells under every unused
+spare stay as they are, so the base layers do not change.
+
+Whether the tree, routing, the repair rounds and sign-off's structure, equivalence, gate simulation
+and LVS checks all accept the spares has not been seen yet, because no run with spares has gone
+past placement (run r22). Equivalence with registers that have no counterpart in the synthesized
+netlist is the one open point we expect.
 
 Clock tree
 ==========
@@ -1188,8 +1354,9 @@ above the leaves, for 2.37 ns of insertion delay at the slow corner:
      - 2.37
 
 The limit is 2.7 ns of insertion delay and 0.6 ns of skew over all clk_dsp flops and clock gates.
-The frozen design aims at 2.4 ns and 0.35 ns, so that the 10% of wire capacitance that the ECO
-adds cannot take the insertion delay over the limit.
+We aim at 2.4 ns and 0.35 ns. Release 1.0 kept that margin for the kit update's 10% of wire
+capacitance. Release 1.1 is built on the updated kit, and keeps the margin for the wires that a later
+metal-only ECO adds.
 
 The tree as built (``flow/cts.tcl``) follows the plan down to the regional taps. Below each tap
 OpenROAD's clock tree synthesis builds the leaf levels:
@@ -1231,8 +1398,9 @@ OpenROAD's clock tree synthesis builds the leaf levels:
    leaves when it is too late (three buffers here).
 
 Clock nets are routed on Metal3 to Metal5. Before routing they are estimated with 0.6 ohm and
-0.12 fF per um (0.134 fF at the slow corner), what sign-off's extraction gave the routed trunk of
-run r15. The earlier estimate, the mean of Metal3 and Metal4, read the tree 0.18 to 0.40 ns slower
+0.12 fF per um, what sign-off's extraction gave the routed trunk of run r15, scaled by the corner
+factors of the wire estimates (Kit and wire estimates). At the slow corner that is 0.148 fF per um
+on the updated kit, against 0.134 fF in release 1.0. The earlier estimate, the mean of Metal3 and Metal4, read the tree 0.18 to 0.40 ns slower
 than routed, and most on the long arms. The region alignment chosen from it put the middle south
 region, which got two alignment buffers for a short arm, last once routed. With the new figures the
 same database reads 0.06 to 0.17 ns faster than routed in every region.
@@ -1324,8 +1492,10 @@ checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit, with the causes 
 the 53% outline with the calibrated estimates and the faster SRAM branch (run r17, 7,266 flops and
 327 gates) the report reads 2.428 ns of insertion delay, 0.499 ns of skew, and SRAM pins 1.167 to
 1.266 ns ahead of the flop mean within 0.099 ns. The aim of 2.4 ns is missed by 0.028 ns. With the
-kit update's 10% of extra wire capacitance the same tree reads 2.496 ns and 0.514 ns, so the ECO's
-wire load fits under both limits.
+kit update's 10% of extra wire capacitance the same tree read 2.496 ns and 0.514 ns. Release 1.0's
+signed-off tree (run r20) reads 2.573 ns and 0.472 ns, and 2.644 ns and 0.487 ns after its kit-update
+ECO. On the updated kit with the design slew limits the tree stage's own estimate of release 1.0's
+netlist is 2.432 ns and 0.443 ns (run r21). The tree of release 1.1 is not measured yet.
 
 The SRAM branch sets the insertion delay. Its pins are 2,000 to 3,000 um of wire from the clock
 pin, about six buf_16 stages, so they are reached no earlier than about 0.95 ns at the slow corner,
@@ -1362,7 +1532,7 @@ Power grid
 The grid (``flow/pdn.tcl``) has Metal1 follow-pin rails, 0.44 um wide, under every row, and vertical
 TopMetal1 stripes over the whole core with via stacks down to the rails. The TopMetal1 stripes are
 the block's supply pins. They are 2.2 um wide, in VDD and VSS pairs 2 um apart, at a pitch of
-75.6 um, which gives 32 pairs across the core. The plan had 10 um stripes at a pitch of 100 um.
+75.6 um, which gives 33 pairs across the release 1.1 core. The plan had 10 um stripes at a pitch of 100 um.
 TopMetal2 belongs to the chip.
 
 The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) stand upright on Metal4, and some VDD! pins reach
@@ -1372,13 +1542,17 @@ VDD. The stage fails on any supply pin left unconnected.
 
 The static IR limit is 3% per rail, 36 mV of 1.2 V, and the block is one level, so the whole 3% is
 measured from the feed points. The feed points are the crossings of our TopMetal1 stripes with the
-chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). With 32 stripes of each
-net and 16 straps that gives 512 feed points per net, which ``scripts/power_sources.tcl`` reads from
-the grid into ``signoff/power_sources.toml``. The power estimate from the plan is about 60 mW, or
+chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). With 33 stripes of each
+net and 16 straps that gives 528 feed points per net, which ``scripts/power_sources.tcl`` reads from
+the grid into ``signoff/power_sources.toml``. The file must be written again whenever the core
+changes. Release 1.0's file still held the 512 points of each net from the first core, 2,381 um wide,
+so its IR figures were taken without the feed points over the east 180 um and the north 140 um of
+its core. Fewer feed points can only raise the drop, so that pass is on the safe side. The power estimate from the plan is about 60 mW, or
 50 mA per rail, about 0.1 mA per feed point, so most of the drop is in the rails and via stacks
 between feed points. Sign-off's static analysis with the workload's activity gave 52.9 mW and a
 drop of 0.146% (1.7 mV) on the routed current netlist (run r12), and 54.3 mW and 0.092% (1.1 mV)
-in the whole run from a clean checkout (run r15).
+in the whole run from a clean checkout (run r15). Release 1.0 passed at 56.9 mW (run r20). The power
+and drop of release 1.1 are not measured yet.
 
 Timing inside the block
 =======================
@@ -1386,8 +1560,8 @@ Timing inside the block
 A 16x16 multiply takes most of a slow-corner period, so every multiplier (butterfly, interpolator
 Horner steps, tap power) is split over two stages: partial products and compression, then the final
 add. No multicycle or false path is planned inside one clock, and any that is added needs a proof
-or a testbench assertion. The frozen design aims at 0.15 ns of setup slack at the slow corner, which
-the ECO's wire load will take.
+or a testbench assertion. We aim at 0.15 ns of setup slack at the slow corner, which is left for the
+wire load of a later metal-only ECO.
 
 Long paths found at placement are fixed in the RTL. The first placement at depth 8 missed by
 0.483 ns on the TxID read address and the interpolator's store-half select (run r05), and the
@@ -1431,23 +1605,141 @@ round changes are timed from placement estimates, which read optimistic once rou
 repaired nets came out at 2.58 ns of slew against 2.507 and one at 328 fF against 300. Each round
 therefore keeps 10% of the slew and capacitance limits in hand, in func and in shift, and puts a
 ``buf_8`` at the driver of every net with a pin above 90% of either limit
-(``flow/drive_buffers.tcl``, shared with the ECO).
+(``flow/drive_buffers.tcl``). In release 1.1 these are the design slew limits below and the
+library's capacitance limits.
 
-Late kit update
-===============
+Design slew limits
+------------------
 
-The update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, and adds 10% of wire
-capacitance on Metal1 to Metal5. It must leave the SRAM placement, pins and grid alone and may change
-at most 8% of the standard-cell instances (about 4,800 of the 60,229 cells counted at synthesis, a
-little more once scan, the tree and the repair buffers are in).
+Without a limit of our own, repair holds a data net only to the library's 2.507 ns, the last
+transition point of its slow-corner tables. Release 1.0's worst setup path (txid/count[0] to
+txid/sample_sign[0], +0.136 ns in run r20) shows what that allows. A nor2_1 drove 162 fF at 2.05 ns
+of slew and the inv_1 after it drove 100 fF at 0.98 ns, and the two took 3.0 ns, over a third of the
+clk_dsp period. Both modes' SDC therefore set a design limit for data nets and a tighter one for
+clock nets:
 
-The update is known ahead, so the frozen flow lists the three cells as don't use from the first
-synthesis and fixes hold with sg13g2_dlygate4sd3_1 and buffers. The whole 8% is then left for the
-wire-load repair, and the 0.15 ns setup aim and the 2.4 ns insertion aim keep the repair small. The
-ECO is a script on the frozen routed database, with the kit changes applied at build time to copies of
-the extraction rules and the technology LEF, and its own sign-off configuration with the same limits,
-a [frozen] table and its own targets. The number of changed instances and of banned instances is to
-be measured by the ECO's run record.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - nets
+     - limit, slow corner
+     - set by
+   * - data
+     - 0.80 ns
+     - ``set_max_transition 0.80 [current_design]``
+   * - clock
+     - 0.22 ns
+     - ``set_max_transition -clock_path 0.22 [all_clocks]``
+
+Placement, the tree and every repair round work to them, because repair_design, the tree builder's
+clock-net repair, repair_timing and the drive buffers all take their limits from STA. The limits are
+checked at every corner, and the slow corner binds. The shift mode sets the same values, because
+its nets are the same ones. ``signoff/tlde.toml`` states the data limit as ``max_slew_ns``, so that
+sign-off fails an SDC that drops it. The SRAM inputs keep their own 0.595 ns limit from the macros'
+Liberty, which is tighter.
+
+A slow transition costs twice. The gate that receives it is slower, and the gate that makes it was
+already slow, since a weak cell gives a slow edge only when it drives a large load. The slow-corner
+tables at a load of 39 fF give these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - input slew (ns)
+     - inv_1 rise (ns)
+     - nor2_1 rise (ns)
+     - sdfrbpq_1 setup, D rising (ns)
+   * - 0.019
+     - 0.196
+     - 0.408
+     - 0.318
+   * - 0.641
+     - 0.497
+     - 0.654
+     - about 0.51
+   * - 1.263
+     - 0.683
+     - 0.837
+     - 0.611
+   * - 2.507
+     - 0.939
+     - 1.108
+     - 0.739
+
+Every nanosecond of input slew thus adds 0.2 to 0.5 ns in the receiving gate, the most at small
+slews, and 0.1 to 0.35 ns to a flop's setup time. On the driving side, a nor2_1 gives 0.84 ns of rise
+transition at about 65 fF with 0.64 ns of delay, and 2.27 ns at 180 fF with 1.68 ns of delay. A net
+at slew s therefore costs about 0.75 s in its driver and 0.4 s in its load, or 1.15 s in all. We hold
+that sum for one stage to about a tenth of the period, the usual share for a data transition. This
+gives 0.83 ns, and we round down to 0.80 ns. A stage at the limit then takes about 0.9 ns (11% of
+8.333 ns), against the 3.0 ns of release 1.0's worst path. The limit also lies between the tables'
+points at 0.641 and 1.263 ns, far from the 2.507 ns edge.
+
+Sign-off holds the slew at every clock pin to 150 ps at the typical corner. The tree is built and
+repaired at the slow corner, so that bar is carried over by the ratio of the two corners. For the
+tree's cells (sg13g2_buf_8, sg13g2_buf_16 and sg13g2_slgcp_1) the slow tables give 1.54 times the
+typical transition at the same load, for example 0.258 ns against 0.168 ns for a buf_8 at 312 fF.
+The bar is therefore 0.23 ns at the slow corner. We set 0.22 ns, which reads about 143 ps at the
+typical corner and leaves 7 ps for the difference between estimated and extracted wires. This is
+well under the customary 5% of the period (0.42 ns), so here the sign-off bar decides. The cost is
+small. A flop's clock to output grows by 0.42 ns per ns of clock slew (sdfrbpq_1, 0.272 ns at
+0.019 ns and 0.402 ns at 0.329 ns), or about 0.08 ns at the limit.
+
+Each repair round after routing keeps 10% of every limit in hand, so it repairs data nets to
+0.72 ns and clock nets to 0.20 ns, and it puts a drive buffer at every net above 90% of its limit.
+
+On release 1.0's netlist placed with the limits on the updated kit (run r21), the TxID counter path
+went from +0.501 ns to +2.405 ns at placement, with its slowest edge at 0.662 ns, and the limits cost
+1,769 cells and 0.4 points of utilization. After legalization 47 pins stayed over the data limit.
+Twelve of them lie on the scan-input nets, which are constant in func and are buffered by the
+repair stage in shift, and the other 35 read 0.80 to 0.98 ns before the tree stage's repair. After
+the tree's repair only the twelve scan-input pins were over a limit, and no clock pin read over
+0.22 ns. The limits have not yet been judged on extracted parasitics, since no routed database of
+release 1.1 exists yet.
+
+Kit and wire estimates
+======================
+
+Release 1.1 is built on the updated kit from synthesis on. The update bans sg13g2_dlygate4sd1_1,
+sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, which the flow has listed as don't use from the first
+synthesis (hold is fixed with sg13g2_dlygate4sd3_1 and buffers), and it adds 10% of wire capacitance
+on Metal1 to Metal5. ``scripts/kit_update.py`` (``make kit``) writes copies of the installed
+extraction rules and technology LEF under ``build/kit/`` with every Metal1 to Metal5 capacitance
+figure times 1.10, and ``scripts/kit_update_check.py`` checks the copies. Synthesis reads the LEF copy
+into its database, and sign-off's platform and every corner read the copies. Release 1.0 was signed
+off on the installed kit and took the update by an ECO on its routed database, configuration
+``tlde_eco``. That ECO belongs to release 1.0 and stays at commit eba9c33, from which it can be
+rebuilt. Release 1.1 has no such ECO.
+
+Sign-off keeps the rules' file name, so its slow and fast SPEF files still scale capacitance by
+1.12 and 0.88 (``C_UNIT``) on top of the update, and keep resistance nominal. The flow's estimates
+(``flow/rc.tcl``) take the platform's nominal layer values, which cover Metal1 to Metal5, and scale
+capacitance by the product of both factors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - kit update
+     - sign-off spread
+     - capacitance factor
+   * - slow
+     - 1.10
+     - 1.12
+     - 1.232
+   * - fast
+     - 1.10
+     - 0.88
+     - 0.968
+
+Both factors come from measurements. In run r11 sign-off's SPEF files gave ``*C_UNIT 1.12 PF`` and
+``0.88 PF`` over the same extracted values. In run r18 sign-off's extraction of one routed database
+with the updated rules read 707.752 pF of wire capacitance, against 643.411 pF with the installed
+rules, exactly 1.100 times as much. The product of the two has not yet been checked against a
+sign-off extraction of a database placed with these estimates (run r21).
 
 References
 ==========
