@@ -571,6 +571,17 @@ order. Note that pass order is not the order of the reported delay. In 2K PP1 (K
 d = 1000 is taken after d = 5, although it reports delay 47 against 76. A tap that is not above the
 last entry of a full list is discarded. Empty entries stay at the end with every field 0.
 
+The lists are read in three ways. The TxID check takes ``list_valid`` and ``list_delay`` of the
+entry of its step. The result stream and the register bank share one selection in the result stream,
+an AND-OR over both lists with a one-hot match on the group and the entry index. Release 1.0 had one
+such selection in each. We chose the AND-OR form because an indexed select of the same fields,
+shared in the same way, mapped to about half again as many cells (2,336 against 1,520 for the stream
+alone at depth 12), which would have cancelled the saving. A carry-save form of the power units, with
+the two squares of a group built from 16 rows each and one add after them, came out 30 cells larger
+with Yosys's own adders and about 700 larger with the flow's Kogge-Stone adders, and a single tree of
+all 32 rows was larger as well in the review's measurement, so the power units are as in release
+1.0.
+
 TxID check
 ----------
 
@@ -827,18 +838,22 @@ interface document sets out (Interface, Result stream).
      - 16 steps of 38 and a tail of 10
      - 618
    * - stream of group 2's entries
-     - ``PEAK_DEPTH`` words (16 at most) and the output pipeline
-     - at most 20
+     - ``PEAK_DEPTH`` words (16 at most), the output pipeline, and one cycle for each list read
+       served while the word source has a word (at most two, since served accesses are at least
+       7 clk_cfg cycles apart)
+     - 20, at most 22
    * - total
      -
-     - 13,593
+     - 13,593, at most 13,595
 
-The phases leave 407 cycles (2.9%) under the limit. The trigger latency from the pin register to the
+The phases leave 407 cycles (2.9%) under the limit, or 405 with two list reads in group 2's stream. The trigger latency from the pin register to the
 landed store write, and the cycle or two between phases, come out of that margin. The testbench
 measures the worst pair of the sustained workload (``tests/cases/workload``) at 13,596 cycles
 (commit c8d3bbd, the TxID check on its ring). The interpolator's second pass adds no cycle, and on
 its own it left all 11 testbench logs unchanged line for line (13,512 cycles at commit 5d8ade6, as in
-release 1.0).
+release 1.0). The shared list selection left the figure at 13,512 on its own (commit b90e8fa),
+because the testbench reads the lists only once ``STATUS.busy`` is 0. No testbench figure of the
+merge of all three changes is recorded yet.
 
 The register on the store half was added after placement, because the half select fanned out to
 all four store outputs and took about 4.8 ns of buffers once placed. It costs one cycle a run.
@@ -939,6 +954,14 @@ clk_cfg through another ``sync_2ff``. When it arrives, the cfg half drives ``cfg
 read data and drops its request level. ``cfg_ack`` falls once the processor has dropped ``cfg_req``,
 and the cfg half takes the next request only when the synchronized acknowledge is low again. The
 clk_dsp half drops its acknowledge when it sees the request level low.
+
+A read of a ``LIST_Gx`` address takes the result stream's entry selection in its service cycle. The
+register bank decodes the address, raises ``list_read`` with the group (address bit 8) and the entry
+index (address bits [6:3]), and loads the read data register from the fields that come back, in the
+same cycle as any other read. The stream's word source does not fire in that cycle. The decode is
+gated by the access pulse, and the held address is stable from two clk_dsp cycles before that pulse
+until the acknowledge has been seen, so these paths are qualified data like the held fields' paths
+into the count clears and the register enables, within the same ``set_max_delay`` of 8.333 ns.
 
 The request level is reset by the clk_cfg reset. On the clk_dsp side the request synchronizer and the
 acknowledge level have no reset, so the handshake state survives a clk_dsp reset. An access is served
