@@ -194,8 +194,11 @@ A carrier is accepted at a rising edge of clk_dsp at which ``dm_valid`` and ``dm
 at the pins. ``dm_valid`` may be low in any cycle, and the block ignores the other ``dm_`` pins in a
 cycle without a transfer. ``dm_ready`` can fall in any cycle. The pin registers feed a buffer of four
 carriers, and ``dm_ready`` falls while that buffer could not take a carrier in each of the next two
-cycles. This happens when pilot writes wait for the store (for a run's interpolation to read their
-word, or for three cycles after a run's last pilot has landed), and while the domain is in reset.
+cycles. This happens when pilot writes wait for the store (for pass E of a run to read their word,
+for pass O to read the word of an odd store index, or for three cycles after a run's last pilot has
+landed), and while the domain is in reset. Pass O holds a write only once the data symbol count
+has saturated at 4,095. ``dm_ready`` can then stay low for up to about 1,050 cycles after each
+trigger (Specification, Memories).
 
 The demodulator delivers every carrier of a data symbol exactly once, with k = 0 to Kmax in
 ascending order on ``dm_carrier``. ``dm_symbol_first`` comes with k = 0 and ``dm_symbol_last`` with
@@ -584,6 +587,15 @@ order is free.
        during the pass. Their confirmed and slot fields change during the TxID check.
        The level and entry words of one index are two accesses and may come from different states.
        The lists are stable while ``STATUS.busy`` is 0.
+   * - ``LIST_Gx`` read while the result stream sends
+     - The register read always wins the list selection that it shares with the stream. It returns
+       the entry as it stands in its service cycle, exactly as at any other time, and its latency
+       does not change. The stream takes no word from the lists in that cycle and takes it in the
+       next one with the same content, because the lists do not change while they are streamed. No
+       word is withdrawn or repeated, ``res_valid`` may be low for that one cycle, and back-pressure
+       on ``res_`` does not change the outcome. A run's words are delayed by at most two cycles. A
+       read served in the cycle in which the separation pass starts returns the previous run's list,
+       and one served later the cleared or filling list.
    * - equal levels in a list
      - The tap taken earlier in pass order stays above, because a new tap goes below every entry of
        equal or higher level. Pass order runs over d = 0 to 1023 before the offset K is added, so
@@ -611,8 +623,10 @@ order is free.
    * - count cleared in the cycle of an increment
      - The write wins and the count reads 0. The increment is lost.
    * - carriers arrive while a run interpolates
-     - A pilot waits for the interpolator to read its store word, and ``dm_ready`` falls while the one
-       pending write is full. No carrier is lost.
+     - A pilot waits while pass E has not yet read its store word, and a pilot of an odd store index
+       also waits until pass O has read its word. ``dm_ready`` falls while the one pending write is
+       full. No carrier is lost, and every pilot that the run reads is the one that stood at the
+       trigger.
 
 Resets
 ======
@@ -623,9 +637,9 @@ the rising edges of the domain's clock from the first one after the reset pin ch
 outputs of the domain (``dm_ready`` and ``res_valid``, or ``cfg_ack``) fall right after the 3rd edge
 after the pin falls, so the port is closed at every edge from the 4th edge after the pin falls up
 to and including the 3rd edge after it rises. A transfer at the first three edges after the fall
-completes as usual. The rest of the domain is reset one cycle after the port, and on release it
-leaves reset in the same order, so a port opens no earlier than the cycle in which the logic
-behind it leaves reset. Both edges come from registers on
+completes as usual. The rest of the domain enters reset together with the port, and on release it
+leaves reset one cycle after the port's registers, so a port opens no earlier than the cycle in
+which the logic behind it leaves reset. Both edges come from registers on
 the domain's own clock, so a neighbour never sees a handshake output change between edges. A
 transfer has happened exactly if both valid and ready were high at an edge, during a reset too.
 
@@ -697,10 +711,11 @@ pin directly to its domain, bypassing the synchronizer, and the clock gates pass
      - 135
    * - 1 to 7
      - clk_dsp
-     - 1,020, 1,014, 1,017, 1,016, 1,017, 1,017, 1,017
+     - 1,038 each
 
-The lengths are those of the current placement. They follow the flop order along the die and can
-change by a few flops from one placement to the next, and the flow writes them with the chains.
+The lengths are those of release 1.0 (run r20). They belong to one placement, and the flow writes
+them with the chains (``scan_chains.txt``). Release 1.1 has fewer flops, so its clk_dsp chains are
+shorter, and their lengths are not measured yet. The spare flops are on no chain.
 
 Test case files
 ===============
