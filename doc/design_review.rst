@@ -7,7 +7,8 @@ finding below comes with the concrete case that fails, and the specification car
 second review came after the first fixes and changed the pilot store, the group separation and the
 symbol index, so three fixes of the first review were replaced, as noted in their rows. The rework
 that followed the second review was then reviewed on its own, and the TxID check was redesigned to
-answer S3 and reviewed before its RTL was written.
+answer S3 and reviewed before its RTL was written. Each change of the area recovery of release 1.1
+was reviewed in the same way before its RTL was written.
 
 First review
 ============
@@ -90,15 +91,20 @@ First review
        below them, and the gates are cloned down to the leaves (Specification, Clock tree).
      - Clock report on the routed database of r13 with sign-off's slow extraction: maximum
        2.645 ns, mean 2.371 ns, skew 0.560 ns, and sign-off's clock checks pass. The whole run from
-       a clean checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit. The aim of 2.4 ns is
-       missed in both, so the ECO's 10% of wire load does not fit and this stays open.
+       a clean checkout (r15) read 2.687 ns and 0.706 ns, over the skew limit. Release 1.0 (run r20)
+       reads 2.573 ns and 0.472 ns, and 2.644 ns and 0.487 ns after its kit-update ECO, whose check
+       stays with release 1.0 at commit eba9c33. The aim of 2.4 ns is missed inside the limit.
+       Release 1.1 is built on the updated kit, so the clock report on its own routed database
+       covers the row, and that figure is not measured yet.
    * - R9
      - Banned cells in the frozen design (450 to 580 sg13g2_mux4_1 and small delay cells for hold)
        use up the ECO's 8% change budget before the wire-load repair.
      - high
      - The three banned cells are don't use from the first synthesis, and hold uses
        sg13g2_dlygate4sd3_1 and buffers.
-     - banned-cell count in every run record, and the ECO's change count
+     - banned-cell count in every run record, and the floorplan check's banned-cell item (run r22).
+       The ECO's change count (0.10% in run r20) stays with release 1.0 at commit eba9c33, since
+       release 1.1 is built on the updated kit and has no kit-update ECO.
    * - R10
      - A clk_dsp reset in mid-read acknowledges with cleared read data, a short reset serves an
        access twice, and a clk_cfg reset in mid-write writes held address and data mixed with 0.
@@ -238,9 +244,10 @@ The redesigned TxID check was reviewed against the requirements from the specifi
 interface document and the reference model, before its RTL was written. The model follows the
 specification bit for bit in 3,000 random checks with windows across 1,023 to 0, ties, slots with
 equal chips, disabled slots and thresholds of 0, 255 and values with bits above [7:0]. No width
-overflows. The score is at most 2^20, 16 * S needs 25 bits and amp * T at most 24. The check takes
-16 steps of 36 cycles in each group at ``PEAK_DEPTH`` 8 and 16, so the schedule stays at 13,509
-cycles. The copy of the table and threshold before each group's first step gives a defined outcome
+overflows. The score is at most 2^20, 16 * S needs 25 bits and amp * T at most 24. The check as
+reviewed then took 16 steps of 36 cycles in each group at ``PEAK_DEPTH`` 8 and 16, which kept the
+schedule at 13,509 cycles. Release 1.1 folds its accumulators into a ring of 8 and takes 618 cycles
+a group (Review of the area recovery of release 1.1). The copy of the table and threshold before each group's first step gives a defined outcome
 for writes during a run. An echo of one transmitter at -6 dB, 2 to 15 taps after its main path, is
 confirmed with its own slot. The rate test gives the stated counts with its own seed, and other
 seeds are in T6 and T7. The cases below fail. Each is noiseless unless stated, with paths of gain
@@ -263,7 +270,8 @@ seeds are in T6 and T7. The cases below fail. Each is noiseless unless stated, w
        same. The rate test looks only at the strongest tap near each path and does not see it.
      - high
      - An entry is confirmed only when its tap is a local peak, amp(n) >= amp(n + k) for k = -2,
-       -1, 1 and 2, with amp = \|Re\| + \|Im\|. A step reads 21 samples in its 36 cycles. The
+       -1, 1 and 2, with amp = \|Re\| + \|Im\|. A step read 21 samples in its 36 cycles (37 in
+       38 since release 1.1). The
        nine cases now confirm one tap each, with slot 3. The 2K PP1 rates of seed 31 go from 22,
        1 and 9 to 24, 1 and 9, because the strongest tap of a path halfway between taps is not
        always the peak by amp.
@@ -332,3 +340,203 @@ seeds are in T6 and T7. The cases below fail. Each is noiseless unless stated, w
        The test runs each seed and allows 30 misses, 3 wrong slots and 16 false confirms in
        2K PP1, and 12, 2 and 8 in 8K PP1, at least a quarter above the worst seed.
      - ``test_txid_rates`` with each of the three seeds
+
+Review of the area recovery of release 1.1
+==========================================
+
+Release 1.1 takes cells out of release 1.0 with the function unchanged bit for bit. Each of its
+three changes (the interpolator's one filter, the TxID check's ring of 8 and the list selection)
+was reviewed before its RTL was written, by a reviewer who had no part in it, from the
+requirements, the specification, the RTL of release 1.0 and the change's proposal. The reviewers
+worked concrete cases through each proposal, such as the store's read and write schedule cycle by
+cycle, the TxID sequencer at each depth, the random streams of the vector generators and stand-ins
+of the changed units synthesized alone, and reported only faults that they could show. Every finding
+was answered before the change was merged, and the answer is the fix column below. The flow changes
+of the release (the updated kit, the design slew limits, the spare cells and the outline) had no
+review of this kind, and runs r21 and r22 record what was checked for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The proposed lane O interlock exempted writes of weight 0, as pass E does. That term can
+       never be true for lane O. l_L = N_P2 + d is odd, so l_L + 1 is even, and symbol l_L + 1
+       writes only even store indices, while lane O reads only odd ones. The term was a constant,
+       its mutants would survive every test, and the planned count of harmless odd writes could
+       never rise above 0.
+     - medium
+     - The term is dropped. Every odd index needs both of its pilots, and the specification gives
+       the parity argument in place of the weight-0 one (Specification, Memories). The unit test
+       counts the odd and even writes that pass on words that pass O has already read, and requires
+       both above 0 (278 and 465).
+     - interlock monitor of ``tests/unit/front_tb.sv`` with its own copy of the rule, and the
+       mutant run
+   * - I2
+     - The proposal said the hold engages when a frame starts less than about 1,060 cycles after a
+       trigger. A new frame's first symbol (l = N_P2, even) writes only even indices, so that is
+       wrong. Worked case: a 2K PP7 run (J = 36) followed at once by a 2K PP1 frame at one carrier
+       per cycle, whose second symbol writes i = 65 and 69 about 25 and 72 cycles before pass O
+       reads their words. The planned stimulus of 2K PP2 then 2K PP4 never waits.
+     - medium
+     - Partly agreed. The weight-0 stimulus and the word-0 claim are withdrawn. The worked case does
+       not reach the lane O rule once pass E's own rule is counted. The new frame's first symbol is
+       paced by pass E and held on words 18 and up until pass E ends, so its second symbol starts
+       after pass O has read its last word. With every carrier delivered, a new frame never reaches
+       the lane O rule. The same argument leaves no odd index at or above 2J to be written while
+       pass O is pending, so the store does not compare with J (the monitor still does).
+     - ``front_tb.sv``: a 2K PP6 run followed at once by a 2K PP1 frame, images equal to the
+       model's and every hold a write that would have destroyed a needed pilot
+   * - I3
+     - Once the data symbol count has saturated at 4,095 (a frame of more than 4,096 data symbols,
+       which the interface allows), every later symbol has the same odd index and triggers. The
+       symbol after a trigger rewrites odd indices from word 0 at once, and the lane O rule holds
+       them until pass O reads word 0, so ``dm_ready`` is low for about 1,000 cycles once a run.
+     - low
+     - Agreed, and this is the one reachable case. The stall is stated (Specification, Memories,
+       and Interface, Transfers), and it is the unit test's stimulus for the lane O rule, with the
+       count forced to 4,092 in a 2K PP2 frame. The run holds writes for 1,923 cycles, and the
+       longest stall is 1,024 cycles, under the testbench's 3,000. No RTL change.
+     - ``front_tb.sv`` saturated-count segment, images equal to the model's,
+       ``FIGURE dm_stall_longest 1024``
+   * - I4
+     - Figures of the proposal's schedule were wrong, although every conclusion held. Pass O reads
+       one word every 4096 / (2J - 3) cycles, not 2048 / (2J - 3). The bound 2J - 3 >= Kmax / Dx - 5
+       fails in 8K PP1 (2,045 against 2,267). With its row for the trigger cycle the table added to
+       13,510, not 13,509.
+     - low
+     - Agreed. The read interval is corrected, the 8K PP1 bound is dropped, and the schedule leaves
+       out the trigger cycle as the specification does.
+     - ``front_tb.sv`` ``FIGURE interp_cycles 1043`` and ``odd_pass_cycles 1043``, and the testbench's
+       ``FIGURE list_cycles 13512`` at commit 5d8ade6
+   * - I5
+     - The proposal named no document change, but Memories rule 3, the weight-0 sentence after the
+       rules and the interface row on carriers during a run stop being true. During pass O
+       even-index writes to unread words go through, and odd ones wait only for pass O.
+     - low
+     - Agreed. Rule 3 is written per pass, the no-deadlock and no-loss argument uses the parity
+       rule, and the interface names pass O and the saturated-count stall.
+     - this document's review of the specification and interface, and the 11 testbench logs, which
+       are identical to release 1.0's line for line
+   * - T8
+     - The TxID proposal moves figures that the documents and tests state as exact (576 cycles a
+       group, 36-cycle steps, 13,509, 491 cycles of margin, 13,512 measured, ``TXID_CYCLES = 576``
+       in ``lists_tb.sv``) but named only the unit test.
+     - medium
+     - Fixed in scope. Only cycle counts move (``TXID_CYCLES`` to 618, ``FIGURE txid_cycles`` and
+       ``list_cycles``). The generated lists of the existing cases stay byte for byte, and
+       ``tests/cases/`` is untouched. The specification and README carry 618, 13,593, 407 and the
+       measured 13,596. The reference model's docstring still gives 576 twice, and the model is
+       locked, so it stays.
+     - ``make unit-lists`` at depths 12, 8 and 16 with the lists compared with release 1.0's, and
+       ``make bench`` (13,596 cycles at commit c8d3bbd)
+   * - T9
+     - Holding an entry's valid bit and step index one step longer leaves them set at the end of a
+       group. At depth 16, with group 1's entry 15 confirmed and group 2's entry 15 valid but not
+       confirmed, group 2's first step finishes group 1's step 15 again and marks group 2's entry
+       15 from stale scores. The 4-bit step counter also wraps into the tail, where a step start
+       would issue reads.
+     - medium
+     - Fixed. The previous step's valid bit is cleared at start and at the end of the tail, the
+       tail is a sequencer state of its own with no step start and no read, and the ring gate uses
+       the previous step's valid bit.
+     - ``lists_tb`` at depth 16 with that case appended, and its strict schedule checks (a confirm
+       only in count 9 of the step after its entry, including a group's first step, no read in the
+       tail or in an invalid step, the read address sequence)
+   * - T10
+     - The planned tie case could move the vectors of the existing cases, because the generator
+       draws every case from one random stream. The existing zero case ties every slot at 0 but
+       cannot tell slot 3 from slot 4.
+     - low
+     - Fixed. The tie case is appended last with constant parameters and a random stream of its
+       own. Slots 3 and 4 get equal chips with slots 0 to 2 disabled, and slots 8 and 12 with 0 to
+       7 and 9 to 11 disabled, so both ties decide the slot.
+     - the first 19 cases' lists compared with release 1.0's at each depth, and the model's
+       expected slots (3, then 8) in the new case
+   * - T11
+     - The proposal's saving disagreed with its own breakdown by about a factor of two, and loading
+       the ring at the first sample needs a zeroing gate at every place (8 x 42), which it left out.
+     - low
+     - Accepted. The estimate is replaced by measured figures: the unit alone 8,936 to 6,703 cells,
+       the flow's synthesis 11,138 to 8,255 cells, flops 1,358 to 1,017.
+     - ``scripts/unit_cells.sh txid_check`` and ``build/flow/synth_stat.txt``
+   * - L1
+     - Sharing the list selection saved nothing in stand-ins of both units synthesized alone at
+       depth 8. The register bank went from 1,968 to 1,535 cells and the stream from 1,273 to
+       1,807, a net growth of 15 to 101 cells against the 1,200 to 1,500 saved that the proposal
+       expected.
+     - medium
+     - Confirmed for the indexed select of the proposal, which measured the same in the RTL. The
+       stream's selection is written as one AND-OR over both lists with a one-hot match on the
+       group and index, the form the register bank used. The flow's synthesis then takes the
+       register bank from 3,763 to 2,398 cells and the stream from 2,393 to 2,259. The read is
+       still served in its access cycle, so neither the read latency nor the crossing changes.
+     - ``scripts/unit_cells.sh`` on both units, and ``make synth`` by unit
+   * - L2
+     - The carry-save power units also grew in a stand-in. The peak search alone went from 7,320
+       to 7,860 cells with the default adders and from 7,747 to 8,155 with the flow's Kogge-Stone
+       map.
+     - medium
+     - Confirmed, and the change is dropped. A second form with two 16-row squares per group also
+       grew (9,203 to 9,910 cells with the Kogge-Stone map, 9,181 to 9,210 without), so the power
+       units and lists are as in release 1.0 (Specification, Peak search).
+     - ``scripts/unit_cells.sh`` with and without the Kogge-Stone map, and ``lists_tb`` unchanged
+       at a peak latency of 4
+   * - L3
+     - The new paths from the register port's held address into the stream's word source, skid
+       entry and port registers are seen only by the crossing, timing and gate-level checks, and
+       the plan ran none of them. The locked testbench never reads a list while the stream sends.
+     - low
+     - Accepted in part. The new endpoints are of the kind that the qualified crossing entry for
+       the held address already covers, and that entry names no destination. The crossing, timing
+       and gate-level checks need a flow database of this RTL and have not been run.
+     - not run yet. ``signoff run --only logic,timing`` and the gate-level simulation on the first
+       routed database of release 1.1.
+   * - L4
+     - A mutant that drops the read term from the stream's word-source enable survives the locked
+       testbench, since no locked run reads a list while the stream sends. It falls in the
+       control-logic draw of sign-off's mutant check.
+     - low
+     - Accepted. No locked-testbench change is possible. The unit test catches it (checked once
+       with the term removed, when every word from the 18th on took the read's entry). The
+       sign-off draw was run with its default seed only.
+     - ``lists_tb`` random reads in 14 of its 19 cases, and sign-off's mutants at the default seed
+   * - L5
+     - The documents go stale. The Cell count still gives a list-selection mux in both units, the
+       group 2 stream row is no longer derived, and a list read that delays a stream word is a new
+       meeting of two requests with no row.
+     - low
+     - Accepted. The units table, the Cell count, the stream row (20 cycles plus one per list read
+       served while the source has a word, at most two) and a row for a list read while the stream
+       sends are written (Specification, Schedule and throughput, and Interface, Requests that meet).
+     - this document's review, and ``lists_tb`` ``FIGURE stream_read_cycles`` (2 x ``PEAK_DEPTH`` + 5
+       with three reads)
+   * - L6
+     - Found outside the lists change. In ``rtl/tlde.v`` the reset synchronizer's output clears the
+       core reset stage of its domain directly, so on assertion the clk_dsp logic enters reset in
+       the same cycle as the port, not one cycle later as the specification said. The release order
+       is as documented. The clk_cfg side is built the same way.
+     - low
+     - No change in 1.1; listed. The specification and the interface now describe the assertion as
+       built. A neighbour still sees the handshake outputs change only at the domain's clock edges,
+       so the case of R11 stays fixed.
+     - none of its own. The testbench's reset runs (R11) check the pins, where the two orders look
+       the same.
+
+What the reviews and the changes' own runs left open:
+
+* The interpolator's mutant 91 (the end condition of pass O with its last write stuck at 1)
+  survives the locked testbench and is caught only by the front end's unit test.
+* In the TxID check the ring's clock-gate term (entry valid and a count of at least 20) survives as
+  a mutant when stuck at 1. It is reasoned equivalent, and the prover left it undecided.
+* The list-read mutant of L4 is expected to survive whenever sign-off's draw picks it.
+* Not checked by any review or run yet: the timing of the one interpolator data word that now fans
+  out to all four bank write registers, the TxID check's 8 x 32:1 sign multiplexer and wider ring
+  gate enable at 120 MHz, the list read path that runs from the register bank in the south of the
+  middle column to the lists in its north and back in one clk_dsp cycle, and peak power while pass O
+  runs beside the transform. The first routed database of release 1.1 will show them.
