@@ -2,8 +2,10 @@
 Integration notes
 =================
 
-tlde is one hard block, placed beside the demodulator with its west edge toward it. The die is
-about 2,571 x 1,723 um with the core 10 um inside it, and ``tlde.lef`` gives the exact size. The
+tlde is one hard block, placed beside the demodulator with its west edge toward it. In release 1.1
+the die is about 2,476 x 1,659 um with the core 10 um inside it (2,475.84 x 1,659.42 um as the
+floorplan sets it), and ``tlde.lef`` gives the exact size. Release 1.0's die was about
+2,571 x 1,723 um. The
 block routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 stripes and leaves
 TopMetal2 to the chip. These notes give what the chip needs to place, clock, supply, reset, test
 and time it. The behaviour at the pins is in the interface document.
@@ -27,19 +29,23 @@ the layer, centre and size of each.
      - place
    * - ``clk_dsp``, ``rst_dsp_n``
      - west
-     - at the southwest corner, next to the chip's clock generator
+     - at the southwest corner, next to the chip's clock generator, 12 to 24 um from it
    * - ``dm_*``
      - west
-     - lower half, just above the clock pins and below the symbol store macros
+     - lower half, just above the clock pins and below the symbol store macros, 30 to 600 um from
+       the southwest corner
    * - ``res_*``
      - north
-     - over the middle column of the block
+     - over the middle column of the block, 830 to 1,740 um from the west end of the edge
    * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_*``
      - south
-     - under the west part of the middle column
+     - under the west part of the middle column, 830 to 1,460 um from the west end of the edge
    * - ``scan_*``
      - south
-     - under the east part of the middle column, east of the register port
+     - under the east part of the middle column, east of the register port, 1,480 to 1,740 um
+
+The ranges are those of the release 1.1 floorplan. They follow the macro stacks, so they move with
+the core size, while the sides and the order of the interfaces stay as in release 1.0.
 
 The demodulator pins stay near the clock root, so their 3.3 ns budget is not spent crossing the
 block. The result stream leaves on the north edge because the measurement processor is across the
@@ -56,8 +62,8 @@ The views check prints the mean for each corner (``clk_dsp mean register arrival
 ``check_slow.log`` and the other corner logs), and sign-off records it for each mode and corner
 (``clock_arrival_clk_dsp_func_slow_1p08V_125C_ns`` and so on). For example, if the mean is 2.2 ns
 at the slow corner, the demodulator's registers should see the edge 2.2 ns after it reaches our
-``clk_dsp`` pin. Take the figure from the views of the database that the chip uses, frozen or ECO,
-because the ECO adds wire load to the tree.
+``clk_dsp`` pin. Take the figure from the views of the database that the chip uses, because it
+moves with every layout. For release 1.1 it is not measured yet.
 
 The 12 SRAM clock pins get an early branch that leaves the trunk inside the block, 1.1 to 1.4 ns
 ahead of the register mean at the slow corner. It needs nothing from the chip, and no port register
@@ -72,8 +78,8 @@ Resets
 
 Both resets are active low and may be asserted and released at any time. Each is synchronized to
 its own clock by three flops, so its clock must run while it is low, and it must stay low for at
-least three cycles of that clock. The port of a domain closes one cycle before the logic behind it
-and opens no earlier than that logic leaves reset.
+least three cycles of that clock. The port of a domain closes in the same cycle as the logic behind
+it and opens no earlier than that logic leaves reset.
 
 At power-up:
 
@@ -97,14 +103,16 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole core. Each stripe
 is 2.2 um wide, a VDD and a VSS stripe sit 2 um apart, and the pairs repeat every 75.6 um
-(``flow/pdn.tcl``). The chip's TopMetal2 straps run east-west and join our stripes with TopVia2
+(``flow/pdn.tcl``), 33 pairs across the release 1.1 core. The chip's TopMetal2 straps run east-west and join our stripes with TopVia2
 where they cross. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside the
 block.
 
 Our static IR figure assumes straps of each net every 100 um, the first 50 um above the core's south
 edge, with a feed point at every crossing with a stripe of the same net.
-``scripts/power_sources.tcl`` reads the stripes from the routed grid and writes these points to
-``signoff/power_sources.toml``, which sign-off's IR check uses. The views check confirms that every
+``scripts/power_sources.tcl`` reads the stripes from the grid and writes these points to
+``signoff/power_sources.toml``, which sign-off's IR check uses. The file must be written again
+whenever the core changes. For release 1.1 it holds 528 points per net from the grid of the new
+core, and it is to be written again from the routed grid of the final layout. The views check confirms that every
 feed point lies on a supply pin of its net in ``tlde.lef``. The limit of 3% of 1.2 V (36 mV) per
 rail is taken entirely inside the block from these points, so the chip's own drop down to them must
 come out of the chip's share of the supply budget. If the chip spaces its straps wider than 100 um,
@@ -113,7 +121,8 @@ our IR figure no longer holds and must be measured again at the chip's pitch.
 Scan
 ====
 
-The block has full scan with 8 chains through all 7,253 flops. The tester shifts at 25 MHz on both
+The block has full scan with 8 chains through all of its flops (7,401 in release 1.0; release 1.1
+has fewer, and its chains are not measured yet). The spare flops are on no chain. The tester shifts at 25 MHz on both
 clocks with ``scan_en`` and ``scan_mode`` held at 1, and must pulse both clocks in every shift cycle.
 ``scan_mode`` connects each reset pin straight to its domain, so both reset pins must be held high
 during shift and capture unless the test means to reset. The clock gates pass the clock while
@@ -202,29 +211,39 @@ Some properties of the model need care at the chip:
 * The scan ports are held by case analysis in ``func`` and have no arcs. Shift is timed at the chip
   with ``tlde_shift.sdc``, the netlist and the SPEF.
 
-Kit update and ECO
-==================
+Kit and spare cells
+===================
 
-After sign-off the kit update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1 and
-adds 10% wire capacitance on Metal1 to Metal5. ``scripts/kit_update.py`` applies the added
-capacitance to copies of the kit's extraction rules and technology LEF in ``build/kit/`` at build
-time, and the ECO is a scripted stage on the frozen routed database that writes ``build/eco/``. The
-frozen flow never used the banned cells, so the ECO only repairs wire load, and it may change at most
-8% of the standard-cell instances.
+Release 1.1 is built on the kit as updated after release 1.0, from synthesis on. The update bans
+sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_mux4_1, which the block never uses, and adds
+10% of wire capacitance on Metal1 to Metal5. ``make kit`` writes copies of the kit's extraction rules
+and technology LEF with that capacitance under ``build/kit/``, and synthesis, the flow, sign-off and
+every hand-off view read the copies, so the timing models and SPEF carry the updated wire load.
+Release 1.0 took the update by an ECO on its signed-off database (configuration ``tlde_eco``). That
+ECO and its views belong to release 1.0 and are rebuilt from commit eba9c33.
 
-The SRAM placement, the pins and the power grid stay as they are. So the abstract, ``pins.txt`` and
-the feed points are the same for the ECO, and the chip's floorplan and straps need no change. The
-netlist, the SPEF, the timing models and the GDS do change. The ECO's SPEF is extracted with the
-updated rules, and its clock tree is slower, so the chip must take the register mean and the timing
-models from the ECO views when it takes the ECO database. The figures of the ECO (instances changed,
-slack, insertion delay) are in its run record.
+The layout carries spare cells for a metal-only fix after tape-out: 52 clusters on a 280 um lattice,
+each with 2 scan flops, a mux2, an a21o, an a21oi, 2 nand2, 2 nor2, 2 inv_2, 2 buf_2, a tiehi and a
+tielo (780 spare gates in all), and 4 tielo cells that hold the cluster's spare inputs low (Specification,
+Floorplan, Spare cells). Every instance is named ``spare_CLUSTER_KIND_INDEX`` (for example
+``spare_07_nand2_1``) and every hold net ``spare_CLUSTER_held_INDEX``, and ``spare_cells.txt`` in the
+flow's build folder lists each cluster's centre in die coordinates and its cells. Every point of the
+rows is within 240 um of a cluster centre.
+
+An ECO script finds a spare by name or by its cluster's centre. It lifts dont_touch from the spare
+and its hold net, takes the inputs that it needs off the hold net, connects them and the output to
+the fix, and routes the changed nets incrementally. A spare flop that becomes a register gets its
+CLK on a leaf net of its own clock and its RESET_B on the domain's reset, and can then join a chain.
+Unused spares stay as they are, so the base layers do not change, and the chip's floorplan, straps
+and pins are not touched by such a fix. The spares' outputs are open and their inputs tied, so they
+add no arc to the timing model.
 
 What rests on an estimate
 =========================
 
 * The kit's extraction rules are nominal. The slow and fast SPEF scale capacitance by 1.12 and
   0.88, the spread of the kit's other rule sets that sign-off also uses, and keep resistance
-  nominal. The ECO's +10% is applied to the nominal rules before that spread.
+  nominal. The kit update's +10% is applied to the nominal rules before that spread, in every view.
 * The SRAM fast view is characterized at -55 C, while the cells' fast view is at -40 C. Our fast
   corner loads both as they are.
 * The IR figure holds only for the strap pitch and feed points above.
@@ -243,11 +262,10 @@ Separation pass), and only paths within -Tu/(8 Dx) to 3 Tu/(8 Dx) are separated 
 Hand-off views
 ==============
 
-``make views`` builds the views of the frozen design into ``build/views/`` and then checks them.
-``make views-eco`` builds the same set for the ECO into ``build/views_eco/``, from
-``build/eco/6_final.odb`` and ``6_final.gds`` with the updated extraction rules in ``build/kit/``.
-Both take their inputs from variables (``VIEWS_DB``, ``VIEWS_GDS``, ``VIEWS_BUILD`` and
-``VIEWS_RCX``), so either can be built from another routed database.
+``make views`` builds the views into ``build/views/`` and then checks them. The SPEF files are
+extracted with the updated rules in ``build/kit/``. The inputs come from variables (``VIEWS_DB``,
+``VIEWS_GDS``, ``VIEWS_BUILD`` and ``VIEWS_RCX``), so the views can be built from another routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -282,5 +300,5 @@ in a session of its own and compares every arc of that corner's model with the b
 ``make views-check-wrong-corner`` runs the fast check against the slow model and passes only if the
 check rejects it.
 
-Until the README says that both configurations pass sign-off, the views come from the best routed
-database and carry its open items.
+Until the README says that release 1.1 passes sign-off, its views come from the best routed
+database and carry its open items. No routed database of release 1.1 exists yet.
