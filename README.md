@@ -8,64 +8,113 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed and repaired tlde at the 53% outline, cells colored by unit (run r20)](runs/r20_final.png)
+![Routed and repaired tlde of release 1.0 at the 53% outline, cells colored by unit (run r20)](runs/r20_final.png)
 
-**Status: release 1.0, signed off (SIGNOFF PASS) for both configurations, tag v1.0 at commit eba9c33.**
-`make signoff` ran from a clean checkout of commit 6855daa (run r20, runs/r20_signoff_pass.rst):
-the frozen design `tlde` and the kit-update ECO `tlde_eco` both give SIGNOFF PASS with
-`--record`, and runs/signoff.csv comes from that run. The frozen design meets setup at +0.136 ns
-(slow corner) and hold at +0.081 ns (fast corner) with no slew, capacitance or fanout violator;
-the ECO, with the updated extraction rules, meets +0.169 ns and +0.080 ns and changes 0.10% of the
-standard cells. Our own scripts pass on both databases: clock report (2.573 ns insertion, 0.472 ns
-skew; ECO 2.644 and 0.487 ns), floorplan check (53.0% utilization, die 4.43 mm2), scan shift through
-all 8 chains, the four-state run, and the ECO's own targets. The make itself ended with an error,
-because it was started with `--record --release`, which the sign-off command refuses; the two
-sign-offs and our clock report and ECO check were run by hand in the same checkout with
-`make signoff`'s own command lines (the record says so). Two aims are missed inside their limits:
-2.573 ns of insertion delay against the 2.4 ns aim (limit 2.7 ns), and +0.136 ns of setup against the
-+0.15 ns aim. Release 1.0: `signoff run --release` (what `make release` runs) on both databases of run r20, in the
-same checkout at commit eba9c33 (6855daa plus the Makefile's release target, the eco-check order, two documentation files
-and the record of r20; no input of the flow or of sign-off's configurations differs), gives
-SIGNOFF PASS tlde (30 passed) and SIGNOFF PASS tlde_eco (31 passed), with every recorded figure
-matching runs/signoff.csv. Commit eba9c33 is tagged v1.0. Nothing is on the pending list.
+**Status: release 1.0 is signed off. Release 1.1 is being implemented and is not signed off.**
+Release 1.0 (commit eba9c33, run r20) gives SIGNOFF PASS for the design `tlde` and its kit-update
+ECO `tlde_eco`, and passes the release bars for both (runs/r20_signoff_pass.rst). Release 1.1
+recovers area with the function unchanged bit for bit, and is built on the updated kit from
+synthesis on, with design slew limits and spare cells for a later metal-only ECO. So far its
+synthesis (commit 31f206b) counts 44,541 standard cells against the limit of 52,000 and the aim of
+48,000, and the testbench measures a worst pair of 13,596 cycles (commit c8d3bbd) against 14,000.
+Its layout has not been built yet, so none of its placement, routing, timing, power or clock figures
+is measured. Nothing is on the pending list.
 
-The RTL is frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
-a review or a failing test, given in its commit message. Two such changes followed: the
-interpolator's step register holds only its variable bits, because sign-off's rtl check found
-its constant bit without a reset (commit c8ffdbd), and the TxID check was redesigned to identify
-transmitters, answering the second review's case 3 (commit 3f46a21, reviewed before its RTL,
-doc/design_review.rst). Mutants and coverage ran again on it and pass.
+## Releases
 
-The flow's wire estimates scale capacitance as sign-off's extraction does (1.12 at the slow
-corner, 0.88 at the fast one, `flow/rc.tcl`), and clock wires are estimated with the routed
-trunk's figures. Our own clock report reads sign-off's slow SPEF on a routed database. The repair
-stage runs two rounds, each timed from sign-off's extraction of the database it starts from; in
-r17 the second round's starting figure and sign-off's own slack of that database agree to 1 ps, and in r20 both read +0.136 ns.
+| release | commit | run | configurations | verdict | rebuild |
+|---|---|---|---|---|---|
+| 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | `git checkout eba9c33 && make signoff` |
+| 1.1 | in progress | | `tlde` | no verdict yet | |
+
+Releases are named by commit. The tag v1.0 that older text names did not reach the landed
+repository. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
+the die), so a rebuild of release 1.0 run beside the current lock fails the lock check alone.
+Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only at its commit.
 
 ## Targets and results
 
-| target | specification | frozen design, run r20 | ECO on r20's frozen database, run r20 |
-|---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns with the updated rules |
-| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns |
-| slew, capacitance, fanout | Liberty limits | no pin over (sign-off) | no pin over (sign-off) |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles (bench) |
-| size | about 33,000 cells planned | 61,304 cells after synthesis, the measured size (Specification, Cell count) | same netlist plus 60 cells |
-| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | |
-| utilization | 53% | 53.0% routed (floorplan check) | |
-| die area goal | 4.30 to 4.55 mm2 | 4.430 mm2 | 4.430 mm2 |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns |
-| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree |
-| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW |
-| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains |
-| group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | |
-| TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | |
-| banned cells (kit update) | none | 0 | 0 |
-| cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) |
-| DRC, LVS, antennas | clean | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| release bars | `signoff run --release` | SIGNOFF PASS (release 1.0) | SIGNOFF PASS (release 1.0) |
+| target | specification | release 1.0, run r20 | release 1.0 ECO, run r20 | release 1.1 |
+|---|---|---|---|---|
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | not measured yet |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | not measured yet |
+| slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | not measured yet |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles (bench, commit c8d3bbd) |
+| size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (commit 31f206b) |
+| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | | 8 |
+| utilization | 53% | 53.0% routed (floorplan check) | | not measured yet |
+| die area | 4.30 to 4.55 mm2 in 1.0; at most 4.15 mm2 since 1.1 | 4.430 mm2 | 4.430 mm2 | 4.108 mm2 as floorplanned, not signed off yet |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns | not measured yet |
+| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns | not measured yet |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | not measured yet |
+| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | not measured yet |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | not measured yet |
+| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters; share not measured on the 1.1 netlist yet |
+| group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | | unchanged, the function is the same bit for bit |
+| TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | | unchanged |
+| banned cells (kit update) | none | 0 | 0 | not measured yet |
+| cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) | no kit-update ECO |
+| DRC, LVS, antennas | clean | pass | pass | not run yet |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not run yet |
+| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | not run yet |
+
+## Release 1.0 and release 1.1
+
+Cells by unit are the flow's synthesis at PEAK_DEPTH 8 as Yosys counts them (`build/flow/synth_stat.txt`),
+with ABC's buffers and each macro as one cell, at commit eba9c33 for release 1.0 and 31f206b for
+release 1.1. The other figures of release 1.0 are sign-off's (runs/signoff.csv) and our clock
+report's (runs/r20_signoff_pass.rst).
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| pilot combiner | 1,634 | 1,634 |
+| pilot store | 849 | 853 |
+| interpolator | 19,846 | 10,374 |
+| transform | 11,236 | 11,214 |
+| mode constants | 279 | 272 |
+| peak search and lists | 9,399 | 9,359 |
+| TxID check | 11,140 | 8,085 |
+| register bank and port | 4,054 | 2,689 |
+| result stream | 2,393 | 2,268 |
+| run engine | 447 | 447 |
+| top level | 35 | 35 |
+| synthesized, Yosys, buffers and macros included | 61,312 | 47,230 |
+| synthesized standard cells, ABC's buffers removed | 57,806 | 44,541 |
+| synthesized standard cells as sign-off counted them | 61,304, buffers included | not recorded yet |
+| standard-cell area, routed | 1.097 mm2 | not measured yet |
+| die area | 4.430 mm2 | 4.108 mm2 as floorplanned |
+| wire length | 3.652 m | not measured yet |
+| power | 56.9 mW | not measured yet |
+| setup slack, slow corner | +0.136 ns | not measured yet |
+| hold slack, fast corner | +0.081 ns | not measured yet |
+| clk_dsp insertion delay, skew | 2.573 ns, 0.472 ns | not measured yet |
+| throughput, worst pair | 13,512 cycles | 13,596 cycles (commit c8d3bbd) |
+
+Release 1.0's synthesized netlist kept 3,498 buffers that ABC had added and that the floorplan
+removed before placement. Synthesis now removes them itself, so the synthesized count of release 1.1
+holds only cells that reach the layout. Read on the same footing, release 1.1 has 13,265 fewer
+cells than release 1.0 (Specification, Cell count).
+
+## Flow notes
+
+The RTL was frozen at commit 856fa55. From there on an RTL change needs a reason from a report,
+a review or a failing test, given in its commit message. Release 1.0 made two such changes: the
+interpolator's step register holds only its variable bits, because sign-off's rtl check found
+its constant bit without a reset (commit c8ffdbd), and the TxID check was redesigned to identify
+transmitters, answering the second review's case 3 (commit 3f46a21). Release 1.1 makes three to
+recover area, each reviewed before its RTL was written (doc/design_review.rst): one Catmull-Rom
+filter serves both lanes in two passes (commit 5d8ade6), the TxID check runs its 16 slots over a
+ring of 8 accumulators (commit c8d3bbd), and one list selection serves the result stream and the
+register bank (commit b90e8fa). A carry-save form of the peak search's power units was measured
+larger and not taken.
+
+The flow's wire estimates scale capacitance as sign-off's extraction of the updated kit does
+(1.232 at the slow corner and 0.968 at the fast one, the kit update's 1.10 times sign-off's spread of
+1.12 and 0.88, `flow/rc.tcl`), and clock wires are estimated with the routed trunk's figures. Both
+modes' SDC set the design slew limits, and placement, the tree and every repair round work to them.
+Our own clock report reads sign-off's slow SPEF on a routed database. The repair stage runs two
+rounds, each timed from sign-off's extraction of the database it starts from; in release 1.0 (run
+r20) the second round's starting figure and sign-off's own slack both read +0.136 ns.
 
 ## Tools
 
@@ -84,21 +133,20 @@ tests need Python 3 with NumPy and pytest.
 | `make units` | unit testbenches of the four RTL groups |
 | `make bench` | the top-level testbench runs, as sign-off runs them |
 | `make four-state` | Icarus run in which no control output may be unknown after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final` | the flow stages, each saved under `build/flow/` |
-| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make kit`, `make kit-check`, `make kit-check-faults` | the updated kit's copies of the extraction rules and technology LEF under `build/kit/`, their check, and the check seen failing on two bad copies |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final` | the flow stages on the updated kit, each saved under `build/flow/` |
+| `make check-floorplan` | holds the placed database to the floorplan, scan and spare-cell targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC, pin list, and their check |
-| `make kit`, `make kit-check-faults` | the kit update's copies under `build/kit/`, and the check of the copies seen failing on two bad ones |
-| `make eco`, `make eco-check` | the kit-update ECO on the frozen routed database in `build/eco/`, and our own ECO targets |
-| `make views-eco` | the same hand-off views of the ECO database in `build/views_eco/` |
-| `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts, then the same for the ECO |
-| `make release` | `signoff run --release` on both configurations, after `make signoff` has recorded them |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC, pin list, and their check |
+| `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts |
+| `make release` | `signoff run --release` on `tlde`, after `make signoff` has recorded it |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
-reruns when the content of its inputs changes. CI runs the model tests, the unit tests,
-sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the
-early sign-off on the placed database and the floorplan check, in about 25 minutes.
+reruns when the content of its inputs changes. CI first writes the kit's copies and runs their
+check and its fault cases, then the model tests, the unit tests, sign-off's lock, design, bench,
+coverage and mutant checks, the flow through placement, the early sign-off on the placed database
+and the floorplan check.
 
 ## Layout of the repository
 
@@ -110,7 +158,7 @@ early sign-off on the placed database and the floorplan check, in about 25 minut
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | our own checks and generators |
-| `signoff/` | sign-off configuration of the frozen design and of the ECO, the locked limits and the pending list |
-| `eco/` | notes on the ECO; it carries no RTL or test patch |
+| `signoff/` | sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
+| `eco/` | notes on metal-only changes to a signed-off layout; it carries no RTL or test patch |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
