@@ -247,11 +247,12 @@ equal chips, disabled slots and thresholds of 0, 255 and values with bits above 
 overflows. The score is at most 2^20, 16 * S needs 25 bits and amp * T at most 24. The check as
 reviewed then took 16 steps of 36 cycles in each group at ``PEAK_DEPTH`` 8 and 16, which kept the
 schedule at 13,509 cycles. Release 1.1 folds its accumulators into a ring of 8 and takes 618 cycles
-a group (Review of the area recovery of release 1.1). The copy of the table and threshold before each group's first step gives a defined outcome
-for writes during a run. An echo of one transmitter at -6 dB, 2 to 15 taps after its main path, is
-confirmed with its own slot. The rate test gives the stated counts with its own seed, and other
-seeds are in T6 and T7. The cases below fail. Each is noiseless unless stated, with paths of gain
-0.5 and slots 3, 5, 9 and 12 enabled with the example sequences.
+a group (Review of the area recovery of release 1.1). The copy of the table and threshold before
+each group's first step gives a defined outcome for writes during a run. An echo of one transmitter
+at -6 dB, 2 to 15 taps after its main path, is confirmed with its own slot. The rate test gives the
+stated counts with its own seed, and other seeds are in T6 and T7. The cases below fail. Each is
+noiseless unless stated, with paths of gain 0.5 and slots 3, 5, 9 and 12 enabled with the example
+sequences.
 
 .. list-table::
    :header-rows: 1

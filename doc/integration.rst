@@ -103,30 +103,30 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are vertical TopMetal1 stripes over the whole core. Each stripe
 is 2.2 um wide, a VDD and a VSS stripe sit 2 um apart, and the pairs repeat every 75.6 um
-(``flow/pdn.tcl``), 33 pairs across the release 1.1 core. The chip's TopMetal2 straps run east-west and join our stripes with TopVia2
-where they cross. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside the
-block.
+(``flow/pdn.tcl``), 33 pairs across the release 1.1 core. The chip's TopMetal2 straps run east-west
+and join our stripes with TopVia2 where they cross. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are
+both tied to ``VDD`` inside the block.
 
 Our static IR figure assumes straps of each net every 100 um, the first 50 um above the core's south
 edge, with a feed point at every crossing with a stripe of the same net.
 ``scripts/power_sources.tcl`` reads the stripes from the grid and writes these points to
 ``signoff/power_sources.toml``, which sign-off's IR check uses. The file must be written again
 whenever the core changes. For release 1.1 it holds 528 points per net from the grid of the new
-core, and it is to be written again from the routed grid of the final layout. The views check confirms that every
-feed point lies on a supply pin of its net in ``tlde.lef``. The limit of 3% of 1.2 V (36 mV) per
-rail is taken entirely inside the block from these points, so the chip's own drop down to them must
-come out of the chip's share of the supply budget. If the chip spaces its straps wider than 100 um,
-our IR figure no longer holds and must be measured again at the chip's pitch.
+core, and it is to be written again from the routed grid of the final layout. The views check
+confirms that every feed point lies on a supply pin of its net in ``tlde.lef``. The limit of 3% of
+1.2 V (36 mV) per rail is taken entirely inside the block from these points, so the chip's own drop
+down to them must come out of the chip's share of the supply budget. If the chip spaces its straps
+wider than 100 um, our IR figure no longer holds and must be measured again at the chip's pitch.
 
 Scan
 ====
 
 The block has full scan with 8 chains through all of its flops (7,401 in release 1.0; release 1.1
-has fewer, and its chains are not measured yet). The spare flops are on no chain. The tester shifts at 25 MHz on both
-clocks with ``scan_en`` and ``scan_mode`` held at 1, and must pulse both clocks in every shift cycle.
-``scan_mode`` connects each reset pin straight to its domain, so both reset pins must be held high
-during shift and capture unless the test means to reset. The clock gates pass the clock while
-``scan_en`` is high.
+has fewer, and its chains are not measured yet). The spare flops are on no chain. The tester shifts
+at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` held at 1, and must pulse both clocks in
+every shift cycle. ``scan_mode`` connects each reset pin straight to its domain, so both reset pins
+must be held high during shift and capture unless the test means to reset. The clock gates pass the
+clock while ``scan_en`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +224,11 @@ ECO and its views belong to release 1.0 and are rebuilt from commit eba9c33.
 
 The layout carries spare cells for a metal-only fix after tape-out: 52 clusters on a 280 um lattice,
 each with 2 scan flops, a mux2, an a21o, an a21oi, 2 nand2, 2 nor2, 2 inv_2, 2 buf_2, a tiehi and a
-tielo (780 spare gates in all), and 4 tielo cells that hold the cluster's spare inputs low (Specification,
-Floorplan, Spare cells). Every instance is named ``spare_CLUSTER_KIND_INDEX`` (for example
-``spare_07_nand2_1``) and every hold net ``spare_CLUSTER_held_INDEX``, and ``spare_cells.txt`` in the
-flow's build folder lists each cluster's centre in die coordinates and its cells. Every point of the
-rows is within 240 um of a cluster centre.
+tielo (780 spare gates in all), and 4 tielo cells that hold the cluster's spare inputs low
+(Specification, Floorplan, Spare cells). Every instance is named ``spare_CLUSTER_KIND_INDEX`` (for
+example ``spare_07_nand2_1``) and every hold net ``spare_CLUSTER_held_INDEX``, and
+``spare_cells.txt`` in the flow's build folder lists each cluster's centre in die coordinates and
+its cells. Every point of the rows is within 240 um of a cluster centre.
 
 An ECO script finds a spare by name or by its cluster's centre. It lifts dont_touch from the spare
 and its hold net, takes the inputs that it needs off the hold net, connects them and the output to

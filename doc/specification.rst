@@ -217,8 +217,8 @@ So release 1.0's 61,304 cells included 3,498 buffers that never reached its layo
 same footing release 1.0 had 57,806 cells. Release 1.1 takes 13,265 cells out of the logic (23%),
 and the other 3,498 of the drop from 61,304 are buffers that were never placed. The release 1.0
 column is the synthesis of commit eba9c33 with ``flow/synth_netlist.tcl`` run on its database, and
-the release 1.1 column is ``make synth`` (``build/flow/1_synth_netlist.log``). Both counts include
-the eight macros. At commit 31f206b the log reads::
+the release 1.1 column is ``make synth`` (``build/flow/1_synth_netlist.log``). The log's counts
+include the eight macros, which the rows of standard cells leave out. At commit 31f206b it reads::
 
   [INFO RSZ-0026] Removed 2681 buffers.
   synthesized cells: 47230 with ABC's buffers, 44549 without
@@ -390,13 +390,13 @@ K - B to K + B - 1, and a reported delay D stands for D if D < K + B and for D -
      - 1.335 samples
 
 A path at delay tau lies at pass position d0 = (2J - 3) * (Dx * tau / Tu - 1/8), usually between two
-taps, and its strongest tap is the nearest one. K rounds (2J - 3) / 8 to an integer, so the reported delay is
-the path's delay in steps plus a fixed bias of the mode, K - (2J - 3) / 8, rounded to the nearest step.
-For example in 2K PP1 (2J - 3 = 565, K = 71) a path at tau = Tu/12 is 141.25 steps late and lies at
-d0 = 141.25 - 70.625 = 70.625. Its strongest tap is d = 71, so it reports delay 142. A path at
--Tu/48 lies at d0 = -35.3125 - 70.625 = -105.94 and reports -106 + 71 = -35, sent as 989.
-The model test ``test_delay_example_and_bias`` checks both. Because 2J - 3 is odd, the bias is an odd
-number of eighths of a step between -0.375 and +0.375:
+taps, and its strongest tap is the nearest one. K rounds (2J - 3) / 8 to an integer, so the reported
+delay is the path's delay in steps plus a fixed bias of the mode, K - (2J - 3) / 8, rounded to the
+nearest step. For example in 2K PP1 (2J - 3 = 565, K = 71) a path at tau = Tu/12 is 141.25 steps
+late and lies at d0 = 141.25 - 70.625 = 70.625. Its strongest tap is d = 71, so it reports delay
+142. A path at -Tu/48 lies at d0 = -35.3125 - 70.625 = -105.94 and reports -106 + 71 = -35, sent as
+989. The model test ``test_delay_example_and_bias`` checks both. Because 2J - 3 is odd, the bias is
+an odd number of eighths of a step between -0.375 and +0.375:
 
 .. list-table:: Delay bias by lane length
    :header-rows: 1
@@ -440,12 +440,12 @@ shifts that band by a quarter. So the groups separate for paths with
 A path at 3 Tu/(8 Dx) sits on the band edge and shows in both groups at one level.
 
 Inside the window most of the leakage into the wrong group comes from paths that fall between taps.
-W(d) is exact only for a path that lies on tap d. At a distance x from the path, the twiddle of tap d
-is off by 2 pi x / (2J - 3), so that tap leaks sin(pi x / (2J - 3)) of its value into the other group.
-The path's spread over the taps falls as sin(pi x) / (pi x), so the leaked copy stays near
+W(d) is exact only for a path that lies on tap d. At a distance x from the path, the twiddle of tap
+d is off by 2 pi x / (2J - 3), so that tap leaks sin(pi x / (2J - 3)) of its value into the other
+group. The path's spread over the taps falls as sin(pi x) / (pi x), so the leaked copy stays near
 sin(pi f) / (2J - 3) of the path's amplitude at every tap, where f is the path's distance from its
-nearest tap. The worst case is a path halfway between two taps. Its own tap holds 2/pi of its amplitude,
-which gives a floor of
+nearest tap. The worst case is a path halfway between two taps. Its own tap holds 2/pi of its
+amplitude, which gives a floor of
 
   L(J) = 20 log10(pi / (2 (2J - 3)))
 
@@ -493,12 +493,12 @@ each J are those of the delay bias table.
      - -35.0
      - -35.0
 
-``test_group_separation`` of the model tests measures the leakage as the strongest in-band tap of the
-wrong group against the path's own tap. A path alone has a gain of 0.8, and an echo of 0.4 sits beside
-a main path of 0.6 at zero delay. The paths are placed at Dx * tau = -1/16, 0, 1/16, 1/8, 3/16, 1/4 and
-0.3 Tu, at -0.055, 0.05, 0.15, 0.19, 0.25 and 0.29 Tu, and halfway between the two taps nearest each of
-the last six. The test holds every figure, bit-exact and in floating point, under the bound of its mode.
-The bit-exact figures are:
+``test_group_separation`` of the model tests measures the leakage as the strongest in-band tap of
+the wrong group against the path's own tap. A path alone has a gain of 0.8, and an echo of 0.4 sits
+beside a main path of 0.6 at zero delay. The paths are placed at Dx * tau = -1/16, 0, 1/16, 1/8,
+3/16, 1/4 and 0.3 Tu, at -0.055, 0.05, 0.15, 0.19, 0.25 and 0.29 Tu, and halfway between the two
+taps nearest each of the last six. The test holds every figure, bit-exact and in floating point,
+under the bound of its mode. The bit-exact figures are:
 
 .. list-table::
    :header-rows: 1
@@ -691,11 +691,11 @@ The model's test ``test_txid_rates`` gives the rates below at a signal-to-noise 
 pilot carrier, with three seeds (31, 77 and 123). This is the power of one path's pilot against the
 noise power in one pilot carrier at the block's input. Each run of the test has two transmitters in
 each group, each a single path of gain 0.35 with a random phase, one at a pass tap drawn uniformly
-from 16 - B to -32 and one from 0 to B - 40. Four slots of each group are enabled with the example sequences, two of
-them on air. For each path the strongest listed tap within one tap of it is checked twice with
-``TXID_THRESHOLD`` at 12, once with its own slot enabled and once with it disabled. A path with no
-listed tap within one tap of it counts as missed. The table gives the totals of the three seeds and,
-below each, the lowest and highest count of one seed.
+from 16 - B to -32 and one from 0 to B - 40. Four slots of each group are enabled with the example
+sequences, two of them on air. For each path the strongest listed tap within one tap of it is
+checked twice with ``TXID_THRESHOLD`` at 12, once with its own slot enabled and once with it
+disabled. A path with no listed tap within one tap of it counts as missed. The table gives the
+totals of the three seeds and, below each, the lowest and highest count of one seed.
 
 .. list-table::
    :header-rows: 1
@@ -724,20 +724,20 @@ not expected to fail it.
 Noise is not what limits these rates. At 30 dB the 2K PP1 run of seed 31 gives 20 misses, 2 wrong
 slots and 5 false confirms. The misses and false confirms come from paths near the middle between
 two taps, where the chips spread into their neighbours and the tail of the path's own tap reaches
-into the window. They also come from the interpolator's droop towards the upper band edge, which lowers the
-later window taps. A few misses (2 of 24 in 2K PP1 and 4 of 8 in 8K PP1 with seed 31) are paths
-whose strongest tap is not the local peak by amp, so the tap that the test checks is left
-unconfirmed. The tail falls off with distance, which is why O is 8. With O = 4 the
-2K PP1 run of seed 31 gives 50 misses, 7 wrong slots and 21 false confirms.
+into the window. They also come from the interpolator's droop towards the upper band edge, which
+lowers the later window taps. A few misses (2 of 24 in 2K PP1 and 4 of 8 in 8K PP1 with seed 31) are
+paths whose strongest tap is not the local peak by amp, so the tap that the test checks is left
+unconfirmed. The tail falls off with distance, which is why O is 8. With O = 4 the 2K PP1 run of
+seed 31 gives 50 misses, 7 wrong slots and 21 false confirms.
 
 The droop and the turn left in the window both grow as the lanes get shorter, so the reach of the
 check depends on the lane length J. The table comes from a noiseless model sweep with a path of gain
 0.5 at every quarter tap of the band (every 1.25 taps for J = 568 and 2.25 taps for J = 1,024), at
-phases of 0.4 and 2.0 rad, and slots 3, 5, 9 and 12 enabled. A path counts as confirmed when a listed tap within
-one tap of it is confirmed with its own slot. The ratio is 16 * S / amp(n) of the path's own slot
-at its local peak, or at its strongest tap where no peak is listed. Above the confirmed range some
-positions are still confirmed, up to the last tap given. ``test_txid_reach_by_lane_length`` checks
-the rows for J = 284 and 142.
+phases of 0.4 and 2.0 rad, and slots 3, 5, 9 and 12 enabled. A path counts as confirmed when a
+listed tap within one tap of it is confirmed with its own slot. The ratio is 16 * S / amp(n) of the
+path's own slot at its local peak, or at its strongest tap where no peak is listed. Above the
+confirmed range some positions are still confirmed, up to the last tap given.
+``test_txid_reach_by_lane_length`` checks the rows for J = 284 and 142.
 
 .. list-table::
    :header-rows: 1
@@ -846,14 +846,14 @@ interface document sets out (Interface, Result stream).
      -
      - 13,593, at most 13,595
 
-The phases leave 407 cycles (2.9%) under the limit, or 405 with two list reads in group 2's stream. The trigger latency from the pin register to the
-landed store write, and the cycle or two between phases, come out of that margin. The testbench
-measures the worst pair of the sustained workload (``tests/cases/workload``) at 13,596 cycles
-(commit c8d3bbd, the TxID check on its ring). The interpolator's second pass adds no cycle, and on
-its own it left all 11 testbench logs unchanged line for line (13,512 cycles at commit 5d8ade6, as in
-release 1.0). The shared list selection left the figure at 13,512 on its own (commit b90e8fa),
-because the testbench reads the lists only once ``STATUS.busy`` is 0. No testbench figure of the
-merge of all three changes is recorded yet.
+The phases leave 407 cycles (2.9%) under the limit, or 405 with two list reads in group 2's stream.
+The trigger latency from the pin register to the landed store write, and the cycle or two between
+phases, come out of that margin. The testbench measures the worst pair of the sustained workload
+(``tests/cases/workload``) at 13,596 cycles (commit c8d3bbd, the TxID check on its ring). The
+interpolator's second pass adds no cycle, and on its own it left all 11 testbench logs unchanged
+line for line (13,512 cycles at commit 5d8ade6, as in release 1.0). The shared list selection left
+the figure at 13,512 on its own (commit b90e8fa), because the testbench reads the lists only once
+``STATUS.busy`` is 0. No testbench figure of the merge of all three changes is recorded yet.
 
 The register on the store half was added after placement, because the half select fanned out to
 all four store outputs and took about 4.8 ns of buffers once placed. It costs one cycle a run.
@@ -978,14 +978,15 @@ Each reset pin goes through its own ``reset_sync`` (three flops), so it is asser
 its own clock and the clock must run during reset. The synchronizer output resets the port handshake
 registers (``dm_ready``, ``res_valid``, ``cfg_ack``) and one further register stage, the core reset
 stage, which resets the rest of the domain. The synchronizer output clears the core reset stage
-directly, so on assertion the port and the logic behind it enter reset in the same cycle. On
-release the core stage follows one cycle after the port registers, and a port opens no earlier than
-the logic behind it. The plan also had the port close one cycle before the logic. The RTL does not
-do that, and release 1.1 leaves it as it is (design review record). A neighbour still sees the
-handshake outputs change only at clock edges of the domain. A clk_dsp reset clears the run engine, the lists, the frame and symbol count,
-the store's interlock state, the registers and the counts. It leaves the SRAM contents, which are
-never used before a new frame has filled them. A clk_cfg reset clears the port only. ``scan_mode``
-bypasses both synchronizers. Synchronizers and port registers sit on ungated clock branches.
+directly, so on assertion the port and the logic behind it enter reset in the same cycle. On release
+the core stage follows one cycle after the port registers, and a port opens no earlier than the
+logic behind it. The plan also had the port close one cycle before the logic. The RTL does not do
+that, and release 1.1 leaves it as it is (design review record). A neighbour still sees the
+handshake outputs change only at clock edges of the domain. A clk_dsp reset clears the run engine,
+the lists, the frame and symbol count, the store's interlock state, the registers and the counts. It
+leaves the SRAM contents, which are never used before a new frame has filled them. A clk_cfg reset
+clears the port only. ``scan_mode`` bypasses both synchronizers. Synchronizers and port registers
+sit on ungated clock branches.
 
 Modes
 -----
@@ -1027,10 +1028,10 @@ The chains of release 1.1 are not measured yet. Its clk_dsp chains will be short
 the area recovery removed.
 
 Each ``scan_in`` reaches its first flop through an AND with ``scan_en``, and the last flop reaches
-``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is 0.
-The 16 gates stand by their pins. The ``scan_en`` net reaches about one load per flop, so it is released from
-case analysis while the placement repair builds its buffer tree. Falling-edge flops and latches would
-need lockup latches, and the scan stage stops if it finds any.
+``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is
+0. The 16 gates stand by their pins. The ``scan_en`` net reaches about one load per flop, so it is
+released from case analysis while the placement repair builds its buffer tree. Falling-edge flops
+and latches would need lockup latches, and the scan stage stops if it finds any.
 
 Clock gates are only the ``clock_gate`` wrapper around sg13g2_slgcp_1, with its test enable on
 ``scan_en``, so the gates pass the clock in shift. The platform lists that cell as don't use, so the
@@ -1420,13 +1421,14 @@ OpenROAD's clock tree synthesis builds the leaf levels:
    at the head of the SRAM branch when it is too early, or on the trunk just after the branch
    leaves when it is too late (three buffers here).
 
-Clock nets are routed on Metal3 to Metal5. Before routing they are estimated with 0.6 ohm and
-0.12 fF per um, what sign-off's extraction gave the routed trunk of run r15, scaled by the corner
-factors of the wire estimates (Kit and wire estimates). At the slow corner that is 0.148 fF per um
-on the updated kit, against 0.134 fF in release 1.0. The earlier estimate, the mean of Metal3 and Metal4, read the tree 0.18 to 0.40 ns slower
-than routed, and most on the long arms. The region alignment chosen from it put the middle south
-region, which got two alignment buffers for a short arm, last once routed. With the new figures the
-same database reads 0.06 to 0.17 ns faster than routed in every region.
+Clock nets are routed on Metal3 to Metal5. Before routing they are estimated with 0.6 ohm and 0.12
+fF per um, what sign-off's extraction gave the routed trunk of run r15, scaled by the corner factors
+of the wire estimates (Kit and wire estimates). At the slow corner that is 0.148 fF per um on the
+updated kit, against 0.134 fF in release 1.0. The earlier estimate, the mean of Metal3 and Metal4,
+read the tree 0.18 to 0.40 ns slower than routed, and most on the long arms. The region alignment
+chosen from it put the middle south region, which got two alignment buffers for a short arm, last
+once routed. With the new figures the same database reads 0.06 to 0.17 ns faster than routed in
+every region.
 
 Where the 2.687 ns of run r15 went, along the clock path of its latest flop (a transmitter table
 register behind a gate in the middle south region), at the slow corner with sign-off's extraction:
@@ -1554,9 +1556,9 @@ Power grid
 
 The grid (``flow/pdn.tcl``) has Metal1 follow-pin rails, 0.44 um wide, under every row, and vertical
 TopMetal1 stripes over the whole core with via stacks down to the rails. The TopMetal1 stripes are
-the block's supply pins. They are 2.2 um wide, in VDD and VSS pairs 2 um apart, at a pitch of
-75.6 um, which gives 33 pairs across the release 1.1 core. The plan had 10 um stripes at a pitch of 100 um.
-TopMetal2 belongs to the chip.
+the block's supply pins. They are 2.2 um wide, in VDD and VSS pairs 2 um apart, at a pitch of 75.6
+um, which gives 33 pairs across the release 1.1 core. The plan had 10 um stripes at a pitch of 100
+um. TopMetal2 belongs to the chip.
 
 The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) stand upright on Metal4, and some VDD! pins reach
 only 39 um up from the pin edge. Horizontal Metal5 straps, 2 um wide every 20 um, run over the macros
@@ -1568,14 +1570,14 @@ measured from the feed points. The feed points are the crossings of our TopMetal
 chip's TopMetal2 straps, which we assume every 100 um (Integration, Power). With 33 stripes of each
 net and 16 straps that gives 528 feed points per net, which ``scripts/power_sources.tcl`` reads from
 the grid into ``signoff/power_sources.toml``. The file must be written again whenever the core
-changes. Release 1.0's file still held the 512 points of each net from the first core, 2,381 um wide,
-so its IR figures were taken without the feed points over the east 180 um and the north 140 um of
-its core. Fewer feed points can only raise the drop, so that pass is on the safe side. The power estimate from the plan is about 60 mW, or
-50 mA per rail, about 0.1 mA per feed point, so most of the drop is in the rails and via stacks
-between feed points. Sign-off's static analysis with the workload's activity gave 52.9 mW and a
-drop of 0.146% (1.7 mV) on the routed current netlist (run r12), and 54.3 mW and 0.092% (1.1 mV)
-in the whole run from a clean checkout (run r15). Release 1.0 passed at 56.9 mW (run r20). The power
-and drop of release 1.1 are not measured yet.
+changes. Release 1.0's file still held the 512 points of each net from the first core, 2,381 um
+wide, so its IR figures were taken without the feed points over the east 180 um and the north 140 um
+of its core. Fewer feed points can only raise the drop, so that pass is on the safe side. The power
+estimate from the plan is about 60 mW, or 50 mA per rail, about 0.1 mA per feed point, so most of
+the drop is in the rails and via stacks between feed points. Sign-off's static analysis with the
+workload's activity gave 52.9 mW and a drop of 0.146% (1.7 mV) on the routed current netlist (run
+r12), and 54.3 mW and 0.092% (1.1 mV) in the whole run from a clean checkout (run r15). Release 1.0
+passed at 56.9 mW (run r20). The power and drop of release 1.1 are not measured yet.
 
 Timing inside the block
 =======================
