@@ -15,8 +15,8 @@ Release 1.0 (commit eba9c33, run r20) gives SIGNOFF PASS for the design `tlde` a
 ECO `tlde_eco`, and passes the release bars for both (runs/r20_signoff_pass.rst). Release 1.1
 recovers area with the function unchanged bit for bit, and is built on the updated kit from
 synthesis on, with design slew limits and spare cells for a later metal-only ECO. So far its
-synthesis (commit 31f206b) counts 44,541 standard cells against the limit of 52,000 and the aim of
-48,000, and the testbench measures a worst pair of 13,596 cycles (commit c8d3bbd) against 14,000.
+synthesis (commit 31f206b) counts 44,541 standard cells (sign-off's size check alone) against the
+limit of 52,000 and the aim of 48,000, and the testbench measures a worst pair of 13,596 cycles (commit c8d3bbd) against 14,000.
 Its layout has not been built yet, so none of its placement, routing, timing, power or clock figures
 is measured. Nothing is on the pending list.
 
@@ -80,7 +80,7 @@ report's (runs/r20_signoff_pass.rst).
 | top level | 35 | 35 |
 | synthesized, Yosys, buffers and macros included | 61,312 | 47,230 |
 | synthesized standard cells, ABC's buffers removed | 57,806 | 44,541 |
-| synthesized standard cells as sign-off counted them | 61,304, buffers included | not recorded yet |
+| synthesized standard cells as sign-off counts them (`synth_cells`) | 61,304, buffers included | 44,541 (sign-off's size check alone) |
 | standard-cell area, routed | 1.097 mm2 | not measured yet |
 | die area | 4.430 mm2 | 4.108 mm2 as floorplanned |
 | wire length | 3.652 m | not measured yet |
