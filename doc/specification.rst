@@ -855,7 +855,8 @@ phases, come out of that margin. The testbench measures the worst pair of the su
 interpolator's second pass adds no cycle, and on its own it left all 11 testbench logs unchanged
 line for line (13,512 cycles at commit 5d8ade6, as in release 1.0). The shared list selection left
 the figure at 13,512 on its own (commit b90e8fa), because the testbench reads the lists only once
-``STATUS.busy`` is 0. No testbench figure of the merge of all three changes is recorded yet.
+``STATUS.busy`` is 0. On the merge of all three changes (commit 31f206b) all 11 testbench runs
+pass, and the worst pair is 13,596 cycles.
 
 The register on the store half was added after placement, because the half select fanned out to
 all four store outputs and took about 4.8 ns of buffers once placed. It costs one cycle a run.

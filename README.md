@@ -16,7 +16,8 @@ ECO `tlde_eco`, and passes the release bars for both (runs/r20_signoff_pass.rst)
 recovers area with the function unchanged bit for bit, and is built on the updated kit from
 synthesis on, with design slew limits and spare cells for a later metal-only ECO. So far its
 synthesis (commit 31f206b) counts 44,541 standard cells (sign-off's size check alone) against the
-limit of 52,000 and the aim of 48,000, and the testbench measures a worst pair of 13,596 cycles (commit c8d3bbd) against 14,000.
+limit of 52,000 and the aim of 48,000, and all 11 testbench runs pass with a worst pair of 13,596 cycles against 14,000 (commit
+31f206b, as at the TxID change, commit c8d3bbd).
 Its layout has not been built yet, so none of its placement, routing, timing, power or clock figures
 is measured. Nothing is on the pending list.
 
@@ -39,7 +40,7 @@ Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only a
 | clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | not measured yet |
 | hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | not measured yet |
 | slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | not measured yet |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles (bench, commit c8d3bbd) |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles (bench, commit 31f206b) |
 | size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (commit 31f206b) |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | | 8 |
 | utilization | 53% | 53.0% routed (floorplan check) | | not measured yet |
@@ -88,7 +89,7 @@ report's (runs/r20_signoff_pass.rst).
 | setup slack, slow corner | +0.136 ns | not measured yet |
 | hold slack, fast corner | +0.081 ns | not measured yet |
 | clk_dsp insertion delay, skew | 2.573 ns, 0.472 ns | not measured yet |
-| throughput, worst pair | 13,512 cycles | 13,596 cycles (commit c8d3bbd) |
+| throughput, worst pair | 13,512 cycles | 13,596 cycles (commit 31f206b) |
 
 Release 1.0's synthesized netlist kept 3,498 buffers that ABC had added and that the floorplan
 removed before placement. Synthesis now removes them itself, so the synthesized count of release 1.1
