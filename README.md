@@ -14,12 +14,11 @@ macros.
 Release 1.0 (commit eba9c33, run r20) gives SIGNOFF PASS for the design `tlde` and its kit-update
 ECO `tlde_eco`, and passes the release bars for both (runs/r20_signoff_pass.rst). Release 1.1
 recovers area with the function unchanged bit for bit, and is built on the updated kit from
-synthesis on, with design slew limits and spare cells for a later metal-only ECO. So far its
-synthesis (commit 31f206b) counts 44,541 standard cells (sign-off's size check alone) against the
-limit of 52,000 and the aim of 48,000, and all 11 testbench runs pass with a worst pair of 13,596 cycles against 14,000 (commit
-31f206b, as at the TxID change, commit c8d3bbd).
-Its layout has not been built yet, so none of its placement, routing, timing, power or clock figures
-is measured. Nothing is on the pending list.
+synthesis on, with design slew limits and spare cells for a later metal-only ECO. At commit 31f206b
+its synthesis counts 44,541 standard cells (sign-off's size check alone) against the limit of
+52,000 and the aim of 48,000, and all 11 testbench runs pass with a worst pair of 13,596 cycles
+against 14,000. Its layout has not been built yet, so none of its placement, routing, timing, power
+or clock figures is measured. Nothing is on the pending list.
 
 ## Releases
 
