@@ -493,9 +493,11 @@ review of this kind, and runs r21 and r22 record what was checked for them.
        entry and port registers are seen only by the crossing, timing and gate-level checks, and
        the plan ran none of them. The locked testbench never reads a list while the stream sends.
      - low
-     - Accepted in part. The new endpoints are of the kind that the qualified crossing entry for
-       the held address already covers, and that entry names no destination. The crossing, timing
-       and gate-level checks need a flow database of this RTL and have not been run.
+     - Accepted in part. Sign-off's lock, design, bench, coverage and mutant checks pass on the
+       change (lines 94.9%, branches 97.6%). The new endpoints are of the kind that the qualified
+       crossing entry for the held address already covers, and that entry names no destination. The
+       crossing, timing and gate-level checks need a flow database of this RTL and have not been
+       run.
      - not run yet. ``signoff run --only logic,timing`` and the gate-level simulation on the first
        routed database of release 1.1.
    * - L4
@@ -505,7 +507,9 @@ review of this kind, and runs r21 and r22 record what was checked for them.
      - low
      - Accepted. No locked-testbench change is possible. The unit test catches it (checked once
        with the term removed, when every word from the 18th on took the read's entry). The
-       sign-off draw was run with its default seed only.
+       sign-off draw was run with its default seed only. It held 9 mutants in the register bank
+       and the stream, all caught, and did not draw this term. It caught 29 of 30 over all modules
+       and 20 of 20 in control logic.
      - ``lists_tb`` random reads in 14 of its 19 cases, and sign-off's mutants at the default seed
    * - L5
      - The documents go stale. The Cell count still gives a list-selection mux in both units, the
@@ -536,6 +540,8 @@ What the reviews and the changes' own runs left open:
 * In the TxID check the ring's clock-gate term (entry valid and a count of at least 20) survives as
   a mutant when stuck at 1. It is reasoned equivalent, and the prover left it undecided.
 * The list-read mutant of L4 is expected to survive whenever sign-off's draw picks it.
+* The one survivor of sign-off's mutant draw on the list change lies in the peak search's tap
+  counter (``peaks.taps_passed[1]``), which no change of release 1.1 touches.
 * Not checked by any review or run yet: the timing of the one interpolator data word that now fans
   out to all four bank write registers, the TxID check's 8 x 32:1 sign multiplexer and wider ring
   gate enable at 120 MHz, the list read path that runs from the register bank in the south of the
