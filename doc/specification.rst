@@ -1040,7 +1040,8 @@ Clock gates are only the ``clock_gate`` wrapper around sg13g2_slgcp_1, with its 
 ``scan_en``, so the gates pass the clock in shift. The platform lists that cell as don't use, so the
 flow keeps it by name (dont_touch) and lifts the flag only while the resizer works. Gates are used
 where a wide register bank loads rarely: the transmitter tables, the lists, the slot accumulators
-and the held register-port fields. The synthesized netlist has 67 of them in both releases (commits eba9c33 and 31f206b).
+and the held register-port fields. The synthesized netlist has 67 of them in both releases (commits
+eba9c33 and 31f206b).
 
 The floorplan check traces every chain in the database, and the scan shift simulation
 (``scripts/scan_shift_sim.sh``) writes the netlist, checks that ``scan_out`` is 0 with ``scan_en``
