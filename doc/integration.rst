@@ -4,10 +4,10 @@ Integration notes
 
 tlde is one hard block, placed beside the demodulator with its west edge toward it. In release 1.1
 the die is about 2,476 x 1,659 um with the core 10 um inside it (2,475.84 x 1,659.42 um as the
-floorplan sets it), and ``tlde.lef`` gives the exact size. Release 1.0's die was about
-2,571 x 1,723 um. The block routes its signals on Metal1 to Metal5, brings its supply up to
-TopMetal1 stripes and leaves TopMetal2 to the chip. These notes give what the chip needs to place, clock, supply, reset, test
-and time it. The behaviour at the pins is in the interface document.
+floorplan sets it), and ``tlde.lef`` gives the exact size. Release 1.0's die was about 2,571 x 1,723
+um. The block routes its signals on Metal1 to Metal5, brings its supply up to TopMetal1 stripes and
+leaves TopMetal2 to the chip. These notes give what the chip needs to place, clock, supply, reset,
+test and time it. The behaviour at the pins is in the interface document.
 
 Pins
 ====
