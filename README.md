@@ -49,7 +49,7 @@ Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only a
 | SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | not measured yet |
 | static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | not measured yet |
 | scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | not measured yet |
-| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters; share not measured on the 1.1 netlist yet |
+| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters, 1.12% of release 1.0's netlist on the 1.1 core (run r22); not measured on the 1.1 netlist yet |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | | unchanged, the function is the same bit for bit |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | | unchanged |
 | banned cells (kit update) | none | 0 | 0 | not measured yet |
