@@ -33,8 +33,9 @@ proc count_violators {} {
 # Routing settings of the route stage
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Sign-off parasitics
 # Placement estimates are made first, so that the resizer has a source for the nets it changes. Every routed net then

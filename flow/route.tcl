@@ -20,44 +20,15 @@ proc report_slack {stage} {
 
 # Global route
 # Clock nets stay on Metal3 to Metal5, as the tree was built for. Reducing Metal2 keeps the detailed router out of
-# the crowded lower layers. Metal3 keeps more of its tracks than the usual 0.5, because every net of a profile bank
-# leaves its channel westward through a mouth 130 um tall, which overflowed on Metal3 and Metal5 at 0.5 and 0.15.
+# the crowded lower layers. The horizontal layers keep more of their tracks than the usual 0.5, because every net of
+# a profile bank leaves its channel westward through a mouth 130 um tall. That mouth overflowed on Metal3 and Metal5
+# at 0.5 and 0.15, and on the 1.1 core at 0.2 and 0.1 it was still one track short in 11 tiles next to the TopMetal1
+# via stacks 58 um inside the group 2 channel (run r23). Both layers are below 30% used over the block.
 set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-
-# Channel mouths
-# Every net of a channel leaves it through the mouth on the middle column's side, and a TopMetal1 stripe's via stack
-# to the rails crosses the channel there. On the 1.1 core that stack stands 62 um inside the group 2 channel, and
-# its tiles overflowed by one track on Metal3 and Metal5 (run r23). The wires there are straight horizontal bundles,
-# so the mouths get their full horizontal tracks back.
-set mouth_depth 200
-foreach {master inner_side} {RM_IHPSG13_1P_512x64_c2_bm_bist east RM_IHPSG13_2P_512x32_c2_bm_bist west} {
-    set outlines {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        set box [$inst getBBox]
-        lappend outlines [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
-    }
-    set outlines [lsort -real -index 1 $outlines]
-    foreach lower [lrange $outlines 0 end-1] upper [lrange $outlines 1 end] {
-        set bottom [lindex $lower 3]
-        set top [lindex $upper 1]
-        if {$top - $bottom < 50} continue
-        if {$inner_side eq "west"} {
-            set edge [lindex $lower 0]
-            set region [list [expr {$edge - 40}] $bottom [expr {$edge + $mouth_depth}] $top]
-        } else {
-            set edge [lindex $lower 2]
-            set region [list [expr {$edge - $mouth_depth}] $bottom [expr {$edge + 40}] $top]
-        }
-        foreach layer {Metal3 Metal5} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-        }
-        puts "channel mouth [format {%.1f %.1f %.1f %.1f} {*}$region]: Metal3 and Metal5 unadjusted"
-    }
-}
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 write_db $::env(FLOW_BUILD)/5_1_grt.odb
