@@ -274,3 +274,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 55.7%
      - 0
      - r22_spare_cells_outline.rst
+
+   * - r23, first layout of release 1.1
+     - 31f206b, routing of 783ebac
+     - repair round 1 (antenna reroute, stopped)
+     - +0.202 (sign-off's extraction)
+     - 0
+     - +0.080 func, +0.028 shift
+     - 15, then 0
+     - 0 router before antenna repair
+     - 0.90
+     - 52.2%
+     - 0
+     - r23_first_layout_1_1.rst

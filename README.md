@@ -17,8 +17,12 @@ recovers area with the function unchanged bit for bit, and is built on the updat
 synthesis on, with design slew limits and spare cells for a later metal-only ECO. At commit 31f206b
 its synthesis counts 44,541 standard cells (sign-off's size check alone) against the limit of
 52,000 and the aim of 48,000, and all 11 testbench runs pass with a worst pair of 13,596 cycles
-against 14,000. Its layout has not been built yet, so none of its placement, routing, timing, power
-or clock figures is measured. Nothing is on the pending list.
+against 14,000. Its first layout (run r23, runs/r23_first_layout_1_1.rst) reached the first repair
+round: global routing without overflow after a change of the horizontal layers' derating, detailed
+routing without violation, +0.202 ns of setup at the slow corner on sign-off's extraction of the
+routed database, hold +0.080 ns after repair, and 52.2% utilization on the routed database. Its
+final database, sign-off and our own scripts on that layout have not run, so release 1.1 has no
+verdict. Nothing is on the pending list.
 
 ## Releases
 
@@ -146,7 +150,8 @@ tests need Python 3 with NumPy and pytest.
 reruns when the content of its inputs changes. CI first writes the kit's copies and runs their
 check and its fault cases, then the model tests, the unit tests, sign-off's lock, design, bench,
 coverage and mutant checks, the flow through placement, the early sign-off on the placed database
-and the floorplan check.
+and the floorplan check. A dry run of commit 783ebac in a fresh clone with an empty HOME took 27
+minutes, 13 of them in the flow through placement.
 
 ## Layout of the repository
 
