@@ -74,8 +74,11 @@ Round 1 starts from sign-off's extraction of the detailed-routed database with t
 The round put 83 buffers at macro inputs, 30 drive buffers at nets near the design slew limit and 51
 hold buffers, and left no slew or capacitance violator in func or shift. Its 300 changed nets were
 rerouted to no violation in six passes. The first antenna round then found 74 violations, and its
-diodes' reroute was still converging when this record was written (142 violations after its sixth
-pass, about three minutes a pass at 8 threads). The second repair round, the final stage, the GDS,
+diodes' reroute converged slowly: 3,312 violations after its first pass, 142 after the sixth, 49
+after the tenth and eleventh, at three to four minutes a pass at 8 threads, and it was in its
+stubborn-tiles passes when the run was stopped at the end of the session. The diodes sit where the
+router had already packed the first reroute, so the next run should read the antenna report of
+round 1 before this reroute to see whether the diodes cluster at the channel mouths. The second repair round, the final stage, the GDS,
 the views, sign-off and our own scripts on the final database had not run.
 
 The floorplan check passes every item on the detailed-routed database (``5_route``) before the
