@@ -237,33 +237,20 @@ foreach cell $banned_cells {
 set start [clock seconds]
 detailed_route -output_drc $reports/repair_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
-write_db ${output}_route.odb
-
-# Antennas
-# Rerouted long nets can break a ratio again. Each round adds diodes and routes their nets once more.
-set round 0
-while {[check_antennas -report_file $reports/repair_antenna_$round.rpt] && $round < 2} {
-    incr round
-    repair_antennas -iterations 5 -ratio_margin 10
-    global_connect
-    detailed_route -output_drc $reports/repair_route_drc_$round.rpt -verbose 1
-}
-set antenna_nets [check_antennas -report_file $reports/repair_antenna.rpt]
 global_connect
-write_db $output.odb.tmp
-set drc_report [expr {$round ? "$reports/repair_route_drc_$round.rpt" : "$reports/repair_route_drc.rpt"}]
-set stream [open $drc_report]
+set stream [open $reports/repair_route_drc.rpt]
 set drc_count [regexp -all {violation type} [read $stream]]
 close $stream
 
 # Results
 # Nets that the repair made or changed are timed from placement estimates here, the rest from sign-off's extraction.
+# Antenna diodes come in the next stage (flow/antenna.tcl), in a session of its own.
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $reports/repair_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/repair_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical.rpt
 puts [format "repair: slow setup WNS %.3f ns, TNS %.3f ns; fast hold WNS %.3f ns; slew, cap, fanout violators %s;\
-    antenna nets %d after %d antenna rounds; routing DRC %d" [sta::worst_slack -max -corner slow] \
-    [sta::total_negative_slack -max -corner slow] [sta::worst_slack -min -corner fast] [join [count_violators] ", "] \
-    $antenna_nets $round $drc_count]
+    routing DRC %d" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [join [count_violators] ", "] $drc_count]
 
-file rename -force $output.odb.tmp $output.odb
+write_db ${output}_route.odb.tmp
+file rename -force ${output}_route.odb.tmp ${output}_route.odb
