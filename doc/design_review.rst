@@ -498,8 +498,9 @@ review of this kind, and runs r21 and r22 record what was checked for them.
        crossing entry for the held address already covers, and that entry names no destination. The
        crossing, timing and gate-level checks need a flow database of this RTL and have not been
        run.
-     - not run yet. ``signoff run --only logic,timing`` and the gate-level simulation on the first
-       routed database of release 1.1.
+     - sign-off's crossings, rtl, equiv, gatesim (22 of 22 items) and slack checks on release 1.1's
+       final database pass (run r25). The locked testbench still never reads a list while the
+       stream sends, so gatesim does not exercise that case; ``lists_tb`` does at RTL.
    * - L4
      - A mutant that drops the read term from the stream's word-source enable survives the locked
        testbench, since no locked run reads a list while the stream sends. It falls in the
@@ -542,8 +543,13 @@ What the reviews and the changes' own runs left open:
 * The list-read mutant of L4 is expected to survive whenever sign-off's draw picks it.
 * The one survivor of sign-off's mutant draw on the list change lies in the peak search's tap
   counter (``peaks.taps_passed[1]``), which no change of release 1.1 touches.
-* Not checked by any review or run yet: the timing of the one interpolator data word that now fans
-  out to all four bank write registers, the TxID check's 8 x 32:1 sign multiplexer and wider ring
-  gate enable at 120 MHz, the list read path that runs from the register bank in the south of the
-  middle column to the lists in its north and back in one clk_dsp cycle, and peak power while pass O
-  runs beside the transform. The first routed database of release 1.1 will show them.
+* Timing of the area recovery's new paths on release 1.1's final database (run r25): every
+  clk_dsp path meets setup at the slow corner with sign-off's extraction, the worst at +0.220 ns
+  from a profile bank's read register through the TxID ring's adder
+  (``banks/reader_bank_dout[0]`` to ``txid/ring_re[83]``). That covers the interpolator data word
+  that fans out to all four bank write registers, the TxID check's sign multiplexer and ring gate
+  enable, and the list read path across the middle column; none of them was read path by path.
+* Global placement put the input logic of 69 of the group 1 channel's 148 bank input registers in
+  the group 2 channel (Specification, Regions). It passes timing, DRC and antennas, and is listed.
+* Not checked by any run: peak power while pass O runs beside the transform. Sign-off's power
+  figure (46.1 mW, run r25) is an average over the workload.

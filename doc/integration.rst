@@ -62,7 +62,10 @@ The views check prints the mean for each corner (``clk_dsp mean register arrival
 (``clock_arrival_clk_dsp_func_slow_1p08V_125C_ns`` and so on). For example, if the mean is 2.2 ns
 at the slow corner, the demodulator's registers should see the edge 2.2 ns after it reaches our
 ``clk_dsp`` pin. Take the figure from the views of the database that the chip uses, because it
-moves with every layout. For release 1.1 it is not measured yet.
+moves with every layout. For release 1.1 (run r25) the views check reads a clk_dsp mean of 2.080 ns
+at the slow corner, 1.354 ns at typical and 0.950 ns at the fast corner, and sign-off records
+2.134 ns at the slow corner in both modes. The two figures come from different sessions and SPEF
+files and were not reconciled; the views are what the chip's timing reads.
 
 The 12 SRAM clock pins get an early branch that leaves the trunk inside the block, 1.1 to 1.4 ns
 ahead of the register mean at the slow corner. It needs nothing from the chip, and no port register
@@ -120,8 +123,8 @@ wider than 100 um, our IR figure no longer holds and must be measured again at t
 Scan
 ====
 
-The block has full scan with 8 chains through all of its flops (7,401 in release 1.0; release 1.1
-has fewer, and its chains are not measured yet). The spare flops are on no chain. The tester shifts
+The block has full scan with 8 chains through all of its flops (7,401 in release 1.0, 5,953 in
+release 1.1: 135 on clk_cfg and 831 on each clk_dsp chain but one of 832, run r25). The spare flops are on no chain. The tester shifts
 at 25 MHz on both clocks with ``scan_en`` and ``scan_mode`` held at 1, and must pulse both clocks in
 every shift cycle. ``scan_mode`` connects each reset pin straight to its domain, so both reset pins
 must be held high during shift and capture unless the test means to reset. The clock gates pass the

@@ -713,9 +713,9 @@ pin directly to its domain, bypassing the synchronizer, and the clock gates pass
      - clk_dsp
      - 1,038 each
 
-The lengths are those of release 1.0 (run r20). They belong to one placement, and the flow writes
-them with the chains (``scan_chains.txt``). Release 1.1 has fewer flops, so its clk_dsp chains are
-shorter, and their lengths are not measured yet. The spare flops are on no chain.
+The lengths in the table are those of release 1.0 (run r20). They belong to one placement, and the
+flow writes them with the chains (``scan_chains.txt``). Release 1.1 (run r25) has 135 flops on chain
+0 and 831 on each of chains 1 to 7 but one of 832. The spare flops are on no chain.
 
 Test case files
 ===============

@@ -1027,8 +1027,9 @@ that no chain ends on a synchronizer. The chain lengths of release 1.0 (run r20)
      - clk_dsp
      - 1,038 each
 
-The chains of release 1.1 are not measured yet. Its clk_dsp chains will be shorter by the flops that
-the area recovery removed.
+In release 1.1 chain 0 keeps its 135 clk_cfg flops and the seven clk_dsp chains hold 831 flops each
+but one of 832 (5,953 scan flops, 0.12% spread, run r25). Our scan shift simulation shifts every
+chain of the final database.
 
 Each ``scan_in`` reaches its first flop through an AND with ``scan_en``, and the last flop reaches
 ``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is
@@ -1111,7 +1112,8 @@ In the first routed database (run r15) standard cells and macros took 2.297 mm2.
 Release 1.0 set its core from that figure (2,550.72 x 1,700.4 um, die 4.430 mm2). Release 1.1
 recovers area with the function unchanged, and its limit asks for at least 15% fewer synthesized
 cells, so its routed cells are expected at about 0.85 x 1.094 = 0.93 mm2, and cells and macros at
-about 2.13 mm2. The routed size of release 1.1 is not measured yet.
+about 2.13 mm2. The routed release 1.1 (run r25) has 0.900 mm2 of standard cells, spare cells,
+tree and repair cells included, and 2.103 mm2 with the macros, 52.3% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -1141,7 +1143,8 @@ lines, gives exactly release 1.0's floorplan, with every macro, keep-out, row an
 Placement of release 1.0's netlist on the new core reads 55.7% before the tree and repairs (run
 r22), 3.2 points over the band of 49.5 to 52.5% that the floorplan check accepts at that stage. The
 core is sized for the smaller netlist of release 1.1, which must bring the utilization into the band.
-Its placement is not measured yet.
+Release 1.1's placement reads 50.6% before the tree and repairs, and its routed database 52.3%
+(run r25).
 
 Regions
 -------
@@ -1216,6 +1219,15 @@ corners:
 
 The middle column is 985.71 um wide at 1.1, against 1,080.75 um in release 1.0, and the lower west
 and lower east regions lose 63.66 um of height.
+
+No region holds the bank channels' input logic, and global placement counts wire length as if the
+macros were not there. In release 1.1 it put the input logic of 69 of the 148 bank input registers
+in the group 1 channel into the group 2 channel (5 in their own channel, 74 in the middle column),
+so each of those nets runs west along the group 2 channel, north past the stack's west edge and east
+along the group 1 channel, about 1,000 to 1,400 um where placement counted 580 (run r24). They
+crowd the channel mouths and carry most of the antenna diodes, and the repair rounds' slowest
+routing tiles lie there. Timing, DRC and antennas pass with them. Holding each group's input logic
+in its own channel is left to a later release.
 
 Channel rows
 ------------
@@ -1322,7 +1334,7 @@ disturbed. A cluster takes the nearest free place within 40 um of its point. At 
 gives 52 clusters (40 beside the stacks and 12 in the channels), which is 780 spare gates and
 14,150 um2 of cells, 0.35 points of utilization. The count is meant to come to about 1% of the
 placed cells, and the floorplan check accepts 0.8 to 1.5%. On release 1.0's netlist it is 1.12% of
-69,667 cells (run r22). On release 1.1's netlist it is not measured yet. Every cluster has another
+69,667 cells (run r22), and on release 1.1's routed database 1.35% of 57,763 cells (run r25). Every cluster has another
 within 320 um, and every point on the rows is within 240 um of a cluster centre (193 um in run r22).
 
 The spares are created by ``flow/spares.tcl`` in the placement stage, after global placement and the
@@ -1524,7 +1536,10 @@ the 53% outline with the calibrated estimates and the faster SRAM branch (run r1
 kit update's 10% of extra wire capacitance the same tree read 2.496 ns and 0.514 ns. Release 1.0's
 signed-off tree (run r20) reads 2.573 ns and 0.472 ns, and 2.644 ns and 0.487 ns after its kit-update
 ECO. On the updated kit with the design slew limits the tree stage's own estimate of release 1.0's
-netlist is 2.432 ns and 0.443 ns (run r21). The tree of release 1.1 is not measured yet.
+netlist is 2.432 ns and 0.443 ns (run r21). Release 1.1's signed-off tree (run r25, 5,818 flops
+and 285 gates) reads 2.451 ns of insertion delay and 0.526 ns of skew on sign-off's slow SPEF, with
+the SRAM pins 1.172 to 1.213 ns ahead of the flop mean within 0.042 ns. The aim of 2.4 ns is missed
+by 0.051 ns; the tree stage's own estimate was 2.401 ns.
 
 The SRAM branch sets the insertion delay. Its pins are 2,000 to 3,000 um of wire from the clock
 pin, about six buf_16 stages, so they are reached no earlier than about 0.95 ns at the slow corner,
@@ -1581,7 +1596,8 @@ estimate from the plan is about 60 mW, or 50 mA per rail, about 0.1 mA per feed 
 the drop is in the rails and via stacks between feed points. Sign-off's static analysis with the
 workload's activity gave 52.9 mW and a drop of 0.146% (1.7 mV) on the routed current netlist (run
 r12), and 54.3 mW and 0.092% (1.1 mV) in the whole run from a clean checkout (run r15). Release 1.0
-passed at 56.9 mW (run r20). The power and drop of release 1.1 are not measured yet.
+passed at 56.9 mW (run r20), and release 1.1 at 46.1 mW and 0.10% (1.2 mV) with feed points
+regenerated from its own grid (run r25).
 
 Timing inside the block
 =======================
@@ -1725,8 +1741,9 @@ went from +0.501 ns to +2.405 ns at placement, with its slowest edge at 0.662 ns
 Twelve of them lie on the scan-input nets, which are constant in func and are buffered by the
 repair stage in shift, and the other 35 read 0.80 to 0.98 ns before the tree stage's repair. After
 the tree's repair only the twelve scan-input pins were over a limit, and no clock pin read over
-0.22 ns. The limits have not yet been judged on extracted parasitics, since no routed database of
-release 1.1 exists yet.
+0.22 ns. On release 1.1's final database sign-off's electrical check finds no pin over the
+library's or the SDC's slew, capacitance or fanout limits at any corner in either mode (19 of 19
+items, run r25), and the repair rounds left no violator by their own count.
 
 Kit and wire estimates
 ======================
@@ -1767,8 +1784,11 @@ capacitance by the product of both factors:
 Both factors come from measurements. In run r11 sign-off's SPEF files gave ``*C_UNIT 1.12 PF`` and
 ``0.88 PF`` over the same extracted values. In run r18 sign-off's extraction of one routed database
 with the updated rules read 707.752 pF of wire capacitance, against 643.411 pF with the installed
-rules, exactly 1.100 times as much. The product of the two has not yet been checked against a
-sign-off extraction of a database placed with these estimates (run r21).
+rules, exactly 1.100 times as much. On release 1.1 the repair rounds' figures and sign-off's agree: the second round's start, timed
+from sign-off's extraction, read +0.221 ns of setup and sign-off's final slack +0.220 ns (run r25).
+The estimates before routing read lower, +0.081 ns after the tree against +0.202 ns on sign-off's
+extraction of the detailed route, so they err on the safe side by 0.12 ns. The wire capacitance
+itself was not compared layer by layer.
 
 References
 ==========

@@ -287,3 +287,29 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 52.2%
      - 0
      - r23_first_layout_1_1.rst
+
+   * - r24, antenna round in a session of its own on r23's database, then r23's layout to sign-off
+     - 97790ec on r23's build
+     - whole sign-off (scratch run: round 1's database from a script run by hand)
+     - +0.220
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.90
+     - 52.3%
+     - 0
+     - r24_antenna_session.rst
+
+   * - r25, make signoff, clean checkout, release 1.1
+     - 97790ec
+     - whole sign-off
+     - +0.220
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.90
+     - 52.3%
+     - 0
+     - r25_release_1_1.rst

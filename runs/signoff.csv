@@ -1,18 +1,18 @@
 name,figure,value
-tlde,bench_list_cycles,13512
-tlde,cell_area_um2,1.0967e+06
-tlde,core_area_um2,4.32913e+06
-tlde,die_area_um2,4.42983e+06
-tlde,excepted_endpoints,3148
+tlde,bench_list_cycles,13596
+tlde,cell_area_um2,899861
+tlde,core_area_um2,4.01931e+06
+tlde,die_area_um2,4.10846e+06
+tlde,excepted_endpoints,3696
 tlde,exceptions,14
-tlde,hold_slack_ns,0.08104
+tlde,hold_slack_ns,0.028304
 tlde,max_delays_ns,68.333
 tlde,period_ns,8.333
-tlde,power_mw,56.918
-tlde,setup_slack_ns,0.135802
-tlde,synth_cells,61304
-tlde,timed_endpoints,38152
-tlde,wire_length_um,3.65228e+06
+tlde,power_mw,46.1391
+tlde,setup_slack_ns,0.220117
+tlde,synth_cells,44541
+tlde,timed_endpoints,31598
+tlde,wire_length_um,3.01198e+06
 tlde_eco,bench_list_cycles,13512
 tlde_eco,cell_area_um2,1.09745e+06
 tlde_eco,core_area_um2,4.32913e+06

@@ -8,28 +8,23 @@ strongest taps of each group, runs the identification check on each listed tap, 
 lists to the measurement processor. It is one flat block on IHP SG13G2 at 120 MHz with eight SRAM
 macros.
 
-![Routed and repaired tlde of release 1.0 at the 53% outline, cells colored by unit (run r20)](runs/r20_final.png)
+![Routed and repaired tlde of release 1.1, cells colored by unit (run r25)](runs/r25_final.png)
 
-**Status: release 1.0 is signed off. Release 1.1 is being implemented and is not signed off.**
-Release 1.0 (commit eba9c33, run r20) gives SIGNOFF PASS for the design `tlde` and its kit-update
-ECO `tlde_eco`, and passes the release bars for both (runs/r20_signoff_pass.rst). Release 1.1
-recovers area with the function unchanged bit for bit, and is built on the updated kit from
-synthesis on, with design slew limits and spare cells for a later metal-only ECO. At commit 31f206b
-its synthesis counts 44,541 standard cells (sign-off's size check alone) against the limit of
-52,000 and the aim of 48,000, and all 11 testbench runs pass with a worst pair of 13,596 cycles
-against 14,000. Its first layout (run r23, runs/r23_first_layout_1_1.rst) reached the first repair
-round: global routing without overflow after a change of the horizontal layers' derating, detailed
-routing without violation, +0.202 ns of setup at the slow corner on sign-off's extraction of the
-routed database, hold +0.080 ns after repair, and 52.2% utilization on the routed database. Its
-final database, sign-off and our own scripts on that layout have not run, so release 1.1 has no
-verdict. Nothing is on the pending list.
+**Status: release 1.1 is signed off.** `make signoff` from a clean checkout of commit 97790ec
+(run r25, runs/r25_release_1_1.rst) gives SIGNOFF PASS for `tlde` with both goals met: 44,541
+synthesized cells against the limit of 52,000 (aim 48,000) and a die of 4,108,458 um2 against
+4,150,000. Our own scripts pass on the same database: the clock report, the floorplan check, the
+scan shift simulation through all eight chains and the four-state run. Setup is +0.220 ns at the
+slow corner (aim +0.15 ns) and hold +0.028 ns at the fast corner. One aim is missed inside its
+limit: clk_dsp insertion delay is 2.451 ns against the aim of 2.4 ns (limit 2.7 ns). Release 1.0
+(commit eba9c33, run r20) stays as it was released. Nothing is on the pending list.
 
 ## Releases
 
 | release | commit | run | configurations | verdict | rebuild |
 |---|---|---|---|---|---|
 | 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | `git checkout eba9c33 && make signoff` |
-| 1.1 | in progress | | `tlde` | no verdict yet | |
+| 1.1 | the commit that records run r25 (release bars running) | r25 (built at 97790ec) | `tlde` | SIGNOFF PASS | |
 
 Releases are named by commit. The tag v1.0 that older text names did not reach the landed
 repository. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
@@ -40,34 +35,35 @@ Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only a
 
 | target | specification | release 1.0, run r20 | release 1.0 ECO, run r20 | release 1.1 |
 |---|---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | not measured yet |
-| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | not measured yet |
-| slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | not measured yet |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles (bench, commit 31f206b) |
-| size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (commit 31f206b) |
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | WNS +0.220 ns (aim +0.15) |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | +0.083 ns in func, +0.028 ns in shift |
+| slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | no pin over the library or design limits at any corner (sign-off, 19 of 19 items) |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles, worst pair (bench) |
+| size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (sign-off) |
 | PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | | 8 |
-| utilization | 53% | 53.0% routed (floorplan check) | | not measured yet |
-| die area | 4.30 to 4.55 mm2 in 1.0; at most 4.15 mm2 since 1.1 | 4.430 mm2 | 4.430 mm2 | 4.108 mm2 as floorplanned, not signed off yet |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns | not measured yet |
-| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns | not measured yet |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | not measured yet |
-| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | not measured yet |
-| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | not measured yet |
-| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters, 1.12% of release 1.0's netlist on the 1.1 core (run r22); not measured on the 1.1 netlist yet |
+| utilization | 53% | 53.0% routed (floorplan check) | | 52.3% routed (floorplan check, 51.5 to 54.5% accepted) |
+| die area | 4.30 to 4.55 mm2 in 1.0; at most 4.15 mm2 since 1.1 | 4.430 mm2 | 4.430 mm2 | 4.108 mm2 (sign-off's goal passes) |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns | 2.451 ns (aim missed by 0.051 ns) |
+| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns | 0.526 ns |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | 1.172 to 1.213 ns, spread 0.042 ns |
+| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | pass at 46.1 mW, 0.10% drop (sign-off) |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | 135 + 6 x 831 + 832 flops in 8 chains, shift simulation passes |
+| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters, 1.35% of 57,763 cells (floorplan check) |
 | group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | | unchanged, the function is the same bit for bit |
 | TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | | unchanged |
-| banned cells (kit update) | none | 0 | 0 | not measured yet |
+| banned cells (kit update) | none | 0 | 0 | 0 |
 | cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) | no kit-update ECO |
-| DRC, LVS, antennas | clean | pass | pass | not run yet |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not run yet |
-| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | not run yet |
+| DRC, LVS, antennas | clean | pass | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | running at the recording commit |
 
 ## Release 1.0 and release 1.1
 
 Cells by unit are the flow's synthesis at PEAK_DEPTH 8 as Yosys counts them (`build/flow/synth_stat.txt`),
-with ABC's buffers and each macro as one cell, at commit eba9c33 for release 1.0 and 31f206b for
-release 1.1. The other figures of release 1.0 are sign-off's (runs/signoff.csv) and our clock
-report's (runs/r20_signoff_pass.rst).
+with ABC's buffers and each macro as one cell, at commit eba9c33 for release 1.0 (run r20) and
+97790ec for release 1.1 (run r25; the same netlist as at commit 31f206b). The other figures are
+sign-off's (runs/signoff.csv, and release 1.0's at commit eba9c33) and our clock report's on
+sign-off's SPEF (runs/r20_signoff_pass.rst and runs/r25_release_1_1.rst).
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
@@ -84,15 +80,15 @@ report's (runs/r20_signoff_pass.rst).
 | top level | 35 | 35 |
 | synthesized, Yosys, buffers and macros included | 61,312 | 47,230 |
 | synthesized standard cells, ABC's buffers removed | 57,806 | 44,541 |
-| synthesized standard cells as sign-off counts them (`synth_cells`) | 61,304, buffers included | 44,541 (sign-off's size check alone) |
-| standard-cell area, routed | 1.097 mm2 | not measured yet |
-| die area | 4.430 mm2 | 4.108 mm2 as floorplanned |
-| wire length | 3.652 m | not measured yet |
-| power | 56.9 mW | not measured yet |
-| setup slack, slow corner | +0.136 ns | not measured yet |
-| hold slack, fast corner | +0.081 ns | not measured yet |
-| clk_dsp insertion delay, skew | 2.573 ns, 0.472 ns | not measured yet |
-| throughput, worst pair | 13,512 cycles | 13,596 cycles (commit 31f206b) |
+| synthesized standard cells as sign-off counts them (`synth_cells`) | 61,304, buffers included | 44,541 |
+| standard-cell area, routed | 1.097 mm2 | 0.900 mm2 |
+| die area | 4.430 mm2 | 4.108 mm2 |
+| wire length | 3.652 m | 3.012 m |
+| power | 56.9 mW | 46.1 mW |
+| setup slack, slow corner | +0.136 ns | +0.220 ns |
+| hold slack, fast corner | +0.081 ns | +0.028 ns (shift; +0.083 ns in func) |
+| clk_dsp insertion delay, skew | 2.573 ns, 0.472 ns | 2.451 ns, 0.526 ns |
+| throughput, worst pair | 13,512 cycles | 13,596 cycles |
 
 Release 1.0's synthesized netlist kept 3,498 buffers that ABC had added and that the floorplan
 removed before placement. Synthesis now removes them itself, so the synthesized count of release 1.1
@@ -118,7 +114,28 @@ The flow's wire estimates scale capacitance as sign-off's extraction of the upda
 modes' SDC set the design slew limits, and placement, the tree and every repair round work to them.
 Our own clock report reads sign-off's slow SPEF on a routed database. The repair stage runs two
 rounds, each timed from sign-off's extraction of the database it starts from; in release 1.0 (run
-r20) the second round's starting figure and sign-off's own slack both read +0.136 ns.
+r20) the second round's starting figure and sign-off's own slack both read +0.136 ns. Each round's
+antenna diodes and their reroute run in an OpenROAD session of their own (`flow/antenna.tcl`, at
+most two rounds): in the session that had just routed the round, the reroute after 169 diodes had
+not converged after 70 minutes, and in a fresh session it came to no violation in 20
+(runs/r24_antenna_session.rst).
+
+## Known weaknesses of release 1.1
+
+- Global placement counts wire length as if the macros were not there, and put the input logic of
+  69 of the 148 bank input registers in the group 1 channel into the group 2 channel, 580 um away
+  behind two SRAMs (`3_place.odb` of run r23, the same placement as r25). Each such net runs about
+  1,000 to 1,400 um round the macros' west ends. These nets crowd the channel mouths, are most of
+  the repair rounds' antenna nets and hold their slowest routing tiles (runs/r24_antenna_session.rst).
+  Timing, DRC and antennas pass with them. Keeping each group's input logic in its own channel is
+  left to a later release, to be judged at placement and global route.
+- clk_dsp insertion delay is 2.451 ns against the aim of 2.4 ns (limit 2.7 ns); the tree was not
+  worked further in this release.
+- Hold in shift is +0.028 ns, at `dsp_reset_sync/stages[0]` from `rst_dsp_n`, whose capture clock
+  arrives 0.117 ns after the reference register (at the mean arrival) that the port budget counts
+  from; release 1.0 had +0.081 ns. The repair rounds ask for 0.08 ns and left this path as it was.
+- Mutant survivors, the reset assertion order and the reviews' open points are listed in
+  doc/design_review.rst.
 
 ## Tools
 
