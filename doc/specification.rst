@@ -211,7 +211,7 @@ Yosys's count by unit with the buffers. Sign-off's count leaves out the eight ma
      - 44,541
    * - standard cells as sign-off counts them (``synth_cells``)
      - 61,304 (run r20, buffers included)
-     - 44,541 (size check alone)
+     - 44,541 (run r25)
 
 So release 1.0's 61,304 cells included 3,498 buffers that never reached its layout, and on the
 same footing release 1.0 had 57,806 cells. Release 1.1 takes 13,265 cells out of the logic (23%),
@@ -220,7 +220,8 @@ column is the synthesis of commit eba9c33 with ``flow/synth_netlist.tcl`` run on
 the release 1.1 column is ``make synth`` (``build/flow/1_synth_netlist.log``). The log's counts
 include the eight macros, which the rows of standard cells leave out. Sign-off's size check alone
 (``signoff run signoff/tlde.toml --only size``) on the netlist of commit 31f206b gives
-``synth_cells=44541``, against its limit of 52,000. At that commit the log reads::
+``synth_cells=44541``, against its limit of 52,000, and the whole sign-off of release 1.1 (run r25,
+commit 97790ec, the same netlist) gives the same count. At commit 31f206b the log reads::
 
   [INFO RSZ-0026] Removed 2681 buffers.
   synthesized cells: 47230 with ABC's buffers, 44549 without

@@ -302,8 +302,8 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - r24_antenna_session.rst
 
    * - r25, make signoff, clean checkout, release 1.1
-     - 97790ec
-     - whole sign-off
+     - 97790ec; release bars at 2544c57
+     - whole sign-off and release bars
      - +0.220
      - 0
      - +0.028

@@ -65,7 +65,7 @@ read register through the TxID ring's adder (``banks/reader_bank_dout[0]`` to
 port budget counts from.
 
 Our own scripts on the final database (the make's log, condensed: the twelve SRAM lines and the
-floorplan check's 76 items are summed up in one line each)::
+floorplan check's 77 items are summed up in one line each)::
 
   5818 flip-flops, 285 clock gates, flip-flop mean 2.241 ns
   insertion delay, max                            2.451         <= 2.7  PASS
@@ -76,6 +76,19 @@ floorplan check's 76 items are summed up in one line each)::
                                  of 57,763 cells, no banned cell, 8 chains, clk_dsp spread 0.12%)
   SCAN SHIFT PASS: 8 chains, lengths 135 831 831 831 832 831 831 831, 4096 bits checked
   FOUR-STATE PASS
+
+Release bars
+------------
+
+After the record was committed (commit 2544c57, which differs from 97790ec only in documents, run
+records, the routed picture and runs/signoff.csv), the same checkout was brought to that commit
+and ``make release`` ran there on the same databases, with ``SIGNOFF_THREADS=14`` since nothing
+else was running (``signoff run signoff/tlde.toml --release -j 14``), in 25 minutes::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS tlde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is release 1.1.
 
 Release 1.0 and release 1.1
 ---------------------------

@@ -10,21 +10,24 @@ macros.
 
 ![Routed and repaired tlde of release 1.1, cells colored by unit (run r25)](runs/r25_final.png)
 
-**Status: release 1.1 is signed off.** `make signoff` from a clean checkout of commit 97790ec
-(run r25, runs/r25_release_1_1.rst) gives SIGNOFF PASS for `tlde` with both goals met: 44,541
+**Status: release 1.1 (commit 2544c57) is signed off.** `make signoff` from a clean checkout of
+commit 97790ec (run r25, runs/r25_release_1_1.rst) gives SIGNOFF PASS for `tlde` with both goals met: 44,541
 synthesized cells against the limit of 52,000 (aim 48,000) and a die of 4,108,458 um2 against
 4,150,000. Our own scripts pass on the same database: the clock report, the floorplan check, the
 scan shift simulation through all eight chains and the four-state run. Setup is +0.220 ns at the
 slow corner (aim +0.15 ns) and hold +0.028 ns at the fast corner. One aim is missed inside its
-limit: clk_dsp insertion delay is 2.451 ns against the aim of 2.4 ns (limit 2.7 ns). Release 1.0
-(commit eba9c33, run r20) stays as it was released. Nothing is on the pending list.
+limit: clk_dsp insertion delay is 2.451 ns against the aim of 2.4 ns (limit 2.7 ns). The record
+(runs/signoff.csv) was committed as 2544c57, and `make release` at that commit passes the release
+bars (SIGNOFF PASS, record within tolerance). Release 1.0 (commit eba9c33, run r20) stays as it was
+released; its rebuild was not run again for release 1.1, and nothing it reads outside the
+repository was changed. Nothing is on the pending list.
 
 ## Releases
 
 | release | commit | run | configurations | verdict | rebuild |
 |---|---|---|---|---|---|
 | 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | `git checkout eba9c33 && make signoff` |
-| 1.1 | the commit that records run r25 (release bars running) | r25 (built at 97790ec) | `tlde` | SIGNOFF PASS | |
+| 1.1 | 2544c57 | r25 (built at 97790ec; 2544c57 adds only its record and documents) | `tlde` | SIGNOFF PASS, release bars passed | `git checkout 2544c57 && make signoff` |
 
 Releases are named by commit. The tag v1.0 that older text names did not reach the landed
 repository. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
@@ -55,7 +58,7 @@ Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only a
 | cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) | no kit-update ECO |
 | DRC, LVS, antennas | clean | pass | pass | pass |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | running at the recording commit |
+| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (at commit 2544c57) |
 
 ## Release 1.0 and release 1.1
 
