@@ -170,8 +170,8 @@ tests need Python 3 with NumPy and pytest.
 reruns when the content of its inputs changes. CI first writes the kit's copies and runs their
 check and its fault cases, then the model tests, the unit tests, sign-off's lock, design, bench,
 coverage and mutant checks, the flow through placement, the early sign-off on the placed database
-and the floorplan check. A dry run of commit 783ebac in a fresh clone with an empty HOME took 27
-minutes, 13 of them in the flow through placement.
+and the floorplan check. A dry run of commit b01646b in a fresh clone with an empty HOME passed all seven steps in 23
+minutes, 11 of them in the flow through placement.
 
 ## Layout of the repository
 
