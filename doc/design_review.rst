@@ -534,6 +534,162 @@ review of this kind, and runs r21 and r22 record what was checked for them.
      - none of its own. The testbench's reset runs (R11) check the pins, where the two orders look
        the same.
 
+Review of the release 1.2 change
+================================
+
+Release 1.2 changes the function of release 1.1 in two places and makes the change in metal alone
+on 1.1's routed database: ``DROP_COUNT`` and ``OVERRUN_COUNT`` wrap at 65,536 as ``RUN_COUNT`` does,
+and ``ID`` reads version 2. The change was reviewed before its patch was written, by a reviewer who
+had no part in it, from the specification, the interface document, the RTL and the testbenches. The
+reviewer worked the cases cycle by cycle and ran a patched copy of the run engine in Icarus Verilog
+for 300,000 random cycles. A count at 65,534 and at 65,535 with an increment gives 65,535 and 0. A
+clear in the cycle of an increment still gives 0. A drop and an overrun never meet in one cycle,
+because a drop needs a run that computes and an overrun needs one that does not, and there is one
+trigger. Each trigger is exactly one of a start, a drop or an overrun, so the sum of the three
+counts matched the triggers modulo 65,536 in every cycle of that run (75,055 triggers). A clk_dsp
+reset clears the three counts with the trigger source, a clk_cfg reset alone leaves them, and the ID
+read in the first cycle after either reset returns the constant word. The findings below were
+answered before the patch was merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Version 1 stands in more places than the RTL. The cases hold 21 ID records of 0x544C_0108,
+       written by the case generator from the model, whose ID is still version 1. The top-level
+       testbench would fail at the first ID record of ``groups``, and the model test and the control
+       unit test (0x544C_010C at depth 12) fail the same way.
+     - medium
+     - Accepted. The patched copy takes the model's version 2, and its cases differ from the locked
+       ones in the ID records alone. The model test and the control unit test of the copy expect
+       version 2.
+     - ``make eco-units eco-bench``, and sign-off's bench on ``tlde_eco``
+   * - C2
+     - In the routed netlist bit 15 of each count is set-only (bit 15, or the low bits all ones and
+       the trigger), and bits 0 to 14 take the increment through a not-all-ones term. Tying that
+       term high alone takes 65,535 plus a drop to 32,768, not 0, and the RTL tests never see it.
+     - medium
+     - Accepted. The ECO rebuilds bit 15 of each count as bit 15 exclusive-OR the carry, from a
+       spare mux2 and inverter, and moves the not-all-ones term's loads to the trigger.
+     - sign-off's equivalence check of the ECO netlist against the patched RTL's synthesis
+   * - C3
+     - The top-level testbench's end-of-run check compares ``DROP_COUNT`` + ``OVERRUN_COUNT`` with
+       the triggers less the runs without a modulo, while the interface says modulo 65,536. No case
+       comes near the wrap, so the check neither fails nor covers it.
+     - low
+     - No change. The testbench copy keeps every check as it is, and the wrap is tested in the
+       control unit test. Listed.
+     - ``make eco-units`` (control unit test)
+   * - C4
+     - At 65,535 a clear and an increment in one cycle both give 0, so a check there cannot show
+       that the clear wins. The existing clear test also reads a count while the trigger is held,
+       and with a wrapping count its value then depends on the cycle that serves the read.
+     - low
+     - Accepted. The patched unit test clears against an increment where the two differ, for each
+       count, and reads the counts only while the trigger is idle.
+     - ``make eco-units`` (control unit test)
+   * - C5
+     - The sum property holds in every clk_dsp cycle, but software reads the three counts in three
+       accesses, each served in its own cycle, so the three values it reads need not come from one
+       moment.
+     - low
+     - Accepted. The interface and the integration notes state the property per cycle, say that
+       the reads are no snapshot, and tell software to take differences per count, reading each
+       again before 65,536 events of its kind.
+     - this document's review
+   * - C6
+     - The register table still says saturating in both count rows.
+     - low
+     - Accepted. Release 1.2's rows say the counts wrap and any write clears.
+     - this document's review
+
+Review of release 1.1 and of the release 1.2 plan
+=================================================
+
+Release 1.1 (commit 2544c57, run r25) was read against the requirements from its README, run
+records, routed picture, constraints, view rules and documents, without running a flow. The plan of
+release 1.2 was then read against the requirements and the sign-off command's documentation by a
+reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - The views' ``tlde.sdc`` and ``tlde_shift.sdc`` are copies of the constraints and source the
+       sign-off command's helper script from its installed path, which the chip's team will not
+       have.
+     - medium
+     - Accepted. The views' SDC are written with the port budgets' reference pins resolved on the
+       signed-off database.
+     - the views check, which reads them in a session without the helper
+   * - B2
+     - Stale text. The Spare cells section says no run with spares has gone past placement, the
+       integration notes say no routed database of 1.1 exists, and the interface gives release
+       1.0's chain lengths.
+     - low
+     - Accepted. The three are brought to release 1.1 (135 + 6 x 831 + 832 flops).
+     - this document's review
+   * - B3
+     - Global placement put the input logic of 69 of the 148 group 1 bank input registers in the
+       group 2 channel, so their nets detour by 1,000 to 1,400 um and carry most antenna diodes.
+     - medium
+     - Listed. A metal-only change cannot move cells, so the fix needs a placement release.
+     - README, Known weaknesses
+   * - B4
+     - Shift hold is +0.028 ns at the clk_dsp reset synchronizer's first stage (release 1.0:
+       +0.081 ns).
+     - low
+     - Listed, for the same reason.
+     - README, Known weaknesses
+   * - E1
+     - The plan repaired antennas on the ECO's nets, but the final database is filled, and a diode
+       would remove or move a filler, which frozen placement and base layers fail.
+     - high
+     - Accepted. The ECO stage runs no antenna repair. An antenna on a changed net is mended by its
+       routing, and sign-off's antenna check judges it.
+     - ``tlde_eco`` SIGNOFF PASS with base layers kept
+   * - E2
+     - Release 1.1's build, the ECO, two sign-offs and two release runs in series take about six
+       hours, more than a session holds with a retry.
+     - high
+     - Accepted. The ECO takes its parasitics from its own extraction with sign-off's rules, and
+       ``make signoff`` runs the two sign-offs side by side at pinned thread counts.
+     - the run record of the release 1.2 run, with its times
+   * - E3
+     - The plan asked for release 1.0 to stay rebuildable, but beside the present lock its rebuild
+       fails the lock check alone.
+     - medium
+     - Accepted. Release 1.0 stands on run r20 and its commit. Release 1.1's rebuild is shown inside
+       the release 1.2 run by the record's tolerance against r25.
+     - README release table, sign-off's record check
+   * - E4
+     - The wrap is reachable only in the control unit test, whose 1.1 copy asserts saturation. With
+       CI at lock, design and bench, a patch that wraps one count and leaves the other saturating
+       would pass, since equivalence is proved against the same patch.
+     - medium
+     - Accepted. The patched unit test tests each count on its own, and CI runs it with coverage
+       and mutants on both configurations.
+     - CI and ``make signoff``
+   * - E5
+     - The plan said the three counts add up to the triggers at every moment, but a write clears a
+       count (five triggers, one run, four drops and a clear give 1).
+     - low
+     - Accepted. The property holds as long as neither count has been written since the clk_dsp
+       reset.
+     - the specification and the interface
+
 What the reviews and the changes' own runs left open:
 
 * The interpolator's mutant 91 (the end condition of pass O with its last write stuck at 1)

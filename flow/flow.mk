@@ -162,15 +162,20 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.hash
 # GDS
 # The technology file names its LEFs by absolute path, because KLayout reads relative ones from the DEF's folder and
 # silently drops the vias when they miss.
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(TECH_LEF)
+# The ECO's layout (flow/eco.mk) is streamed the same way from its own folder.
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
-	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	    -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	    -rd out_file=$(FLOW_BUILD)/6_final.tmp.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
-	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_final_gds.log 2>&1
-	mv $(FLOW_BUILD)/6_final.tmp.gds $@
+	    --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(1) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(1)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(1)/6_final.tmp.gds -rd tech_file=$(1)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1
+	mv $(1)/6_final.tmp.gds $(1)/6_final.gds
+endef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(TECH_LEF)
+	$(call stream_gds,$(FLOW_BUILD))
 
 # Picture of the routed layout, drawn from the GDS with the kit's layer colors
 $(FLOW_BUILD)/reports/final.png: $(FLOW_BUILD)/6_final.gds
