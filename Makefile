@@ -9,6 +9,7 @@ include tb/bench.mk
 include tests/four_state/four_state.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/source.mk
 
 .PHONY: ci units function early check-floorplan signoff release
 
