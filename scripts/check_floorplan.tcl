@@ -570,6 +570,22 @@ if {[llength $centres]} {
 # Connections
 # Every spare input sits on a hold net: driven by a tie cell of its own cluster, with only that cluster's spares as
 # loads. No spare output drives anything, no spare lies on a chain, and no spare clock pin is reached from a clock port.
+# On an ECO database the spares that its log lists as used (CHECK_ECO_CHANGES) are held to the opposite: every input
+# driven off the hold nets and the output loaded.
+set used {}
+if {[info exists ::env(CHECK_ECO_CHANGES)]} {
+    set stream [open $::env(CHECK_ECO_CHANGES)]
+    set found 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^spares used: (\d+) \((.*)\)$} $line -> count names]} {
+            set used [split [string map {", " ,} $names] ,]
+            set found [expr {$count == [llength $used]}]
+        }
+    }
+    close $stream
+    result $found "ECO log $::env(CHECK_ECO_CHANGES) lists the spares used"
+}
+set used_wrong {}
 set untied {}
 set driving {}
 set chained {}
@@ -579,6 +595,20 @@ dict for {cluster members} $clusters {
     foreach member $members {
         lassign $member kind inst
         set name [$inst getName]
+        if {$name in $used} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [string match spare_*_held_* [$net getName]]} { lappend used_wrong [$iterm getName]; continue }
+                set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {[$iterm isOutputSignal] && $sinks < 1} { lappend used_wrong [$iterm getName] }
+                if {[$iterm isInputSignal] && ![llength [$net getBTerms]]} {
+                    set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+                    if {![llength $drivers]} { lappend used_wrong [$iterm getName] }
+                }
+            }
+            continue
+        }
         if {$kind eq "flop" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} { lappend touch_wrong $name }
         if {[dict exists $stitched $name]} { lappend chained $name }
         foreach iterm [$inst getITerms] {
@@ -602,8 +632,13 @@ dict for {cluster members} $clusters {
         }
     }
 }
-result [expr {![llength $untied]}] "every spare input held by its cluster's tie cells ([llength $untied] not: [lrange $untied 0 4])"
-result [expr {![llength $driving]}] "no spare output connected ([llength $driving] connected: [lrange $driving 0 4])"
+if {[info exists ::env(CHECK_ECO_CHANGES)]} {
+    set gates [expr {$spare_gates - [llength $used]}]
+    result [expr {![llength $used_wrong]}] "spares used: [llength $used] of $spare_gates, each input driven and output loaded\
+        ([llength $used_wrong] pins wrong: [lrange $used_wrong 0 4]); $gates spare gates left"
+}
+result [expr {![llength $untied]}] "every unused spare input held by its cluster's tie cells ([llength $untied] not: [lrange $untied 0 4])"
+result [expr {![llength $driving]}] "no unused spare output connected ([llength $driving] connected: [lrange $driving 0 4])"
 result [expr {![llength $chained]}] "no spare on a scan chain ([llength $chained] found: [lrange $chained 0 4])"
 result [expr {![llength $clocked]}] "no spare clock pin on a clock tree ([llength $clocked] found: [lrange $clocked 0 4])"
 result [expr {![llength $touch_wrong]}] "dont_touch on every spare but the flops ([llength $touch_wrong] wrong: [lrange $touch_wrong 0 4])"
