@@ -23,22 +23,46 @@ function: $(KIT_FILES)
 	signoff run signoff/tlde.toml --only lock,design,bench,gatesim,coverage,mutants --out build/signoff_function
 
 # Whole sign-off
-# Rebuilds the layout to GDS and the hand-off views, then runs the sign-off command and our own scripts on the final
-# database. It takes hours, so CI runs only its function checks and the flow to placement. Each sign-off writes its
-# figures to runs/signoff.csv, which is committed after a run that moved them. The sign-off command compares a
-# release run's figures with the record and refuses --release beside --record (SIGNOFF ERROR), so the release bars
-# are a run of their own after the recorded one: 'make release'.
-SIGNOFF_THREADS ?= 8
+# Rebuilds release 1.1's layout to GDS and its hand-off views, applies the release 1.2 ECO to it and builds the ECO's
+# views, then runs the sign-off command and our own scripts on both final databases. It takes hours, so CI runs only
+# the function checks and the flow to placement. The two sign-offs run side by side, each at SIGNOFF_THREADS. Each
+# writes its figures to runs/signoff.csv, which is committed after a run that moved them. The sign-off command
+# compares a release run's figures with the record and refuses --release beside --record (SIGNOFF ERROR), so the
+# release bars are a run of their own after the recorded one: 'make release'.
+SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --record
-signoff: final views $(KIT_FILES)
+ECO_DB = $(ECO_BUILD)/6_final.odb
+signoff: final views eco eco-synth views-eco eco-units $(KIT_FILES)
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde || status=1; \
+	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde \
+	    > build/signoff/tlde.log 2>&1 & release_1_1=$$!; \
+	signoff run signoff/tlde_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde_eco \
+	    > build/signoff/tlde_eco.log 2>&1 & release_1_2=$$!; \
+	wait $$release_1_1 || status=1; \
+	wait $$release_1_2 || status=1; \
+	cat build/signoff/tlde.log build/signoff/tlde_eco.log; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(ECO_DB) CLOCK_SPEF=build/signoff/tlde_eco/parasitics/slow_1p08V_125C.spef \
+	    CLOCK_LOG=$(ECO_BUILD)/reports/clock_report.log || status=1; \
+	CHECK_DB=$(ECO_DB) CHECK_ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.txt openroad -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl || status=1; \
+	SCAN_SIM_DIR=$(ECO_BUILD)/scan_sim scripts/scan_shift_sim.sh $(ECO_DB) $(FLOW_BUILD)/scan_chains.txt || status=1; \
+	$(MAKE) four-state FOUR_STATE_RTL_DIR=$(ECO_SRC)/rtl FOUR_STATE_DIR=$(ECO_DIR)/four_state || status=1; \
 	exit $$status
 
-# Release bars on the databases that make signoff built and recorded
+# Release bars on the databases that make signoff built and recorded, both configurations side by side
 release: $(KIT_FILES)
-	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde
+	mkdir -p build/release
+	status=0; \
+	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde \
+	    > build/release/tlde.log 2>&1 & release_1_1=$$!; \
+	signoff run signoff/tlde_eco.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde_eco \
+	    > build/release/tlde_eco.log 2>&1 & release_1_2=$$!; \
+	wait $$release_1_1 || status=1; \
+	wait $$release_1_2 || status=1; \
+	cat build/release/tlde.log build/release/tlde_eco.log; \
+	exit $$status

@@ -189,9 +189,10 @@ $(FLOW_BUILD)/reports/final_units.png: $(FLOW_BUILD)/6_final.odb $(TLDE_ROOT)/fl
 	$(OPENROAD) -log $(FLOW_BUILD)/reports/final_picture.log flow/final_picture.tcl
 
 # clk_dsp insertion delay, skew and SRAM offsets on a database with the tree (CLOCK_DB, the final one by default)
+CLOCK_LOG ?= $(FLOW_BUILD)/reports/clock_report.log
 clock-report: $(CLOCK_DB)
-	mkdir -p $(FLOW_BUILD)/reports
+	mkdir -p $(FLOW_BUILD)/reports $(dir $(CLOCK_LOG))
 	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -no_splash -threads $(THREADS) -exit \
-	    -log $(FLOW_BUILD)/reports/clock_report.log scripts/clock_report.tcl
+	    -log $(CLOCK_LOG) scripts/clock_report.tcl
 
 include $(TLDE_ROOT)/flow/repair.mk

@@ -27,6 +27,8 @@ step kit make kit-check kit-check-faults
 step model make model-test
 step units make units
 step function signoff run signoff/tlde.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step eco-units make eco-units
+step eco-function bash -c 'make eco-source && signoff run signoff/tlde_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function'
 step flow make place
 step early make early
 step floorplan make check-floorplan
