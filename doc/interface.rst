@@ -457,8 +457,8 @@ register is cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x544C_0108
-     - [31:16] 0x544C, [15:8] version 1, [7:0] ``PEAK_DEPTH`` (8 shown)
+     - 0x544C_0208
+     - [31:16] 0x544C, [15:8] version (2, release 1.1 reads 1), [7:0] ``PEAK_DEPTH`` (8 shown)
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -488,12 +488,12 @@ register is cleared by a read.
      - ``DROP_COUNT``
      - RW
      - 0
-     - [15:0] triggers dropped while a run computes, saturating, any write clears
+     - [15:0] triggers dropped while a run computes, wraps, any write clears
    * - 0x001C
      - ``OVERRUN_COUNT``
      - RW
      - 0
-     - [15:0] triggers dropped while the stream holds words, saturating, any write clears
+     - [15:0] triggers dropped while the stream holds words, wraps, any write clears
    * - 0x0100 + 4s
      - ``TXID_TABLE_G1[s]``, s = 0 to 15
      - RW
@@ -549,6 +549,18 @@ Fields
   triggers do not count, so once the stream is idle ``RUN_COUNT`` equals the triggers less
   ``DROP_COUNT`` and ``OVERRUN_COUNT`` (mod 65,536), which the testbench checks at the end of
   every run. A write to it is ignored.
+* Each trigger either starts a run or is dropped and counted once, in ``DROP_COUNT`` while a run
+  computes or in ``OVERRUN_COUNT`` while the stream still holds words, never both. The three
+  counts wrap at 65,536 and change at the same clk_dsp edge as the trigger that they count. So as
+  long as neither ``DROP_COUNT`` nor ``OVERRUN_COUNT`` has been written since the clk_dsp reset,
+  ``RUN_COUNT`` + ``DROP_COUNT`` + ``OVERRUN_COUNT`` equals the triggers since that reset (mod
+  65,536) in every clk_dsp cycle. A write clears a count and breaks the sum (five triggers, one
+  run and four drops, then a write to ``DROP_COUNT``, give 1). The three are read in three
+  accesses, each served in a cycle of its own, so what software reads is no snapshot. Software
+  should take the difference of each count between two reads, reading each again before 65,536
+  events of its kind, and needs no clearing write, which would lose every trigger between its read
+  and its write. Release 1.1 saturates ``DROP_COUNT`` and ``OVERRUN_COUNT`` at 65,535 and reads
+  version 1 in ``ID``.
 
 Requests that meet
 ==================
@@ -619,7 +631,8 @@ order is free.
        ``res_ready`` over a few cycles around the trigger and checks that every offset gives either
        one overrun and no run, or one run, and that the change happens between two adjacent offsets.
    * - ``DROP_COUNT`` or ``OVERRUN_COUNT`` at 65,535
-     - The count stays at 65,535.
+     - The next trigger of its kind takes the count to 0, as 65,535 runs take ``RUN_COUNT`` to 0.
+       In release 1.1 the count stays at 65,535.
    * - count cleared in the cycle of an increment
      - The write wins and the count reads 0. The increment is lost.
    * - carriers arrive while a run interpolates

@@ -1360,6 +1360,81 @@ and LVS checks all accept the spares has not been seen yet, because no run with 
 past placement (run r22). Equivalence with registers that have no counterpart in the synthesized
 netlist is the one open point we expect.
 
+Metal-only ECO of release 1.2
+-----------------------------
+
+Release 1.2 is release 1.1's routed database with a functional change made on its spare gates.
+``DROP_COUNT`` and ``OVERRUN_COUNT`` wrap at 65,536 in place of saturating, and ``ID`` reads version
+2 (Interface, Registers). The RTL, testbench and case changes are patches in ``eco/`` that make
+applies to a copy under ``build/eco/src``, so the repository still builds release 1.1 unchanged. The
+flow's own synthesis of the patched copy is the netlist against which sign-off proves the ECO
+(``build/eco/1_synth.v``, 44,485 cells as sign-off counts them, against 44,541 for release 1.1).
+
+``flow/eco.tcl`` finds the logic that differs by query from the registers that change and maps the
+difference by hand onto spares of the nearest clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - registers
+     - release 1.1 netlist
+     - ECO
+   * - bits 0 to 14 of each count
+     - the increment is count + (trigger and not all ones), where not-all-ones is one nand3 whose
+       two loads also read the trigger
+     - the two loads move from not-all-ones to the trigger, so the increment is count + trigger
+   * - bit 15 of each count
+     - set-only, nor2 (clear, a21oi (low bits all ones, trigger, bit 15))
+     - the a21oi's bit 15 input goes to a spare tie-low, and a spare mux2 after it picks bit 15 or
+       its inverse from a spare inverter, giving bit 15 XOR (trigger and low bits all ones)
+   * - ``read_data[8]``
+     - the ID select (address 0) enters the bit's AND-OR at one nor2 input
+     - that input goes to a spare tie-low
+   * - ``read_data[9]``
+     - no ID term
+     - a spare a21o ORs the ID select into the read value ahead of the load gate
+
+No cell is added, removed, moved or resized, and the fill stays, so the base layers do not change.
+Only the nets whose pins changed lose their wires and are routed again, incrementally. The database
+is filled, so no antenna diode can be added, and the stage runs no antenna repair. An antenna on a
+rerouted net would have to be mended by its routing, and sign-off's antenna check judges it. A spare
+buffer or inverter pair is the only drive that an ECO can add, and this one needed none. The gates
+that the patch leaves without loads (the two not-all-ones nand3 gates) stay in place with their
+inputs connected.
+
+The ECO's own targets are checked as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - target
+     - measured by
+     - run r26
+   * - base layers, placement, clock tree, pins, pin order and outline unchanged
+     - sign-off's frozen check against release 1.1's final database
+     - 0 changes in each
+   * - spare gates used, by name
+     - the ECO stage's log (``eco_changes.txt``) and the floorplan check
+     - 8 of 780: spare_13_tielo_0, spare_13_mux2_0, spare_13_inv_0, spare_12_tielo_0,
+       spare_12_mux2_0, spare_12_inv_0, spare_04_tielo_0, spare_04_a21o_0; 772 left
+   * - nets rerouted
+     - the ECO stage's log, and sign-off's frozen figure
+     - 23 nets whose pins changed (5 of them new), 28 in sign-off's count
+   * - function of the patched RTL
+     - sign-off's equivalence check against the patched RTL's synthesis
+     - proved, 6 of 6 items
+   * - setup and hold at release 1.1's limits, in both modes
+     - sign-off's slack check
+     - setup +0.220 ns, hold +0.083 ns in func and +0.028 ns in shift
+   * - clock tree as in release 1.1
+     - our clock report on sign-off's extraction
+     - insertion 2.451 ns, skew 0.527 ns, SRAM pins 1.172 to 1.213 ns early
+   * - scan chains as in release 1.1
+     - the scan shift simulation through every chain
+     - 135 + 6 x 831 + 832 flops, pass
+
 Clock tree
 ==========
 
