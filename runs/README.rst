@@ -313,3 +313,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 52.3%
      - 0
      - r25_release_1_1.rst
+
+   * - r26, release 1.2 ECO on r25's database, scratch sign-off
+     - 88a14b2 on r25's build
+     - whole sign-off of ``tlde_eco`` without ``--record`` (record check fails against release 1.0's rows)
+     - +0.220
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.90
+     - 52.3%
+     - 0
+     - r26_eco_1_2.rst
