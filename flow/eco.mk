@@ -10,7 +10,7 @@ ECO_PARASITICS = $(ECO_BUILD)/parasitics
 
 .PHONY: eco eco-synth eco-timing
 
-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco_timing.txt
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco_timing.txt $(ECO_BUILD)/reports/eco.png
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco-timing: $(ECO_BUILD)/reports/eco_timing.txt
 
@@ -45,6 +45,13 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/layout.hash
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(TECH_LEF)
 	$(call stream_gds,$(ECO_BUILD))
+
+# Picture of the patch, as runs/ shows it
+$(ECO_BUILD)/reports/eco.png: $(ECO_BUILD)/6_final.odb $(TLDE_ROOT)/flow/eco_picture.tcl $(TLDE_ROOT)/flow/eco_picture.py
+	cd $(TLDE_ROOT) && ECO_DB=$(ECO_BUILD)/6_final.odb ECO_CHANGES=$(ECO_BUILD)/reports/eco_changes.txt \
+	    ECO_BOXES=$(ECO_BUILD)/reports/eco_boxes.txt openroad -no_init -no_splash -exit \
+	    -log $(ECO_BUILD)/reports/eco_picture.log flow/eco_picture.tcl
+	$(PYTHON_EXE) $(TLDE_ROOT)/flow/eco_picture.py $(ECO_BUILD)/reports/eco_boxes.txt $@
 
 # Timing of the changed paths
 # Extracted with sign-off's rules and corner spread, as the views are, and timed one mode and corner a session.
