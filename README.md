@@ -10,17 +10,23 @@ macros.
 
 ![Routed and repaired tlde of release 1.1, cells colored by unit (run r25)](runs/r25_final.png)
 
-**Status: release 1.1 (commit 2544c57) is signed off.** `make signoff` from a clean checkout of
-commit 97790ec (run r25, runs/r25_release_1_1.rst) gives SIGNOFF PASS for `tlde` with both goals met: 44,541
+**Status: release 1.2 is built and not yet released.** Release 1.2 is release 1.1 with a
+metal-only functional change made on its spare gates: `DROP_COUNT` and `OVERRUN_COUNT` wrap at
+65,536 as `RUN_COUNT` does, and `ID` reads version 2 (0x544C_0208). The frozen design stays
+release 1.1, and the change lives in `eco/` as patches and in the ECO stage `flow/eco.tcl`, which
+maps it onto 8 spare gates of 1.1's final database and reroutes 23 nets. On the final database of
+run r25, a scratch sign-off of the ECO configuration `tlde_eco` (run r26, runs/r26_eco_1_2.rst)
+passed 30 checks, frozen base layers, equivalence with the patched RTL, timing, DRC and LVS among
+them, and failed only the record check, whose `tlde_eco` rows are still release 1.0's. Our own
+scripts pass on the ECO database. What release 1.2 still needs is `make signoff` from a clean
+checkout, which rebuilds 1.1, applies the ECO and records both configurations, and then
+`make release` for both; that run takes about four hours and has not been started.
+
+Release 1.1 (commit 2544c57) is signed off. `make signoff` from a clean checkout of commit 97790ec
+(run r25, runs/r25_release_1_1.rst) gave SIGNOFF PASS for `tlde` with both goals met: 44,541
 synthesized cells against the limit of 52,000 (aim 48,000) and a die of 4,108,458 um2 against
-4,150,000. Our own scripts pass on the same database: the clock report, the floorplan check, the
-scan shift simulation through all eight chains and the four-state run. Setup is +0.220 ns at the
-slow corner (aim +0.15 ns) and hold +0.028 ns at the fast corner. One aim is missed inside its
-limit: clk_dsp insertion delay is 2.451 ns against the aim of 2.4 ns (limit 2.7 ns). The record
-(runs/signoff.csv) was committed as 2544c57, and `make release` at that commit passes the release
-bars (SIGNOFF PASS, record within tolerance). Release 1.0 (commit eba9c33, run r20) stays as it was
-released; its rebuild was not run again for release 1.1, and nothing it reads outside the
-repository was changed. Nothing is on the pending list.
+4,150,000. One aim is missed inside its limit: clk_dsp insertion delay is 2.451 ns against the aim
+of 2.4 ns (limit 2.7 ns). Nothing is on the pending list.
 
 ## Releases
 
@@ -28,9 +34,11 @@ repository was changed. Nothing is on the pending list.
 |---|---|---|---|---|---|
 | 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | `git checkout eba9c33 && make signoff` |
 | 1.1 | 2544c57 | r25 (built at 97790ec; 2544c57 adds only its record and documents) | `tlde` | SIGNOFF PASS, release bars passed | `git checkout 2544c57 && make signoff` |
+| 1.2 | not yet released | r26 (scratch, on r25's database) | `tlde` (release 1.1) and `tlde_eco` (the ECO) | `tlde_eco`: 30 checks pass, record fails against release 1.0's rows; not signed off | `make signoff` at the release commit, once recorded |
 
 Releases are named by commit. The tag v1.0 that older text names did not reach the landed
-repository. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
+repository. Release 1.0 stands on run r20 and its commit, and is not rebuilt again. Release 1.1's
+rebuild is part of release 1.2's `make signoff`, whose record check holds `tlde` to r25's figures. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
 the die), so a rebuild of release 1.0 run beside the current lock fails the lock check alone.
 Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only at its commit.
 
@@ -123,6 +131,23 @@ most two rounds): in the session that had just routed the round, the reroute aft
 not converged after 70 minutes, and in a fresh session it came to no violation in 20
 (runs/r24_antenna_session.rst).
 
+## Open items and known weaknesses of release 1.2
+
+- Release 1.2 is not signed off: the clean-checkout `make signoff` that records `tlde` and
+  `tlde_eco`, and `make release` for both, have not been run. `make signoff` runs both sign-offs
+  side by side with `--record`, each writing its rows of runs/signoff.csv; whether two recording
+  runs that end close together keep each other's rows has not been tried.
+- The hand-off views of the ECO database and the stand-alone view SDC (the 1.1 review's B1) are not
+  in this commit, and `make signoff` names a `views-eco` target that does not exist yet, so it
+  stops there.
+- Sign-off's frozen figures give 3 cells added on the ECO database, although its placement and
+  base-layer items find no change and the ECO stage checks that every instance keeps its master,
+  place, orientation and status. We have not found which 3 cells the figure counts.
+- The top-level testbench's end-of-run count check has no modulo 65,536, and no case reaches the
+  wrap (doc/design_review.rst, C3); the wrap is tested in the patched control unit test only, at
+  RTL. The control unit test was not run on the ECO netlist, whose function rests on sign-off's
+  equivalence proof.
+
 ## Known weaknesses of release 1.1
 
 - Global placement counts wire length as if the macros were not there, and put the input logic of
@@ -163,15 +188,19 @@ tests need Python 3 with NumPy and pytest.
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC, pin list, and their check |
-| `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts |
-| `make release` | `signoff run --release` on `tlde`, after `make signoff` has recorded it |
+| `make signoff` | the whole chain to GDS and views for release 1.1, the release 1.2 ECO, both sign-offs side by side and our own scripts on both databases |
+| `make eco-source`, `eco-units`, `eco-bench` | the patched copy of release 1.2 under `build/eco/src`, its unit tests, model tests and top-level testbench |
+| `make eco-synth`, `make eco` | the flow's synthesis of the patched copy, and the ECO stage on `build/flow/6_final.odb`: spare-gate patch, incremental route, GDS, timing of the changed paths and a picture |
+| `make release` | `signoff run --release` on `tlde` and `tlde_eco`, after `make signoff` has recorded them |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
 reruns when the content of its inputs changes. CI first writes the kit's copies and runs their
 check and its fault cases, then the model tests, the unit tests, sign-off's lock, design, bench,
 coverage and mutant checks, the flow through placement, the early sign-off on the placed database
-and the floorplan check. A dry run of commit b01646b in a fresh clone with an empty HOME passed all seven steps in 23
-minutes, 11 of them in the flow through placement.
+and the floorplan check, and since release 1.2 the patched copy's unit tests and sign-off's lock,
+design, bench, coverage and mutant checks on `tlde_eco`. A dry run of commit b01646b in a fresh
+clone with an empty HOME passed the seven steps of that time in 23 minutes. A dry run with the two
+release 1.2 steps was started at commit 32f088e and had not ended when this was written.
 
 ## Layout of the repository
 
@@ -184,6 +213,6 @@ minutes, 11 of them in the flow through placement.
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | our own checks and generators |
 | `signoff/` | sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
-| `eco/` | notes on metal-only changes to a signed-off layout; it carries no RTL or test patch |
+| `eco/` | release 1.2's RTL, model, test and testbench patches on release 1.1, and the make fragment that builds the patched copy |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
