@@ -32,7 +32,7 @@ function: $(KIT_FILES)
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --record
 ECO_DB = $(ECO_BUILD)/6_final.odb
-signoff: final views eco eco-synth views-eco eco-units $(KIT_FILES)
+signoff: final views eco eco-synth eco-units $(KIT_FILES)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde \

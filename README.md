@@ -138,8 +138,7 @@ not converged after 70 minutes, and in a fresh session it came to no violation i
   side by side with `--record`, each writing its rows of runs/signoff.csv; whether two recording
   runs that end close together keep each other's rows has not been tried.
 - The hand-off views of the ECO database and the stand-alone view SDC (the 1.1 review's B1) are not
-  in this commit, and `make signoff` names a `views-eco` target that does not exist yet, so it
-  stops there.
+  in this commit. `make signoff` builds 1.1's views only.
 - Sign-off's frozen figures give 3 cells added on the ECO database, although its placement and
   base-layer items find no change and the ECO stage checks that every instance keeps its master,
   place, orientation and status. We have not found which 3 cells the figure counts.
