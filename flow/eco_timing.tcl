@@ -35,8 +35,10 @@ foreach spare $spares {
         puts "eco timing $mode $corner: no constrained path through $spare"
         continue
     }
+    # The path ends are read before report_checks, which frees them
     set path [lindex $paths 0]
-    report_checks -path_delay $check -through $output -format full_clock_expanded -digits 3 >> $through_report
-    puts [format "eco timing %s %s: through %s %.3f ns (%s to %s)" $mode $corner $spare [get_property $path slack] \
+    set line [format "eco timing %s %s: through %s %.3f ns (%s to %s)" $mode $corner $spare [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay $check -through $output -format full_clock_expanded -digits 3 >> $through_report
+    puts $line
 }
