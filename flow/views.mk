@@ -17,13 +17,13 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS = tlde.lef tlde.v tlde_power.v pins.txt tlde.sdc tlde_shift.sdc tlde.gds \
         $(foreach corner,$(VIEWS_CORNERS),tlde_$(corner).spef tlde_$(corner).lib)
 
-.PHONY: views views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner FORCE
+.PHONY: views views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner views-check-sdc-source FORCE
 
 views: $(VIEWS_BUILD)/check.log
 views-abstract: $(VIEWS_BUILD)/tlde.lef
 views-spef: $(VIEWS_BUILD)/tlde_slow.spef
 views-models: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/tlde_$(corner).lib)
-views-sdc: $(VIEWS_BUILD)/tlde.sdc
+views-sdc: $(VIEWS_BUILD)/check_sdc_func.log $(VIEWS_BUILD)/check_sdc_shift.log
 views-gds: $(VIEWS_BUILD)/tlde.gds
 
 # Content stamps, as for the flow stages
@@ -34,7 +34,9 @@ $(VIEWS_BUILD)/%.hash: FORCE
 
 VIEWS_INPUTS_abstract = $(VIEWS_DB) $(TLDE_ROOT)/flow/views.tcl
 VIEWS_INPUTS_spef = $(VIEWS_DB) $(TLDE_ROOT)/flow/views_spef.tcl $(VIEWS_RCX)
-VIEWS_INPUTS_sdc = $(FUNC_SDC) $(SHIFT_SDC) $(TLDE_ROOT)/flow/views.mk
+VIEWS_SDC_INPUTS = $(VIEWS_DB) $(VIEWS_BUILD)/tlde_slow.spef $(addprefix $(TLDE_ROOT)/flow/,views_sdc.tcl views_ports.tcl)
+VIEWS_INPUTS_sdc_func = $(VIEWS_SDC_INPUTS) $(FUNC_SDC)
+VIEWS_INPUTS_sdc_shift = $(VIEWS_SDC_INPUTS) $(SHIFT_SDC)
 VIEWS_INPUTS_gds = $(VIEWS_GDS)
 VIEWS_MODEL_INPUTS = $(VIEWS_DB) $(VIEWS_BUILD)/tlde_model.sdc $(TLDE_ROOT)/flow/views_model.tcl
 VIEWS_INPUTS_model_slow = $(VIEWS_MODEL_INPUTS) $(VIEWS_BUILD)/tlde_slow.spef $(VIEWS_LIBS_slow)
@@ -44,6 +46,7 @@ VIEWS_INPUTS_model_fast = $(VIEWS_MODEL_INPUTS) $(VIEWS_BUILD)/tlde_fast.spef $(
 $(VIEWS_BUILD)/abstract.hash: $(VIEWS_DB)
 $(VIEWS_BUILD)/spef.hash: $(VIEWS_DB) $(VIEWS_RCX)
 $(VIEWS_BUILD)/gds.hash: $(VIEWS_GDS)
+$(VIEWS_BUILD)/sdc_func.hash $(VIEWS_BUILD)/sdc_shift.hash: $(VIEWS_DB) $(VIEWS_BUILD)/tlde_slow.spef
 $(VIEWS_BUILD)/model_slow.hash $(VIEWS_BUILD)/model_typ.hash $(VIEWS_BUILD)/model_fast.hash: \
     $(VIEWS_DB) $(VIEWS_BUILD)/tlde_slow.spef $(VIEWS_BUILD)/tlde_model.sdc
 
@@ -58,16 +61,55 @@ $(VIEWS_BUILD)/tlde_slow.spef: $(VIEWS_BUILD)/spef.hash
 	$(VIEWS_ENV) VIEWS_RCX=$(abspath $(VIEWS_RCX)) $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/spef.log flow/views_spef.tcl
 
 # Constraints
-# The timing models are written from a run-time copy without the input drivers and output loads, and checked
-# against one that keeps the loads.
-$(VIEWS_BUILD)/tlde_shift.sdc $(VIEWS_BUILD)/tlde_model.sdc $(VIEWS_BUILD)/tlde_check.sdc: $(VIEWS_BUILD)/tlde.sdc
-$(VIEWS_BUILD)/tlde.sdc: $(VIEWS_BUILD)/sdc.hash
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEWS_BUILD)/tlde_check.sdc
+# Each mode's SDC is written in a session that reads constraints/ with the sign-off command's helper, at the slow
+# corner, and gets the helper's reference registers as literal pins. The timing models are written from a copy
+# without the input drivers and output loads, and checked against one that keeps the loads.
+VIEWS_SDC_WRITE = $(VIEWS_ENV) VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_SPEF=$(VIEWS_BUILD)/tlde_slow.spef \
+    VIEWS_SOURCE_SDC=$(1) VIEWS_TARGET=$(2) $(VIEWS_OPENROAD) -log $(3) flow/views_sdc.tcl
+
+$(VIEWS_BUILD)/tlde.slacks: $(VIEWS_BUILD)/tlde.sdc
+$(VIEWS_BUILD)/tlde.sdc: $(VIEWS_BUILD)/sdc_func.hash
+	$(call VIEWS_SDC_WRITE,$(FUNC_SDC),$@,$(VIEWS_BUILD)/sdc_func.log) > /dev/null
+	grep '^reference\|written' $(VIEWS_BUILD)/sdc_func.log
+
+$(VIEWS_BUILD)/tlde_shift.slacks: $(VIEWS_BUILD)/tlde_shift.sdc
+$(VIEWS_BUILD)/tlde_shift.sdc: $(VIEWS_BUILD)/sdc_shift.hash
+	$(call VIEWS_SDC_WRITE,$(SHIFT_SDC),$@,$(VIEWS_BUILD)/sdc_shift.log) > /dev/null
+	grep '^reference\|written' $(VIEWS_BUILD)/sdc_shift.log
+
+$(VIEWS_BUILD)/tlde_model.sdc: $(VIEWS_BUILD)/tlde_check.sdc
+$(VIEWS_BUILD)/tlde_check.sdc: $(VIEWS_BUILD)/tlde.sdc
+	grep -v '^ *set_driving_cell' $< > $(VIEWS_BUILD)/tlde_check.sdc
 	grep -v '^ *set_load' $(VIEWS_BUILD)/tlde_check.sdc > $(VIEWS_BUILD)/tlde_model.sdc
 	! grep -n 'set_driving_cell\|set_load' $(VIEWS_BUILD)/tlde_model.sdc
 	grep -q '^ *set_load' $(VIEWS_BUILD)/tlde_check.sdc
-	cp $(SHIFT_SDC) $(VIEWS_BUILD)/tlde_shift.sdc
-	cp $(FUNC_SDC) $@
+
+# Constraints read as the chip reads them
+# A session of its own on the netlist and the slow SPEF, without the helper, must give every port the slack that
+# the signed-off constraints give.
+VIEWS_SDC_CHECK = $(VIEWS_ENV) VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" \
+    VIEWS_SPEF=$(VIEWS_BUILD)/tlde_slow.spef VIEWS_SDC=$(1) VIEWS_SLACKS=$(2) \
+    $(VIEWS_OPENROAD) -log $(3) flow/views_sdc_check.tcl
+
+VIEWS_SDC_CHECKS = $(VIEWS_BUILD)/check_sdc_func.log $(VIEWS_BUILD)/check_sdc_shift.log
+$(VIEWS_BUILD)/check_sdc_func.log: $(VIEWS_BUILD)/tlde.sdc $(VIEWS_BUILD)/tlde.slacks
+$(VIEWS_BUILD)/check_sdc_shift.log: $(VIEWS_BUILD)/tlde_shift.sdc $(VIEWS_BUILD)/tlde_shift.slacks
+$(VIEWS_SDC_CHECKS): %.log: $(VIEWS_BUILD)/tlde.v $(VIEWS_BUILD)/tlde_slow.spef \
+    $(TLDE_ROOT)/flow/views_sdc_check.tcl $(TLDE_ROOT)/flow/views_ports.tcl
+	$(call VIEWS_SDC_CHECK,$(filter %.sdc,$^),$(filter %.slacks,$^),$@.tmp) > /dev/null || \
+	    { grep -A8 '^views sdc check failed' $@.tmp; exit 1; }
+	grep '^tlde\|^views sdc' $@.tmp
+	mv $@.tmp $@
+
+# An SDC that still sources the helper
+# The copy of tlde.sdc with the helper's source line put back must fail the check.
+views-check-sdc-source: $(VIEWS_BUILD)/tlde.sdc $(VIEWS_BUILD)/tlde.slacks $(VIEWS_BUILD)/tlde.v $(VIEWS_BUILD)/tlde_slow.spef
+	mkdir -p $(VIEWS_BUILD)/faults
+	sed '2a source /opt/signoff/sdc.tcl' $(VIEWS_BUILD)/tlde.sdc > $(VIEWS_BUILD)/faults/tlde.sdc
+	if $(call VIEWS_SDC_CHECK,$(VIEWS_BUILD)/faults/tlde.sdc,$(VIEWS_BUILD)/tlde.slacks,$(VIEWS_BUILD)/faults/check_sdc.log) \
+	    > /dev/null; then echo "the check accepted an SDC that sources the helper"; exit 1; fi
+	grep -A4 '^views sdc check failed on tlde.sdc' $(VIEWS_BUILD)/faults/check_sdc.log
+	grep -q 'sources another file: source /opt/signoff/sdc.tcl' $(VIEWS_BUILD)/faults/check_sdc.log
 
 # Timing models, one corner a session with that corner's cells and SPEF
 $(VIEWS_BUILD)/tlde_%.lib: $(VIEWS_BUILD)/model_%.hash
@@ -99,7 +141,7 @@ views-check-wrong-corner: $(VIEWS_BUILD)/tlde_slow.lib $(VIEWS_BUILD)/tlde_fast.
 
 # Every view present, not empty, and read back against the layout
 $(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/check_$(corner).log) \
-    $(VIEWS_DB) $(TECH_LEF) $(TLDE_ROOT)/flow/views_check.tcl $(VIEWS_SOURCES)
+    $(VIEWS_SDC_CHECKS) $(VIEWS_DB) $(TECH_LEF) $(TLDE_ROOT)/flow/views_check.tcl $(VIEWS_SOURCES)
 	@for view in $(addprefix $(VIEWS_BUILD)/,$(VIEWS)); do test -s $$view || { echo "view $$view is missing or empty"; exit 1; }; done
 	$(VIEWS_ENV) VIEWS_LIBS="$(LIB_FILES)" VIEWS_LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" VIEWS_SOURCES=$(VIEWS_SOURCES) \
 	    $(VIEWS_OPENROAD) -log $@.tmp flow/views_check.tcl > /dev/null || { grep -A40 '^views check failed' $@.tmp; exit 1; }
@@ -108,3 +150,4 @@ $(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(foreach corner
 	    sys.exit(top.name != 'tlde' or box.empty())" $(VIEWS_BUILD)/tlde.gds >> $@.tmp
 	grep '^tlde\|^feed\|^pins\|^views' $@.tmp
 	mv $@.tmp $@
+

@@ -10,7 +10,6 @@ read_spef $::env(VIEWS_SPEF)
 # Constraints
 # The SDC is a run-time copy without set_driving_cell and set_load. The model would count the clock port's driver
 # into every arc and add the output load to every table entry, and the chip times its own drivers and loads.
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 set corner $::env(VIEWS_CORNER)

@@ -3,7 +3,6 @@
 read_db $::env(VIEWS_DB)
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_spef $::env(VIEWS_SPEF)
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 set corner $::env(VIEWS_CORNER)
@@ -198,13 +197,39 @@ puts [format "%s: largest wire left out of the output tables %.1f fF on %s, %.3f
 if {[llength $skipped]} {
     puts "$label: not compared, bounded by set_max_delay in the block: [lsort -unique $skipped]"
 }
+# Clock arrivals
+# Each arrival is midway between the early and the late one, on the rising edge, with the SRAMs left out. The
+# reference register is the one that the SDC's port budgets count from.
+proc clock_arrival {pin} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+set sdc_file [open $::env(VIEWS_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set macros {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] { if {[$master isBlock]} { lappend macros [$master getName] } }
+}
 foreach clock {clk_dsp clk_cfg} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} continue
+        set total [expr {$total + [clock_arrival $pin]}]
+        incr count
+    }
+    if {!$count} { error "no register on $clock" }
+    set pattern [format {-clock %s -reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    if {![regexp -- $pattern $sdc_text -> reference]} {
+        error "[file tail $::env(VIEWS_SDC)] names no reference register for $clock"
+    }
     set tree {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
         if {[dict exists $arcs $clock $type cell_rise]} { lappend tree [lindex [dict get $arcs $clock $type cell_rise] 2 0] }
     }
-    puts [format "%s: %s mean register arrival %.3f ns, clock tree path %s ns in the model" \
-        $label $clock [mean_clock_arrival $clock] [join $tree " to "]]
+    puts [format "%s: %s mean register arrival %.3f ns, reference register %.3f ns, clock tree path %s ns in the model" \
+        $label $clock [expr {$total / $count}] [clock_arrival [get_pins $reference]] [join $tree " to "]]
 }
 puts [format "%-10s %-6s %14s %14s" interface check "model (ns)" "5% OCV (ns)"]
 foreach key [lsort [dict keys $slacks]] {
