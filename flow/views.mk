@@ -151,3 +151,41 @@ $(VIEWS_BUILD)/check.log: $(addprefix $(VIEWS_BUILD)/,$(VIEWS)) $(foreach corner
 	grep '^tlde\|^feed\|^pins\|^views' $@.tmp
 	mv $@.tmp $@
 
+# Views of the ECO
+# The same set from the ECO's final database, in a folder of its own. A metal-only change moves no pin and keeps the
+# outline, so the abstract and the pin list must equal those of the release that the ECO was made on, byte for byte.
+ECO_BUILD ?= $(TLDE_ROOT)/build/eco
+VIEWS_ECO_DB ?= $(ECO_BUILD)/6_final.odb
+VIEWS_ECO_GDS ?= $(ECO_BUILD)/6_final.gds
+VIEWS_ECO_BUILD ?= $(TLDE_ROOT)/build/views_eco
+VIEWS_COMPARED = tlde.lef pins.txt
+
+VIEWS_COMPARE = status=0; \
+    for view in $(VIEWS_COMPARED); do \
+        diff $(1)/$$view $(2)/$$view > $(3).$$view.diff; result=$$?; \
+        echo "$$view: $$(grep -c '^[<>]' $(3).$$view.diff) lines differ from $(1)/$$view (diff status $$result)"; \
+        [ $$result -eq 0 ] || status=1; \
+    done; exit $$status
+
+.PHONY: views-eco views-eco-check-moved-pin
+
+# The ECO's set is made by a make of its own, so that every views rule reads the ECO's folder.
+views-eco: views
+	$(MAKE) --no-print-directory views VIEWS_DB=$(VIEWS_ECO_DB) VIEWS_GDS=$(VIEWS_ECO_GDS) VIEWS_BUILD=$(VIEWS_ECO_BUILD)
+	($(call VIEWS_COMPARE,$(VIEWS_BUILD),$(VIEWS_ECO_BUILD),$(VIEWS_ECO_BUILD)/compare)) > $(VIEWS_ECO_BUILD)/compare.log.tmp; \
+	    status=$$?; cat $(VIEWS_ECO_BUILD)/compare.log.tmp; \
+	    if [ $$status -ne 0 ]; then echo "views of the ECO differ from $(VIEWS_BUILD)"; exit 1; fi
+	mv $(VIEWS_ECO_BUILD)/compare.log.tmp $(VIEWS_ECO_BUILD)/compare.log
+
+# Moved pin
+# The ECO's abstract and pin list with one pin shifted by 0.5 um must fail the comparison.
+VIEWS_MOVED = $(VIEWS_ECO_BUILD)/faults/moved_pin
+views-eco-check-moved-pin: views-eco
+	rm -rf $(VIEWS_MOVED) && mkdir -p $(VIEWS_MOVED)
+	awk 'NR == 2 { $$6 = sprintf("%.3f", $$6 + 0.5) } { print }' $(VIEWS_ECO_BUILD)/pins.txt > $(VIEWS_MOVED)/pins.txt
+	awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$2 += 0.5; $$4 += 0.5; done = 1 } { print }' \
+	    $(VIEWS_ECO_BUILD)/tlde.lef > $(VIEWS_MOVED)/tlde.lef
+	if ($(call VIEWS_COMPARE,$(VIEWS_BUILD),$(VIEWS_MOVED),$(VIEWS_MOVED)/compare)) > $(VIEWS_MOVED)/compare.log; then \
+	    cat $(VIEWS_MOVED)/compare.log; echo "the comparison accepted a moved pin"; exit 1; fi
+	cat $(VIEWS_MOVED)/compare.log
+	grep -c '^[<>]' $(VIEWS_MOVED)/compare.tlde.lef.diff $(VIEWS_MOVED)/compare.pins.txt.diff
