@@ -709,13 +709,16 @@ pin directly to its domain, bypassing the synchronizer, and the clock gates pass
    * - 0
      - clk_cfg
      - 135
-   * - 1 to 7
+   * - 1 to 3, 5 to 7
      - clk_dsp
-     - 1,038 each
+     - 831 each
+   * - 4
+     - clk_dsp
+     - 832
 
-The lengths in the table are those of release 1.0 (run r20). They belong to one placement, and the
-flow writes them with the chains (``scan_chains.txt``). Release 1.1 (run r25) has 135 flops on chain
-0 and 831 on each of chains 1 to 7 but one of 832. The spare flops are on no chain.
+The lengths are those of release 1.1 (run r25), 5,953 flops in all. They belong to one placement,
+and the flow writes them with the chains (``scan_chains.txt``). Release 1.0 (run r20) had 135 flops
+on chain 0 and 1,038 on each of chains 1 to 7. The spare flops are on no chain.
 
 Test case files
 ===============

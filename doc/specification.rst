@@ -1012,7 +1012,7 @@ global placement our own script (``flow/scan.tcl``) stitches 8 chains. Chain 0 t
 flop, and the clk_dsp flops are ordered along a Hilbert curve over the core and cut into seven runs
 of equal length, so that neighbours in a chain are neighbours on the die. The stages of each
 synchronizer stay together and in order, and the last plain flop of a chain is moved to its end so
-that no chain ends on a synchronizer. The chain lengths of release 1.0 (run r20) are:
+that no chain ends on a synchronizer. The chain lengths of release 1.1 (run r25) are:
 
 .. list-table::
    :header-rows: 1
@@ -1024,13 +1024,16 @@ that no chain ends on a synchronizer. The chain lengths of release 1.0 (run r20)
    * - 0
      - clk_cfg
      - 135
-   * - 1 to 7
+   * - 1 to 3, 5 to 7
      - clk_dsp
-     - 1,038 each
+     - 831 each
+   * - 4
+     - clk_dsp
+     - 832
 
-In release 1.1 chain 0 keeps its 135 clk_cfg flops and the seven clk_dsp chains hold 831 flops each
-but one of 832 (5,953 scan flops, 0.12% spread, run r25). Our scan shift simulation shifts every
-chain of the final database.
+That is 5,953 scan flops with a spread of 0.12% over the clk_dsp chains. Release 1.0 (run r20) had
+135 flops on chain 0 and 1,038 on each clk_dsp chain. Our scan shift simulation shifts every chain
+of the final database.
 
 Each ``scan_in`` reaches its first flop through an AND with ``scan_en``, and the last flop reaches
 ``scan_out`` through another, so ``scan_out`` is 0 and ``scan_in`` is ignored while ``scan_en`` is
@@ -1355,10 +1358,10 @@ fix, and routes the changed nets incrementally. A spare flop used for a new regi
 a leaf net of its own clock and its RESET_B on the domain's reset. The cells under every unused
 spare stay as they are, so the base layers do not change.
 
-Whether the tree, routing, the repair rounds and sign-off's structure, equivalence, gate simulation
-and LVS checks all accept the spares has not been seen yet, because no run with spares has gone
-past placement (run r22). Equivalence with registers that have no counterpart in the synthesized
-netlist is the one open point we expect.
+Release 1.1 carries the spares through the tree, routing, both repair rounds and sign-off (run r25).
+The floorplan check on the final database finds all 780 spare gates in their 52 clusters, and
+sign-off passes with them, its netlist, equivalence, gate simulation and LVS checks included.
+Equivalence holds although the spare flops have no counterpart in the synthesized netlist.
 
 Clock tree
 ==========
