@@ -64,8 +64,16 @@ at the slow corner, the demodulator's registers should see the edge 2.2 ns after
 ``clk_dsp`` pin. Take the figure from the views of the database that the chip uses, because it
 moves with every layout. For release 1.1 (run r25) the views check reads a clk_dsp mean of 2.080 ns
 at the slow corner, 1.354 ns at typical and 0.950 ns at the fast corner, and sign-off records
-2.134 ns at the slow corner in both modes. The two figures come from different sessions and SPEF
-files and were not reconciled; the views are what the chip's timing reads.
+2.134 ns at the slow corner in both modes. The difference is the sg13g2_buf_4 that sign-off's
+constraints put on the ``clk_dsp`` pin. The views check times the block without drivers, as the
+chip does once its own clock driver is in place, so its figures are the ones to balance to.
+
+The views' SDC name one register of each clock as the reference of every port budget
+(``-reference_pin`` in ``tlde.sdc``). It is the register whose clock arrives nearest the mean at
+the slow corner, and its arrival is printed beside the mean in the same logs. On release 1.1's
+database the clk_dsp reference is ``banks/read_word_g1_p0[7]$_DFF_P_`` at 2.080 ns, the same as the
+mean, and the clk_cfg reference is ``port/address_pin[10]$_DFF_P_`` at 0.692 ns against a mean of
+0.694 ns (views built from the database of run r25).
 
 The 12 SRAM clock pins get an early branch that leaves the trunk inside the block, 1.1 to 1.4 ns
 ahead of the register mean at the slow corner. It needs nothing from the chip, and no port register
@@ -290,7 +298,8 @@ database.
    * - ``tlde_slow.lib``, ``tlde_typ.lib``, ``tlde_fast.lib``
      - timing model for each corner
    * - ``tlde.sdc``, ``tlde_shift.sdc``
-     - the ``func`` and ``shift`` constraints the block is signed off with
+     - the ``func`` and ``shift`` constraints the block is signed off with, each port budget's
+       reference register written out as a pin
    * - ``pins.txt``
      - every pin with its edge, order along the edge, direction, layer, centre and size
 
@@ -302,5 +311,90 @@ in a session of its own and compares every arc of that corner's model with the b
 ``make views-check-wrong-corner`` runs the fast check against the slow model and passes only if the
 check rejects it.
 
-Until the README says that release 1.1 passes sign-off, its views come from the best routed
-database and carry its open items. No routed database of release 1.1 exists yet.
+The constraints in ``constraints/`` take each port budget's reference register from a procedure of
+the sign-off command, which picks the register nearest the mean clock arrival on the layout at
+hand. The chip's tools do not have that procedure, so the views carry a copy in which the choice is
+written out. ``flow/views_sdc.tcl`` reads the database with the slow cells and SPEF, reads the
+constraints as sign-off does and writes the copy with the chosen pins in place of the procedure
+call. It also records the worst slack at every signal port. The check then reads the copy in a
+session of its own on ``tlde.v`` and the slow SPEF, without the sign-off command's files, and
+requires exactly the recorded slack at every port and side (``check_sdc_func.log``,
+``check_sdc_shift.log``). A copy that still sources another file fails the check, and
+``make views-check-sdc-source`` passes only if it does. On the views of run r25's database, with
+the sign-off command's helper hidden from the session, the written ``tlde.sdc`` passes the check and
+a copy of ``constraints/tlde_func.sdc`` fails it on ``at_mean_arrival``. The timing models and the check's copy
+(``tlde_model.sdc``, ``tlde_check.sdc``) are made from ``tlde.sdc``, so they carry the same pins.
+
+The views of release 1.1 come from the signed-off database of run r25, and ``make signoff`` builds
+them beside it. The views of that database with the SDC written out as above give timing models
+identical byte for byte to those of run r25, whose SDC still sourced the sign-off command's
+procedure.
+
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO on the routed database of release 1.1, made with its spare cells.
+It changes two things that software sees at the register port:
+
+* ``DROP_COUNT`` and ``OVERRUN_COUNT`` wrap from 65,535 to 0 as ``RUN_COUNT`` does, where they
+  saturated at 65,535 before. A write still clears a count, and a clear in the same cycle as an
+  increment still wins.
+* ``ID`` reads 0x544C_0208 at ``PEAK_DEPTH`` 8, with version 2 in bits [15:8].
+
+Everything else behaves as in release 1.1. The change adds no register, so the scan chains keep
+their lengths and order. The ECO connects spare gates of release 1.1 and reroutes only the nets
+that it changes, and the other spares stay in place for a later fix.
+
+At the chip
+-----------
+
+The LEF, the pins and the port budgets do not change. The chip takes a new GDS and netlist, with
+the SPEF, timing models and SDC written from the ECO's database. The SDC of release 1.2 stand
+alone, with the reference registers written out (Hand-off views). The views that release 1.1's own
+commit builds still source a script of the sign-off command, which the chip's tools cannot read. ``make views-eco`` builds the same
+set of views from ``build/eco/6_final.odb`` and ``6_final.gds`` into ``build/views_eco/``, runs the
+same check on them, and then compares ``tlde.lef`` and ``pins.txt`` with release 1.1's views in
+``build/views/``. Both must be identical byte for byte, and the make fails on any difference
+(``compare.log``, with one diff file per view). ``make views-eco-check-moved-pin`` shifts one pin
+of the ECO's views by 0.5 um in both files and passes only if the comparison rejects them.
+
+For software
+------------
+
+Software tells release 1.2 from release 1.1 by the version field of ``ID`` (2 against 1). Code
+that took 65,535 in ``DROP_COUNT`` or ``OVERRUN_COUNT`` to mean "at least 65,535" must count
+wraps instead on release 1.2.
+
+As long as neither ``DROP_COUNT`` nor ``OVERRUN_COUNT`` has been written since the clk_dsp reset,
+``RUN_COUNT + DROP_COUNT + OVERRUN_COUNT`` equals the number of run triggers since that reset,
+modulo 65,536, in every clk_dsp cycle. The three counts are read in three accesses, though, and a
+trigger can fall between them, so a set of reads is not a snapshot. Software can either:
+
+* take the difference of each count from its previous read, modulo 65,536, and read each count
+  again before 65,536 events of its own kind can have occurred, or
+* read the three counts twice in a row and repeat until two sets agree.
+
+For example, ``DROP_COUNT`` read as 65,530 and then as 4 means that 10 triggers were dropped in
+between.
+
+Rebuilding a release
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - release
+     - commit
+     - rebuild
+   * - 1.0
+     - eba9c33
+     - stands on run r20 and its commit. It is not rebuilt beside the present lock, whose limits
+       on the synthesized size and the die came after it.
+   * - 1.1
+     - 2544c57
+     - ``git checkout 2544c57 && make signoff``
+   * - 1.2
+     - its release commit
+     - ``make signoff`` at that commit rebuilds release 1.1's database from the frozen RTL and
+       scripts, applies the ECO to it, and signs off and builds the views of both

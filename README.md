@@ -162,7 +162,10 @@ tests need Python 3 with NumPy and pytest.
 | `make check-floorplan` | holds the placed database to the floorplan, scan and spare-cell targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC, pin list, and their check |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC with the reference registers written out, pin list, and their check |
+| `make views-check-sdc-source` | the SDC check seen failing on a copy of `tlde.sdc` that sources the sign-off command's helper |
+| `make views-eco` | the same views of the ECO's database (`build/eco/6_final.odb`) in `build/views_eco/`, their check, and LEF and pin list held identical to `build/views/` |
+| `make views-eco-check-moved-pin` | that comparison seen failing on a pin shifted by 0.5 um |
 | `make signoff` | the whole chain to GDS and views, the `signoff` command and our own scripts |
 | `make release` | `signoff run --release` on `tlde`, after `make signoff` has recorded it |
 
