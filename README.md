@@ -137,8 +137,9 @@ not converged after 70 minutes, and in a fresh session it came to no violation i
   `tlde_eco`, and `make release` for both, have not been run. `make signoff` runs both sign-offs
   side by side with `--record`, each writing its rows of runs/signoff.csv; whether two recording
   runs that end close together keep each other's rows has not been tried.
-- The hand-off views of the ECO database and the stand-alone view SDC (the 1.1 review's B1) are not
-  in this commit. `make signoff` builds 1.1's views only.
+- The views' SDC now stand alone (the 1.1 review's B1), and `make views-eco` builds the ECO
+  database's views and holds its LEF and pin list to 1.1's, but it has been run only with both
+  databases set to 1.1's, and `make signoff` does not call it yet.
 - Sign-off's frozen figures give 3 cells added on the ECO database, although its placement and
   base-layer items find no change and the ECO stage checks that every instance keeps its master,
   place, orientation and status. We have not found which 3 cells the figure counts.
@@ -186,7 +187,10 @@ tests need Python 3 with NumPy and pytest.
 | `make check-floorplan` | holds the placed database to the floorplan, scan and spare-cell targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC, pin list, and their check |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC with the reference registers written out, pin list, and their check |
+| `make views-check-sdc-source` | the SDC check seen failing on a copy of `tlde.sdc` that sources the sign-off command's helper |
+| `make views-eco` | the same views of the ECO's database (`build/eco/6_final.odb`) in `build/views_eco/`, their check, and LEF and pin list held identical to `build/views/` |
+| `make views-eco-check-moved-pin` | that comparison seen failing on a pin shifted by 0.5 um |
 | `make signoff` | the whole chain to GDS and views for release 1.1, the release 1.2 ECO, both sign-offs side by side and our own scripts on both databases |
 | `make eco-source`, `eco-units`, `eco-bench` | the patched copy of release 1.2 under `build/eco/src`, its unit tests, model tests and top-level testbench |
 | `make eco-synth`, `make eco` | the flow's synthesis of the patched copy, and the ECO stage on `build/flow/6_final.odb`: spare-gate patch, incremental route, GDS, timing of the changed paths and a picture |
