@@ -19,7 +19,7 @@ VIEWS = tlde.lef tlde.v tlde_power.v pins.txt tlde.sdc tlde_shift.sdc tlde.gds \
 
 .PHONY: views views-abstract views-spef views-models views-sdc views-gds views-check-wrong-corner views-check-sdc-source FORCE
 
-views: $(VIEWS_BUILD)/check.log
+views: $(VIEWS_BUILD)/check.log $(if $(VIEWS_ONE_SET),,views-eco)
 views-abstract: $(VIEWS_BUILD)/tlde.lef
 views-spef: $(VIEWS_BUILD)/tlde_slow.spef
 views-models: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/tlde_$(corner).lib)
@@ -169,9 +169,10 @@ VIEWS_COMPARE = status=0; \
 
 .PHONY: views-eco views-eco-check-moved-pin
 
-# The ECO's set is made by a make of its own, so that every views rule reads the ECO's folder.
-views-eco: views
-	$(MAKE) --no-print-directory views VIEWS_DB=$(VIEWS_ECO_DB) VIEWS_GDS=$(VIEWS_ECO_GDS) VIEWS_BUILD=$(VIEWS_ECO_BUILD)
+# The ECO's set is made by a make of its own, so that every views rule reads the ECO's folder. 'make views' builds
+# both sets; 'make views VIEWS_ONE_SET=1' builds release 1.1's alone.
+views-eco: $(VIEWS_BUILD)/check.log
+	$(MAKE) --no-print-directory views VIEWS_ONE_SET=1 VIEWS_DB=$(VIEWS_ECO_DB) VIEWS_GDS=$(VIEWS_ECO_GDS) VIEWS_BUILD=$(VIEWS_ECO_BUILD)
 	($(call VIEWS_COMPARE,$(VIEWS_BUILD),$(VIEWS_ECO_BUILD),$(VIEWS_ECO_BUILD)/compare)) > $(VIEWS_ECO_BUILD)/compare.log.tmp; \
 	    status=$$?; cat $(VIEWS_ECO_BUILD)/compare.log.tmp; \
 	    if [ $$status -ne 0 ]; then echo "views of the ECO differ from $(VIEWS_BUILD)"; exit 1; fi
