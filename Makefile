@@ -23,17 +23,17 @@ function: $(KIT_FILES)
 	signoff run signoff/tlde.toml --only lock,design,bench,gatesim,coverage,mutants --out build/signoff_function
 
 # Whole sign-off
-# Rebuilds release 1.1's layout to GDS, applies the release 1.2 ECO to it, runs the sign-off command on both final
-# databases side by side, each at SIGNOFF_THREADS, builds both sets of hand-off views while they run (the sign-off
-# command reads no view), and then runs our own scripts on both databases. It takes hours, so CI runs only the
-# function checks and the flow to placement. Each sign-off writes its figures to runs/signoff.csv, which is committed
-# after a run that moved them. The sign-off command compares a release run's figures with the record and refuses
-# --release beside --record (SIGNOFF ERROR), so the release bars are a run of their own after the recorded one:
-# 'make release'.
+# Rebuilds release 1.1's layout to GDS, applies the release 1.2 ECO to it, and runs the sign-off command on both
+# final databases side by side, each at SIGNOFF_THREADS. While they run, it builds both sets of hand-off views and
+# runs the patched copy's unit and model tests, which the sign-off command does not read; then it runs our own
+# scripts on both databases. It takes hours, so CI runs only the function checks and the flow to placement. Each
+# sign-off writes its figures to runs/signoff.csv, which is committed after a run that moved them. The sign-off
+# command compares a release run's figures with the record and refuses --release beside --record (SIGNOFF ERROR), so
+# the release bars are a run of their own after the recorded one: 'make release'.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --record
 ECO_DB = $(ECO_BUILD)/6_final.odb
-signoff: final eco eco-synth eco-units $(KIT_FILES)
+signoff: final eco eco-synth $(KIT_FILES)
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde \
@@ -41,9 +41,10 @@ signoff: final eco eco-synth eco-units $(KIT_FILES)
 	signoff run signoff/tlde_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde_eco \
 	    > build/signoff/tlde_eco.log 2>&1 & release_1_2=$$!; \
 	$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1 || { status=1; echo "make views failed"; }; \
+	$(MAKE) --no-print-directory eco-units > build/signoff/eco_units.log 2>&1 || { status=1; echo "make eco-units failed"; }; \
 	wait $$release_1_1 || status=1; \
 	wait $$release_1_2 || status=1; \
-	cat build/signoff/views.log build/signoff/tlde.log build/signoff/tlde_eco.log; \
+	cat build/signoff/views.log build/signoff/eco_units.log build/signoff/tlde.log build/signoff/tlde_eco.log; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_shift_sim.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt || status=1; \
