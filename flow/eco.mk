@@ -8,9 +8,10 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TLDE_ROO
 ECO_ORFS_RESULTS = $(ECO_BUILD)/orfs/results/ihp-sg13g2/tlde/base
 ECO_PARASITICS = $(ECO_BUILD)/parasitics
 
-.PHONY: eco eco-synth eco-timing
+.PHONY: eco eco-synth eco-timing eco-wiring eco-wiring-check-unchanged
 
-eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco_timing.txt $(ECO_BUILD)/reports/eco.png
+eco: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/eco_timing.txt $(ECO_BUILD)/reports/eco.png \
+     $(ECO_BUILD)/reports/eco_wiring.txt
 eco-synth: $(ECO_BUILD)/1_synth.v
 eco-timing: $(ECO_BUILD)/reports/eco_timing.txt
 
@@ -45,6 +46,24 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/layout.hash
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(TECH_LEF)
 	$(call stream_gds,$(ECO_BUILD))
+
+# Wiring that the ECO changed
+# Each net whose routing differs between 1.1's final DEF and the ECO's (each written beside its database), split
+# into the stage's own nets and those that the detailed router moved; it fails where the stage's log and the layout
+# disagree.
+eco-wiring: $(ECO_BUILD)/reports/eco_wiring.txt
+$(ECO_BUILD)/reports/eco_wiring.txt: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(TLDE_ROOT)/scripts/eco_wiring.py
+	$(PYTHON) $(TLDE_ROOT)/scripts/eco_wiring.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
+	    $(ECO_BUILD)/reports/eco_changes.txt $@.tmp
+	mv $@.tmp $@
+
+# 1.1's DEF against itself, a layout that the stage's log does not match, must fail.
+eco-wiring-check-unchanged: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	if $(PYTHON) $(TLDE_ROOT)/scripts/eco_wiring.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.def \
+	    $(ECO_BUILD)/reports/eco_changes.txt $(ECO_BUILD)/reports/eco_wiring_unchanged.txt > /dev/null; then \
+	    echo "the wiring check accepted an unchanged layout"; exit 1; fi
+	grep -c '^failed: ' $(ECO_BUILD)/reports/eco_wiring_unchanged.txt
+	grep -q '^eco wiring check failed' $(ECO_BUILD)/reports/eco_wiring_unchanged.txt
 
 # Picture of the patch, as runs/ shows it
 $(ECO_BUILD)/reports/eco.png: $(ECO_BUILD)/6_final.odb $(TLDE_ROOT)/flow/eco_picture.tcl $(TLDE_ROOT)/flow/eco_picture.py
