@@ -352,12 +352,18 @@ At the chip
 The LEF, the pins and the port budgets do not change. The chip takes a new GDS and netlist, with
 the SPEF, timing models and SDC written from the ECO's database. The SDC of release 1.2 stand
 alone, with the reference registers written out (Hand-off views). The views that release 1.1's own
-commit builds still source a script of the sign-off command, which the chip's tools cannot read. ``make views-eco`` builds the same
-set of views from ``build/eco/6_final.odb`` and ``6_final.gds`` into ``build/views_eco/``, runs the
-same check on them, and then compares ``tlde.lef`` and ``pins.txt`` with release 1.1's views in
-``build/views/``. Both must be identical byte for byte, and the make fails on any difference
-(``compare.log``, with one diff file per view). ``make views-eco-check-moved-pin`` shifts one pin
-of the ECO's views by 0.5 um in both files and passes only if the comparison rejects them.
+commit builds still source a script of the sign-off command, which the chip's tools cannot read.
+``make views`` builds release 1.1's set in ``build/views/`` and then, in a make of its own, the same
+set from ``build/eco/6_final.odb`` and ``6_final.gds`` in ``build/views_eco/``; it runs the same
+check on both and then compares the ECO's ``tlde.lef`` and ``pins.txt`` with release 1.1's. Both
+must be identical byte for byte, and the make fails on any difference (``compare.log``, with one
+diff file per view). ``make views-eco-check-moved-pin`` shifts one pin of the ECO's views by
+0.5 um in both files and passes only if the comparison rejects them. On run r25's database and its
+ECO the two sets' ``tlde.lef`` and ``pins.txt`` were identical. The ECO's ``tlde.sdc`` and
+``tlde_shift.sdc`` name ``peaks/done$_DFF_PN0_/CLK`` as the clk_dsp reference where release 1.1's
+name ``banks/read_word_g1_p0[7]$_DFF_P_/CLK``: both arrive at 2.134 ns, the mean of the registers,
+and the helper takes the nearest, so the budgets are the same to the picosecond. The clk_cfg
+reference is the same in both.
 
 For software
 ------------

@@ -187,13 +187,14 @@ tests need Python 3 with NumPy and pytest.
 | `make check-floorplan` | holds the placed database to the floorplan, scan and spare-cell targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make clock-report` | insertion delay, skew and SRAM clock offsets on a database with the tree |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC with the reference registers written out, pin list, and their check |
+| `make views` | hand-off views of release 1.1 in `build/views/` and of the ECO in `build/views_eco/`: GDS, LEF, Liberty and SPEF per corner on the updated rules, netlist, SDC with the reference registers written out, pin list, each set's check, and the ECO's LEF and pin list held identical to 1.1's; `make views VIEWS_ONE_SET=1` builds 1.1's set alone |
 | `make views-check-sdc-source` | the SDC check seen failing on a copy of `tlde.sdc` that sources the sign-off command's helper |
-| `make views-eco` | the same views of the ECO's database (`build/eco/6_final.odb`) in `build/views_eco/`, their check, and LEF and pin list held identical to `build/views/` |
+| `make views-eco` | the ECO's set alone, once 1.1's is built |
 | `make views-eco-check-moved-pin` | that comparison seen failing on a pin shifted by 0.5 um |
-| `make signoff` | the whole chain to GDS and views for release 1.1, the release 1.2 ECO, both sign-offs side by side and our own scripts on both databases |
+| `make signoff` | the whole chain to GDS for release 1.1 and the release 1.2 ECO, both sign-offs side by side with `--record`, both sets of views and the patched copy's tests while they run, and our own scripts on both databases |
 | `make eco-source`, `eco-units`, `eco-bench` | the patched copy of release 1.2 under `build/eco/src`, its unit tests, model tests and top-level testbench |
-| `make eco-synth`, `make eco` | the flow's synthesis of the patched copy, and the ECO stage on `build/flow/6_final.odb`: spare-gate patch, incremental route, GDS, timing of the changed paths and a picture |
+| `make eco-synth`, `make eco` | the flow's synthesis of the patched copy, and the ECO stage on `build/flow/6_final.odb`: spare-gate patch, incremental route, GDS, timing of the changed paths, the wiring report and a picture |
+| `make eco-wiring`, `make eco-wiring-check-unchanged` | the nets whose routing the ECO changed, 1.1's final DEF against the ECO's, held to the stage's log; and that check seen failing on 1.1's DEF against itself |
 | `make release` | `signoff run --release` on `tlde` and `tlde_eco`, after `make signoff` has recorded them |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
