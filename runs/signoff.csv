@@ -13,17 +13,17 @@ tlde,setup_slack_ns,0.220117
 tlde,synth_cells,44541
 tlde,timed_endpoints,31598
 tlde,wire_length_um,3.01198e+06
-tlde_eco,bench_list_cycles,13512
-tlde_eco,cell_area_um2,1.09745e+06
-tlde_eco,core_area_um2,4.32913e+06
-tlde_eco,die_area_um2,4.42983e+06
-tlde_eco,excepted_endpoints,3148
+tlde_eco,bench_list_cycles,13596
+tlde_eco,cell_area_um2,899861
+tlde_eco,core_area_um2,4.01931e+06
+tlde_eco,die_area_um2,4.10846e+06
+tlde_eco,excepted_endpoints,3696
 tlde_eco,exceptions,14
-tlde_eco,hold_slack_ns,0.080419
+tlde_eco,hold_slack_ns,0.028351
 tlde_eco,max_delays_ns,68.333
 tlde_eco,period_ns,8.333
-tlde_eco,power_mw,57.4082
-tlde_eco,setup_slack_ns,0.169131
-tlde_eco,synth_cells,61304
-tlde_eco,timed_endpoints,38152
-tlde_eco,wire_length_um,3.652e+06
+tlde_eco,power_mw,46.1398
+tlde_eco,setup_slack_ns,0.220118
+tlde_eco,synth_cells,44485
+tlde_eco,timed_endpoints,31598
+tlde_eco,wire_length_um,3.01364e+06
