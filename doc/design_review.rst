@@ -633,7 +633,8 @@ reviewer who had no part in it.
      - medium
      - Accepted. The views' SDC are written with the port budgets' reference pins resolved on the
        signed-off database.
-     - the views check, which reads them in a session without the helper
+     - the views check, which reads them in a session without the helper, and
+       ``make views-check-sdc-source``; the views check passed on both sets of run r27's views
    * - B2
      - Stale text. The Spare cells section says no run with spares has gone past placement, the
        integration notes say no routed database of 1.1 exists, and the interface gives release
@@ -666,7 +667,8 @@ reviewer who had no part in it.
      - high
      - Accepted. The ECO takes its parasitics from its own extraction with sign-off's rules, and
        ``make signoff`` runs the two sign-offs side by side at pinned thread counts.
-     - the run record of the release 1.2 run, with its times
+     - run r27 (runs/r27_release_1_2.rst): 144 minutes to 1.1's GDS, then ``make signoff`` in 108
+       minutes with the two sign-offs side by side (72 and 79 minutes at 7 threads each)
    * - E3
      - The plan asked for release 1.0 to stay rebuildable, but beside the present lock its rebuild
        fails the lock check alone.

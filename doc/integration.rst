@@ -344,7 +344,7 @@ It changes two things that software sees at the register port:
 Everything else behaves as in release 1.1. The change adds no register, so the scan chains keep
 their lengths and order. The ECO connects 8 of release 1.1's 780 spare gates (three tie-low
 cells, two mux2, two inverters and one a21o) and reroutes the 23 nets whose pins it changes, and
-the other 772 spares stay in place for a later fix (run r26, on release 1.1's database of run r25).
+the other 772 spares stay in place for a later fix (run r27, release 1.2's sign-off, as in run r26).
 
 At the chip
 -----------
@@ -402,6 +402,8 @@ Rebuilding a release
      - 2544c57
      - ``git checkout 2544c57 && make signoff``
    * - 1.2
-     - not yet released
-     - ``make signoff`` at that commit rebuilds release 1.1's database from the frozen RTL and
-       scripts, applies the ECO to it, and signs off and builds the views of both
+     - 474f5d4
+     - ``git checkout 474f5d4 && make signoff`` rebuilds release 1.1's database from the frozen RTL
+       and scripts, applies the ECO to it, and signs off and builds the views of both (run r27,
+       where the rebuilt 1.1 came out identical to run r25's layout); ``make release`` then runs
+       both release bars

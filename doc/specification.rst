@@ -1414,7 +1414,7 @@ The ECO's own targets are checked as follows:
 
    * - target
      - measured by
-     - run r26
+     - run r27 (release 1.2's sign-off; run r26's scratch sign-off gave the same)
    * - base layers, placement, clock tree, pins, pin order and outline unchanged
      - sign-off's frozen check against release 1.1's final database
      - 0 changes in each
@@ -1423,8 +1423,9 @@ The ECO's own targets are checked as follows:
      - 8 of 780: spare_13_tielo_0, spare_13_mux2_0, spare_13_inv_0, spare_12_tielo_0,
        spare_12_mux2_0, spare_12_inv_0, spare_04_tielo_0, spare_04_a21o_0; 772 left
    * - nets rerouted
-     - the ECO stage's log, and sign-off's frozen figure
-     - 23 nets whose pins changed (5 of them new), 28 in sign-off's count
+     - the ECO stage's log, the wiring report (``make eco-wiring``) and sign-off's frozen figure
+     - 23 nets whose pins changed (8 of them new); with 5 neighbours that the detailed router
+       rerouted, 28 nets have new wiring, as sign-off counts
    * - function of the patched RTL
      - sign-off's equivalence check against the patched RTL's synthesis
      - proved, 6 of 6 items

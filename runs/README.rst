@@ -326,3 +326,16 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 52.3%
      - 0
      - r26_eco_1_2.rst
+
+   * - r27, make signoff, clean checkout, release 1.2 (release 1.1 rebuilt and its ECO)
+     - dc655de's inputs; record 474f5d4
+     - whole sign-off of ``tlde`` and ``tlde_eco`` with ``--record``, release bars
+     - +0.220
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.90
+     - 52.3%
+     - 0
+     - r27_release_1_2.rst

@@ -10,17 +10,18 @@ macros.
 
 ![Routed and repaired tlde of release 1.1, cells colored by unit (run r25)](runs/r25_final.png)
 
-**Status: release 1.2 is built and not yet released.** Release 1.2 is release 1.1 with a
-metal-only functional change made on its spare gates: `DROP_COUNT` and `OVERRUN_COUNT` wrap at
-65,536 as `RUN_COUNT` does, and `ID` reads version 2 (0x544C_0208). The frozen design stays
-release 1.1, and the change lives in `eco/` as patches and in the ECO stage `flow/eco.tcl`, which
-maps it onto 8 spare gates of 1.1's final database and reroutes 23 nets. On the final database of
-run r25, a scratch sign-off of the ECO configuration `tlde_eco` (run r26, runs/r26_eco_1_2.rst)
-passed 30 checks, frozen base layers, equivalence with the patched RTL, timing, DRC and LVS among
-them, and failed only the record check, whose `tlde_eco` rows are still release 1.0's. Our own
-scripts pass on the ECO database. What release 1.2 still needs is `make signoff` from a clean
-checkout, which rebuilds 1.1, applies the ECO and records both configurations, and then
-`make release` for both; that run takes about four hours and has not been started.
+**Status: release 1.2 is signed off.** Release 1.2 is release 1.1 with a metal-only functional
+change made on its spare gates: `DROP_COUNT` and `OVERRUN_COUNT` wrap at 65,536 as `RUN_COUNT`
+does, and `ID` reads version 2 (0x544C_0208). The frozen design stays release 1.1, and the change
+lives in `eco/` as patches and in the ECO stage `flow/eco.tcl`, which maps it onto 8 of 1.1's 780
+spare gates and reroutes 23 nets (28 with the neighbours that the router moved). `make signoff`
+from a clean checkout (run r27, runs/r27_release_1_2.rst) rebuilt release 1.1 identical to run
+r25's layout, applied the ECO, and gave SIGNOFF PASS for both `tlde` and `tlde_eco`, with no
+change in the ECO's base layers, placement, clock tree, pins or outline, the patched RTL proved
+equivalent to the ECO netlist, and the same timing as 1.1 (setup +0.220 ns, hold +0.083 ns in func
+and +0.028 ns in shift). Our own scripts pass on both databases. At the record's commit 474f5d4,
+`make release` passed the release bars of both (SIGNOFF PASS, record 16 of 16 items each). This
+is release 1.2.
 
 Release 1.1 (commit 2544c57) is signed off. `make signoff` from a clean checkout of commit 97790ec
 (run r25, runs/r25_release_1_1.rst) gave SIGNOFF PASS for `tlde` with both goals met: 44,541
@@ -32,41 +33,44 @@ of 2.4 ns (limit 2.7 ns). Nothing is on the pending list.
 
 | release | commit | run | configurations | verdict | rebuild |
 |---|---|---|---|---|---|
-| 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | `git checkout eba9c33 && make signoff` |
+| 1.0 | eba9c33 | r20 | `tlde`, `tlde_eco` | SIGNOFF PASS for both, release bars passed | not rebuilt again; `git checkout eba9c33 && make signoff` beside the present lock fails the lock check alone |
 | 1.1 | 2544c57 | r25 (built at 97790ec; 2544c57 adds only its record and documents) | `tlde` | SIGNOFF PASS, release bars passed | `git checkout 2544c57 && make signoff` |
-| 1.2 | not yet released | r26 (scratch, on r25's database) | `tlde` (release 1.1) and `tlde_eco` (the ECO) | `tlde_eco`: 30 checks pass, record fails against release 1.0's rows; not signed off | `make signoff` at the release commit, once recorded |
+| 1.2 | 474f5d4 | r27 (`make signoff` from a clean checkout; 474f5d4 adds only its record to dc655de) | `tlde` (release 1.1, rebuilt) and `tlde_eco` (the ECO) | SIGNOFF PASS for both, release bars passed for both at 474f5d4 | `git checkout 474f5d4 && make signoff`, then `make release` |
 
 Releases are named by commit. The tag v1.0 that older text names did not reach the landed
 repository. Release 1.0 stands on run r20 and its commit, and is not rebuilt again. Release 1.1's
-rebuild is part of release 1.2's `make signoff`, whose record check holds `tlde` to r25's figures. The lock has moved since release 1.0 (release 1.1's limits on the synthesized size and
-the die), so a rebuild of release 1.0 run beside the current lock fails the lock check alone.
+rebuild is part of release 1.2's `make signoff`: in run r27 its synthesized netlist and final DEF
+came out identical byte for byte to run r25's, and its recorded figures equal r25's. The lock
+has moved since release 1.0 (release 1.1's limits on the synthesized size and the die), so a rebuild of release 1.0 run beside the current lock fails the lock check alone.
 Release 1.0's ECO stage, its check and its configuration `tlde_eco` exist only at its commit.
 
 ## Targets and results
 
-| target | specification | release 1.0, run r20 | release 1.0 ECO, run r20 | release 1.1 |
-|---|---|---|---|---|
-| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | WNS +0.220 ns (aim +0.15) |
-| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | +0.083 ns in func, +0.028 ns in shift |
-| slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | no pin over the library or design limits at any corner (sign-off, 19 of 19 items) |
-| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles, worst pair (bench) |
-| size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (sign-off) |
-| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | | 8 |
-| utilization | 53% | 53.0% routed (floorplan check) | | 52.3% routed (floorplan check, 51.5 to 54.5% accepted) |
-| die area | 4.30 to 4.55 mm2 in 1.0; at most 4.15 mm2 since 1.1 | 4.430 mm2 | 4.430 mm2 | 4.108 mm2 (sign-off's goal passes) |
-| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns | 2.451 ns (aim missed by 0.051 ns) |
-| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns | 0.526 ns |
-| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | 1.172 to 1.213 ns, spread 0.042 ns |
-| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | pass at 46.1 mW, 0.10% drop (sign-off) |
-| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | 135 + 6 x 831 + 832 flops in 8 chains, shift simulation passes |
-| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters, 1.35% of 57,763 cells (floorplan check) |
-| group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | | unchanged, the function is the same bit for bit |
-| TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | | unchanged |
-| banned cells (kit update) | none | 0 | 0 | 0 |
-| cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) | no kit-update ECO |
-| DRC, LVS, antennas | clean | pass | pass | pass |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (at commit 2544c57) |
+| target | specification | release 1.0, run r20 | release 1.0 ECO, run r20 | release 1.1, run r25 (rebuilt identical in r27) | release 1.2 ECO, run r27 |
+|---|---|---|---|---|---|
+| clk_dsp setup, slow corner, OCV 5% | 8.333 ns | WNS +0.136 ns (aim +0.15) | WNS +0.169 ns | WNS +0.220 ns (aim +0.15) | WNS +0.220 ns |
+| hold, fast corner | met | +0.081 ns in func and shift | +0.080 ns | +0.083 ns in func, +0.028 ns in shift | +0.083 ns in func, +0.028 ns in shift |
+| slew, capacitance, fanout | library limits, and since 1.1 design slew limits of 0.80 ns (data) and 0.22 ns (clock) | no pin over the library limits (sign-off) | no pin over (sign-off) | no pin over the library or design limits at any corner (sign-off, 19 of 19 items) | no pin over the library or design limits (sign-off) |
+| throughput | both lists within 14,000 cycles | 13,512 cycles, worst pair (bench) | 13,512 cycles | 13,596 cycles, worst pair (bench) | 13,596 cycles (bench on the patched copy) |
+| size | about 33,000 cells planned; since 1.1 at most 52,000 synthesized (aim 48,000) | 61,304 cells after synthesis with ABC's buffers, 57,806 without (Specification, Cell count) | same netlist plus 60 cells | 44,541 cells after synthesis, without ABC's buffers (sign-off) | 44,485 cells after synthesis of the patched RTL (sign-off); the layout keeps 1.1's cells |
+| PEAK_DEPTH | 8 to 16, planned 12 | 8, the end nearest the plan | | 8 | 8 |
+| utilization | 53% | 53.0% routed (floorplan check) | | 52.3% routed (floorplan check, 51.5 to 54.5% accepted) | unchanged, no cell added |
+| die area | 4.30 to 4.55 mm2 in 1.0; at most 4.15 mm2 since 1.1 | 4.430 mm2 | 4.430 mm2 | 4.108 mm2 (sign-off's goal passes) | 4.108 mm2, outline frozen |
+| clk_dsp insertion delay | at most 2.7 ns (aim 2.4) | 2.573 ns (aim missed by 0.173 ns) | 2.644 ns | 2.451 ns (aim missed by 0.051 ns) | 2.451 ns, tree frozen |
+| clk_dsp skew | at most 0.6 ns | 0.472 ns | 0.487 ns | 0.526 ns | 0.527 ns |
+| SRAM clock pins | 1.1 to 1.4 ns early, within 0.1 ns | 1.237 to 1.337 ns, spread 0.099 ns | unchanged tree | 1.172 to 1.213 ns, spread 0.042 ns | 1.172 to 1.213 ns, spread 0.042 ns |
+| static IR drop, power | 3% per rail | pass at 56.9 mW (sign-off) | pass at 57.4 mW | pass at 46.1 mW, 0.10% drop (sign-off) | pass at 46.1 mW (sign-off) |
+| scan | 8 chains, balanced within 5% | 135 + 7 chains of 1,038 flops, shift simulation passes | unchanged chains | 135 + 6 x 831 + 832 flops in 8 chains, shift simulation passes | unchanged chains, shift simulation passes |
+| spare cells | 0.8 to 1.5% of the placed cells (floorplan check) | none | | 780 gates in 52 clusters, 1.35% of 57,763 cells (floorplan check) | 8 gates used, 772 left (floorplan check with the ECO's log) |
+| group separation | -35 dB, or the per-mode bound | every mode at its bound (Specification, Separable window) | | unchanged, the function is the same bit for bit | unchanged |
+| TxID | identifies the sending transmitter | 2.0 to 4.0% missed, 1.5 to 2.0% false in 2K PP1 at 10 dB (model, three seeds) | | unchanged | unchanged |
+| banned cells (kit update) | none | 0 | 0 | 0 | 0 |
+| cells changed by the ECO | at most 8% | | 0.10% (71 of 72,169) | no kit-update ECO | release 1.2's metal-only ECO: no cell added, removed, moved or resized; 8 spares connected; 23 nets rerouted by the stage, 28 in all (sign-off, wiring report) |
+| frozen items of the release 1.2 ECO | ports, placement, base layers, clock tree, pins, pin order, outline unchanged | | | | 0 changes in each of the 7 items (sign-off's frozen check against 1.1's final database) |
+| function of the release 1.2 ECO | the patched RTL, by equivalence | | | | proved, 6 of 6 items (sign-off's equiv against the patched RTL's synthesis) |
+| DRC, LVS, antennas | clean | pass | pass | pass | pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (rebuilt in r27: SIGNOFF PASS) | SIGNOFF PASS |
+| release bars | `signoff run --release` | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (at commit 2544c57, and at 474f5d4 in r27) | SIGNOFF PASS (at commit 474f5d4) |
 
 ## Release 1.0 and release 1.1
 
@@ -133,20 +137,26 @@ not converged after 70 minutes, and in a fresh session it came to no violation i
 
 ## Open items and known weaknesses of release 1.2
 
-- Release 1.2 is not signed off: the clean-checkout `make signoff` that records `tlde` and
-  `tlde_eco`, and `make release` for both, have not been run. `make signoff` runs both sign-offs
-  side by side with `--record`, each writing its rows of runs/signoff.csv; whether two recording
-  runs that end close together keep each other's rows has not been tried.
-- The views' SDC now stand alone (the 1.1 review's B1), and `make views-eco` builds the ECO
-  database's views and holds its LEF and pin list to 1.1's, but it has been run only with both
-  databases set to 1.1's, and `make signoff` does not call it yet.
 - Sign-off's frozen figures give 3 cells added on the ECO database, although its placement and
   base-layer items find no change and the ECO stage checks that every instance keeps its master,
-  place, orientation and status. We have not found which 3 cells the figure counts.
+  place, orientation and status. The 3 are most likely the three spare tie cells, the only used
+  spares that had no connection at all in 1.1 and the only instances whose line in sign-off's
+  netlists goes from no connection to one (runs/r27_release_1_2.rst). That is read from the
+  netlists, not from the sign-off command's own account of the figure.
+- Sign-off counts 28 nets rerouted where the stage rerouted 23: the wiring report names the 5 more,
+  neighbours whose routes the detailed router changed (runs/r27_release_1_2.rst).
 - The top-level testbench's end-of-run count check has no modulo 65,536, and no case reaches the
   wrap (doc/design_review.rst, C3); the wrap is tested in the patched control unit test only, at
   RTL. The control unit test was not run on the ECO netlist, whose function rests on sign-off's
   equivalence proof.
+- The two sign-offs of `make signoff` each write their rows of runs/signoff.csv. In run r27 they
+  ended 7 minutes apart and both configurations' rows were kept; two runs that end in the same
+  moment were not tried.
+- The ECO stage's own timing reads shift hold as +0.042 ns where sign-off reads +0.028 ns on the
+  same path; the stage's extraction is its own, and sign-off's figure is the one that counts.
+- Release 1.1's weaknesses below hold for 1.2 unchanged: a metal-only change cannot move cells, so
+  the group 1 bank input logic in the group 2 channel, shift hold of +0.028 ns and insertion of
+  2.451 ns against the 2.4 ns aim stay as they are.
 
 ## Known weaknesses of release 1.1
 
@@ -203,8 +213,8 @@ check and its fault cases, then the model tests, the unit tests, sign-off's lock
 coverage and mutant checks, the flow through placement, the early sign-off on the placed database
 and the floorplan check, and since release 1.2 the patched copy's unit tests and sign-off's lock,
 design, bench, coverage and mutant checks on `tlde_eco`. A dry run of commit b01646b in a fresh
-clone with an empty HOME passed the seven steps of that time in 23 minutes. A dry run with the two
-release 1.2 steps was started at commit 32f088e and had not ended when this was written.
+clone with an empty HOME passed the seven steps of that time in 23 minutes. CI of the landing at commit
+9e1d5a6, with the two release 1.2 steps, passed in 38 minutes (2,275 s).
 
 ## Layout of the repository
 
