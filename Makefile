@@ -23,7 +23,7 @@ function: $(KIT_FILES)
 	signoff run signoff/tlde.toml --only lock,design,bench,gatesim,coverage,mutants --out build/signoff_function
 
 # Whole sign-off
-# Rebuilds release 1.1's layout to GDS, applies the release 1.2 ECO to it, and runs the sign-off command on both
+# Rebuilds release 1.1's layout to GDS, applies the release 1.3 ECO to it, and runs the sign-off command on both
 # final databases side by side, each at SIGNOFF_THREADS. While they run, it builds both sets of hand-off views and
 # runs the patched copy's unit and model tests, which the sign-off command does not read; then it runs our own
 # scripts on both databases. It takes hours, so CI runs only the function checks and the flow to placement. Each

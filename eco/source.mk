@@ -1,4 +1,4 @@
-# Release 1.2 sources: a copy of release 1.1's with the patches in eco/ applied
+# Release 1.3 sources: a copy of release 1.1's with the patches in eco/ applied
 PYTHON ?= python3
 
 ECO_DIR := build/eco

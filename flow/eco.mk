@@ -1,4 +1,4 @@
-# Release 1.2: metal-only ECO on release 1.1's final database
+# Release 1.3: metal-only ECO on release 1.1's final database
 # The patched copy of the RTL (eco/source.mk) is synthesized with the flow's own synthesis, for sign-off's equivalence
 # check, and flow/eco.tcl maps the change onto spare gates of build/flow/6_final.odb.
 ECO_BUILD = $(TLDE_ROOT)/build/eco

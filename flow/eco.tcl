@@ -1,4 +1,4 @@
-# Release 1.2 ECO on release 1.1's final database: wrapping drop and overrun counts, ID version 2, on spare gates
+# ECO on release 1.1's final database: wrapping drop and overrun counts, ID version 2 and port closing, on spare gates
 #
 # No cell is added, removed, moved or resized. The patch rewires pins of the frozen logic, takes its new gates from
 # the spare clusters nearest the logic that they join, and reroutes only the nets whose pins changed. The database is
@@ -277,6 +277,74 @@ rewire [pin $or_gate A2] $select_copy
 rewire [pin $or_gate B1] $value
 rewire [pin $or_gate X] $with_id
 rewire $value_pin $with_id
+
+# Port closing
+# No handshake register may load at the edge at which its port reset asserts, so each load is ANDed with the reset
+# synchronizer's middle stage, which is low in the cycle before. An AND is a spare nand2 and a spare inverter, the
+# inverter driving what the gated net drove.
+proc and_gate {name a b pins} {
+    set nand [take_spare nand2 $pins]
+    set inverter [take_spare inv [list [pin $nand Y]]]
+    set inverse [new_net eco_${name}_n]
+    set gated [new_net eco_$name]
+    rewire [pin $nand A] $a
+    rewire [pin $nand B] $b
+    rewire [pin $nand Y] $inverse
+    rewire [pin $inverter A] $inverse
+    rewire [pin $inverter Y] $gated
+    return $gated
+}
+proc is_buffer {inst} { return [string match sg13g2_buf_* [master_of $inst]] }
+proc source_flop {net} {
+    set cell [driving_cell $net]
+    while {[is_buffer $cell]} { set cell [driving_cell [pin_net $cell A]] }
+    expect {[string match sg13g2_*df* [master_of $cell]]} "[$net getName] does not come from a flop"
+    return $cell
+}
+# Logic loads through buffers. A scan flop's data-in stays where it is, so that the chains keep the flop's own output.
+proc leaf_loads {net} {
+    set pins {}
+    foreach iterm [loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[is_buffer [$iterm getInst]]} {
+            lappend pins {*}[leaf_loads [pin_net [$iterm getInst] X]]
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Register port: complete = request level & synchronized acknowledge & middle stage. The acknowledge reaches the
+# complete terms (the 32 cfg_rdata loads, cfg_ack's and the request level's hold term) and one capture nor2, which
+# keeps the ungated acknowledge.
+note "register port"
+set cfg_next [net_named "cfg_reset_sync/stages\\\[1\\\]"]
+set acknowledge [net_named port/acknowledge_sync]
+source_flop $acknowledge
+set capture_pins [lmap iterm [leaf_loads $acknowledge] { expr {[string match sg13g2_nor2_* [master_of [$iterm getInst]]] ? $iterm : [continue]} }]
+expect {[llength $capture_pins] == 1} "the acknowledge does not reach exactly one capture nor2"
+set complete_pins [lmap iterm [leaf_loads $acknowledge] { expr {$iterm in $capture_pins ? [continue] : $iterm} }]
+expect {[llength $complete_pins] == 34} "the acknowledge reaches [llength $complete_pins] complete terms, not 34"
+note "  acknowledge [$acknowledge getName]: [llength $complete_pins] complete terms, capture [[[lindex $capture_pins 0] getInst] getName]"
+set capture [lindex $capture_pins 0]
+set root_pins [lmap iterm [loads $acknowledge] {
+    expr {$iterm eq $capture || [[$iterm getMTerm] getName] eq "SCD" ? [continue] : $iterm}
+}]
+set gated [and_gate acknowledge $acknowledge $cfg_next $root_pins]
+foreach iterm $root_pins { rewire $iterm $gated }
+if {[$capture getNet] ne $acknowledge} { rewire $capture $acknowledge }
+
+# dm_ready and res_valid: next state & middle stage
+set dsp_next [net_named "dsp_reset_sync/stages\\\[1\\\]"]
+foreach port {dm_ready res_valid} {
+    note "$port"
+    set flop [source_flop [net_named $port]]
+    set next_state [pin_net $flop D]
+    note "  [$flop getName] ([master_of $flop]), next state [$next_state getName]"
+    set gated [and_gate ${port}_next $next_state $dsp_next [list [pin $flop D]]]
+    rewire [pin $flop D] $gated
+}
 
 # Cells unchanged
 set moved {}

@@ -1,5 +1,5 @@
 include = ["signoff/tlde.limits.toml", "signoff/power_sources.toml"]
-# Release 1.2, the metal-only ECO of release 1.1: the patched copy that make builds under build/eco/src
+# Release 1.3, the metal-only ECO of release 1.1: the patched copy that make builds under build/eco/src
 design = "build/eco/src/design.json"
 
 [[macro]]
