@@ -39,11 +39,11 @@ signoff: final eco eco-synth $(KIT_FILES)
 	signoff run signoff/tlde.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde \
 	    > build/signoff/tlde.log 2>&1 & release_1_1=$$!; \
 	signoff run signoff/tlde_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/tlde_eco \
-	    > build/signoff/tlde_eco.log 2>&1 & release_1_2=$$!; \
+	    > build/signoff/tlde_eco.log 2>&1 & eco_release=$$!; \
 	$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1 || { status=1; echo "make views failed"; }; \
 	$(MAKE) --no-print-directory eco-units > build/signoff/eco_units.log 2>&1 || { status=1; echo "make eco-units failed"; }; \
 	wait $$release_1_1 || status=1; \
-	wait $$release_1_2 || status=1; \
+	wait $$eco_release || status=1; \
 	cat build/signoff/views.log build/signoff/eco_units.log build/signoff/tlde.log build/signoff/tlde_eco.log; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/6_final.odb CLOCK_SPEF=build/signoff/tlde/parasitics/slow_1p08V_125C.spef || status=1; \
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
@@ -64,8 +64,8 @@ release: $(KIT_FILES)
 	signoff run signoff/tlde.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde \
 	    > build/release/tlde.log 2>&1 & release_1_1=$$!; \
 	signoff run signoff/tlde_eco.toml --release -j $(SIGNOFF_THREADS) --out build/release/tlde_eco \
-	    > build/release/tlde_eco.log 2>&1 & release_1_2=$$!; \
+	    > build/release/tlde_eco.log 2>&1 & eco_release=$$!; \
 	wait $$release_1_1 || status=1; \
-	wait $$release_1_2 || status=1; \
+	wait $$eco_release || status=1; \
 	cat build/release/tlde.log build/release/tlde_eco.log; \
 	exit $$status

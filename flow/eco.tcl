@@ -79,8 +79,8 @@ proc new_net {name} {
 }
 
 # Spare gates
-# spare_cells.txt lists the clusters with their centres. A spare is free while its output drives nothing. Spares are
-# don't touch until taken, so that no repair uses them.
+# spare_cells.txt lists the clusters with their centres. A spare is free while its output drives nothing and no step
+# has taken it yet. Spares are don't touch until taken, so that no repair uses them.
 set clusters {}
 set stream [open $::env(SPARE_CELLS)]
 while {[gets $stream line] >= 0} {
@@ -104,6 +104,9 @@ proc centre {pins} {
 }
 proc take_spare {kind pins} {
     lassign [centre $pins] x y
+    return [take_spare_at $kind $x $y]
+}
+proc take_spare_at {kind x y} {
     set ranked [lsort -real -index 0 [lmap cluster $::clusters {
         list [expr {abs([lindex $cluster 1] - $x) + abs([lindex $cluster 2] - $y)}] [lindex $cluster 0]
     }]]
@@ -112,10 +115,10 @@ proc take_spare {kind pins} {
         for {set index 0} {1} {incr index} {
             set inst [$::block findInst spare_${cluster}_${kind}_$index]
             if {$inst eq "NULL"} break
-            set free 1
+            set free [expr {[$inst getName] ni $::spares_used}]
             foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set free 0 } }
             if {!$free} continue
-            note [format "spare %s (%s), cluster %s, %.0f um from the pins it joins at (%.1f, %.1f)" [$inst getName] \
+            note [format "spare %s (%s), cluster %s, %.0f um from (%.1f, %.1f)" [$inst getName] \
                 [master_of $inst] $cluster $distance $x $y]
             lappend ::spares_used [$inst getName]
             $inst setDoNotTouch 0
@@ -336,13 +339,54 @@ foreach iterm $root_pins { rewire $iterm $gated }
 if {[$capture getNet] ne $acknowledge} { rewire $capture $acknowledge }
 
 # dm_ready and res_valid: next state & middle stage
+# The clk_dsp synchronizer sits at the south edge, about 1.5 mm from both flops, which its own flop cannot drive
+# within the 0.8 ns slew limit. A spare buffer beside it starts a chain of spare inverters to each gate, one about
+# every 400 um on the straight line and the last beside the gate, in an even number. Inverters rather than buffers
+# end the long wires, because their inputs have twice the gate area, which the antenna rule needs on Metal2.
+proc location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc repeat_to {net target name} {
+    lassign [location [driver $net]] x0 y0
+    lassign [location $target] x1 y1
+    set segments [expr {max(2, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 400.0)))}]
+    if {$segments % 2} { incr segments }
+    for {set step 1} {$step <= $segments} {incr step} {
+        if {$step < $segments} {
+            set inverter [take_spare_at inv [expr {$x0 + ($x1 - $x0) * $step / $segments}] \
+                [expr {$y0 + ($y1 - $y0) * $step / $segments}]]
+        } else {
+            set inverter [take_spare inv [list $target]]
+        }
+        set next [new_net eco_${name}_$step]
+        rewire [pin $inverter A] $net
+        rewire [pin $inverter Y] $next
+        set net $next
+    }
+    rewire $target $net
+}
+
 set dsp_next [net_named "dsp_reset_sync/stages\\\[1\\\]"]
+set root_buffer [take_spare buf [list [driver $dsp_next]]]
+set dsp_next_buffered [new_net eco_dsp_reset_next]
+rewire [pin $root_buffer A] $dsp_next
+rewire [pin $root_buffer X] $dsp_next_buffered
 foreach port {dm_ready res_valid} {
     note "$port"
     set flop [source_flop [net_named $port]]
     set next_state [pin_net $flop D]
     note "  [$flop getName] ([master_of $flop]), next state [$next_state getName]"
-    set gated [and_gate ${port}_next $next_state $dsp_next [list [pin $flop D]]]
+    set nand [take_spare nand2 [list [pin $flop D]]]
+    set inverter [take_spare inv [list [pin $nand Y]]]
+    set inverse [new_net eco_${port}_next_n]
+    set gated [new_net eco_${port}_next]
+    rewire [pin $nand A] $next_state
+    repeat_to $dsp_next_buffered [pin $nand B] ${port}_reset_next
+    rewire [pin $nand Y] $inverse
+    rewire [pin $inverter A] $inverse
+    rewire [pin $inverter Y] $gated
     rewire [pin $flop D] $gated
 }
 

@@ -191,8 +191,8 @@ $(FLOW_BUILD)/reports/final_units.png: $(FLOW_BUILD)/6_final.odb $(TLDE_ROOT)/fl
 # clk_dsp insertion delay, skew and SRAM offsets on a database with the tree (CLOCK_DB, the final one by default)
 CLOCK_LOG ?= $(FLOW_BUILD)/reports/clock_report.log
 clock-report: $(CLOCK_DB)
-	mkdir -p $(FLOW_BUILD)/reports $(dir $(CLOCK_LOG))
-	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	mkdir -p $(dir $(CLOCK_LOG))
+	cd $(TLDE_ROOT) && CLOCK_DB=$(CLOCK_DB) CLOCK_LOG=$(CLOCK_LOG) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    -log $(CLOCK_LOG) scripts/clock_report.tcl
 
 include $(TLDE_ROOT)/flow/repair.mk

@@ -3,11 +3,22 @@
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$::env(FLOW_BUILD)/6_final.odb"}]
 if {![file exists $database]} { error "no database at $database" }
 read_db $database
-define_corners slow
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+
+# Corners
+# flow/rc.tcl sets its estimates at both corners, so a database before routing loads the fast one too. Every figure
+# below is the slow corner's.
+if {$routed} { define_corners slow } else { define_corners slow fast }
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+if {!$routed} {
+    foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+}
 set ::clock_tree_built 1
 read_sdc constraints/tlde_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Limits
 proc limit {name default} {
@@ -21,7 +32,6 @@ set spread_limit [limit SRAM_SPREAD_MAX 0.1]
 
 # Tree present
 # Before the tree the clock port drives the registers itself, and every figure below would read as a perfect tree.
-set block [ord::get_db_block]
 set port_net [[$block findBTerm clk_dsp] getNet]
 set direct 0
 foreach pin [all_registers -clock_pins] {
@@ -30,30 +40,38 @@ foreach pin [all_registers -clock_pins] {
 if {$direct} { error "$database has no clock tree: the clk_dsp port drives $direct clock pins directly" }
 
 # Parasitics
-# A routed database is extracted, anything earlier is estimated from placement.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
-}
+# Each way gives sign-off's slow corner on the updated kit, in which Metal1 to Metal5 have 1.10 times the installed
+# kit's capacitance. Sign-off spreads all capacitance by 1.12 at the slow corner and keeps resistance nominal.
 if {$routed && [info exists ::env(CLOCK_SPEF)]} {
     # Sign-off's own extraction, when the caller has one for this database
     if {![file exists $::env(CLOCK_SPEF)]} { error "no SPEF at $::env(CLOCK_SPEF)" }
     read_spef $::env(CLOCK_SPEF)
     set source "sign-off's extraction, [file tail $::env(CLOCK_SPEF)]"
 } elseif {$routed} {
+    set kit [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
+    set rules $kit/IHP_rcx_patterns.rules
+    if {![file exists $rules]} { error "no updated extraction rules at $rules" }
+    if {![info exists ::env(CLOCK_LOG)]} { error "CLOCK_LOG is not set, and the extracted SPEF is written beside it" }
+
     # The extraction reaches the timer only through a SPEF.
     define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set spef $::env(FLOW_BUILD)/reports/clock_report.spef
-    file mkdir [file dirname $spef]
+    extract_parasitics -ext_model_file $rules
+    adjust_rc -res_factor 1 -cc_factor 1.12 -gndc_factor 1.12
+    set spef [file rootname $::env(CLOCK_LOG)].spef
     write_spef $spef
     read_spef $spef
-    set source "extracted"
+    set source "extracted with $rules, capacitance x 1.12"
 } else {
-    # The clock tree stage's estimate: a routed trunk's resistance and slow-corner capacitance per um
-    set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.34e-4
+    # The flow's own estimates, scaled by flow/rc.tcl
+    # The clock wire values are read from flow/cts.tcl, so that the report always takes the tree stage's estimate.
+    source flow/rc.tcl
+    set cts_file [open flow/cts.tcl]
+    set found [regexp -line {^\s*corner_rc set_wire_rc \{(-clock [^\}]*)\}} [read $cts_file] -> clock_rc]
+    close $cts_file
+    if {!$found} { error "flow/cts.tcl sets no clock wire estimate" }
+    corner_rc set_wire_rc $clock_rc
     estimate_parasitics -placement
-    set source "placement estimate"
+    set source "placement estimate, clock wires $clock_rc"
 }
 sta::worst_slack_cmd max
 
@@ -63,7 +81,7 @@ proc arrival {pin} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ clk_dsp \^ \(clock prop} [$path tag]]} continue
+        if {![regexp {^\S+ slow \S+ clk_dsp \^ \(clock prop} [$path tag]]} continue
         set time [expr {[$path arrival] * 1e9}]
         if {$latest eq "" || $time > $latest} { set latest $time }
     }
