@@ -529,10 +529,14 @@ review of this kind, and runs r21 and r22 record what was checked for them.
        is as documented. The clk_cfg side is built the same way.
      - low
      - No change in 1.1; listed. The specification and the interface now describe the assertion as
-       built. A neighbour still sees the handshake outputs change only at the domain's clock edges,
-       so the case of R11 stays fixed.
-     - none of its own. The testbench's reset runs (R11) check the pins, where the two orders look
-       the same.
+       built. With both resets at one edge, release 1.1 lets the port registers load at the edge at
+       which their reset asserts: a read can complete there and change ``cfg_rdata`` while
+       ``cfg_ack`` is cleared at once, and ``dm_ready``, ``res_valid`` or ``cfg_ack`` can rise and
+       fall between two edges. Release 1.3 holds those loads with the synchronizer's middle stage
+       (ECO, Specification, Resets).
+     - The testbench's reset runs (R11) check the pins at edges and do not see it. The patched unit
+       tests of the register port, the combiner and the result stream sweep the reset over every
+       clock phase around a transfer and fail on the patched copy with the gating taken out.
 
 Review of the release 1.2 change
 ================================

@@ -330,27 +330,33 @@ them beside it. The views of that database with the SDC written out as above giv
 identical byte for byte to those of run r25, whose SDC still sourced the sign-off command's
 procedure.
 
-Release 1.2
-===========
+Releases 1.2 and 1.3
+====================
 
-Release 1.2 is a metal-only ECO on the routed database of release 1.1, made with its spare cells.
-It changes two things that software sees at the register port:
+Releases 1.2 and 1.3 are metal-only ECOs on the routed database of release 1.1, made with its
+spare cells. Release 1.3 contains release 1.2's change and adds one of its own:
 
 * ``DROP_COUNT`` and ``OVERRUN_COUNT`` wrap from 65,535 to 0 as ``RUN_COUNT`` does, where they
   saturated at 65,535 before. A write still clears a count, and a clear in the same cycle as an
-  increment still wins.
-* ``ID`` reads 0x544C_0208 at ``PEAK_DEPTH`` 8, with version 2 in bits [15:8].
+  increment still wins (1.2 and 1.3).
+* ``ID`` reads 0x544C_0208 at ``PEAK_DEPTH`` 8, with version 2 in bits [15:8] (1.2 and 1.3).
+* At the edge at which a port's reset asserts, no register access completes, and ``dm_ready`` and
+  ``res_valid`` take 0 rather than rising, so ``cfg_rdata`` changes only with an acknowledge that
+  the processor sees and no handshake output pulses between two edges (1.3, Interface, Resets).
+  A read whose acknowledge would have come at that edge is not acknowledged, and the processor
+  repeats it after the reset.
 
 Everything else behaves as in release 1.1. The change adds no register, so the scan chains keep
-their lengths and order. The ECO connects 8 of release 1.1's 780 spare gates (three tie-low
-cells, two mux2, two inverters and one a21o) and reroutes the 23 nets whose pins it changes, and
-the other 772 spares stay in place for a later fix (run r27, release 1.2's sign-off, as in run r26).
+their lengths and order. Release 1.3's ECO connects 25 of release 1.1's 780 spare gates (three
+tie-low cells, two mux2, one a21o, three nand2, one buffer and fifteen inverters) and reroutes the
+59 nets whose pins it changes, and the other 755 spares stay in place for a later fix (run r28).
+Release 1.2's used the first 8 of them and 23 nets (run r27).
 
 At the chip
 -----------
 
 The LEF, the pins and the port budgets do not change. The chip takes a new GDS and netlist, with
-the SPEF, timing models and SDC written from the ECO's database. The SDC of release 1.2 stand
+the SPEF, timing models and SDC written from the ECO's database. The SDC of the ECO stand
 alone, with the reference registers written out (Hand-off views). The views that release 1.1's own
 commit builds still source a script of the sign-off command, which the chip's tools cannot read.
 ``make views`` builds release 1.1's set in ``build/views/`` and then, in a make of its own, the same
@@ -359,18 +365,18 @@ check on both and then compares the ECO's ``tlde.lef`` and ``pins.txt`` with rel
 must be identical byte for byte, and the make fails on any difference (``compare.log``, with one
 diff file per view). ``make views-eco-check-moved-pin`` shifts one pin of the ECO's views by
 0.5 um in both files and passes only if the comparison rejects them. On run r25's database and its
-ECO the two sets' ``tlde.lef`` and ``pins.txt`` were identical. The ECO's ``tlde.sdc`` and
-``tlde_shift.sdc`` name ``peaks/done$_DFF_PN0_/CLK`` as the clk_dsp reference where release 1.1's
-name ``banks/read_word_g1_p0[7]$_DFF_P_/CLK``: both arrive at 2.134 ns, the mean of the registers,
-and the helper takes the nearest, so the budgets are the same to the picosecond. The clk_cfg
-reference is the same in both.
+ECO the two sets' ``tlde.lef`` and ``pins.txt`` were identical. The clk_dsp reference register is
+the one nearest the mean of the registers' arrivals, and so it moves with the wiring. Release
+1.3's ``tlde.sdc`` and ``tlde_shift.sdc`` name ``combiner/prbs[1]$_DFFE_PN1P_/CLK`` at 2.135 ns
+where release 1.1's name ``banks/read_word_g1_p0[7]$_DFF_P_/CLK`` at 2.134 ns, so the ECO's budgets
+start 1 ps later (run r28). The clk_cfg reference is the same in both.
 
 For software
 ------------
 
-Software tells release 1.2 from release 1.1 by the version field of ``ID`` (2 against 1). Code
-that took 65,535 in ``DROP_COUNT`` or ``OVERRUN_COUNT`` to mean "at least 65,535" must count
-wraps instead on release 1.2.
+Software tells releases 1.2 and 1.3 from release 1.1 by the version field of ``ID`` (2 against 1),
+but cannot tell 1.3 from 1.2, which read the same ``ID``. Code that took 65,535 in ``DROP_COUNT``
+or ``OVERRUN_COUNT`` to mean "at least 65,535" must count wraps instead on both.
 
 As long as neither ``DROP_COUNT`` nor ``OVERRUN_COUNT`` has been written since the clk_dsp reset,
 ``RUN_COUNT + DROP_COUNT + OVERRUN_COUNT`` equals the number of run triggers since that reset,

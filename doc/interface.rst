@@ -196,9 +196,12 @@ cycle without a transfer. ``dm_ready`` can fall in any cycle. The pin registers 
 carriers, and ``dm_ready`` falls while that buffer could not take a carrier in each of the next two
 cycles. This happens when pilot writes wait for the store (for pass E of a run to read their word,
 for pass O to read the word of an odd store index, or for three cycles after a run's last pilot has
-landed), and while the domain is in reset. Pass O holds a write only once the data symbol count
-has saturated at 4,095. ``dm_ready`` can then stay low for up to about 1,050 cycles after each
-trigger (Specification, Memories).
+landed), and while the domain is in reset. Pass E lowers ``dm_ready`` only in the first symbol of a
+frame that starts during pass E and reaches the store words sooner than pass E reads them. The
+longest such stretch is 183 cycles, with that frame in 2K PP8 and the run in 2K PP6 or PP7
+(``scripts/measure_interface.sh``). Pass O holds a write only once the data symbol count has
+saturated at 4,095. ``dm_ready`` can then stay low for up to about 1,050 cycles after each trigger
+(Specification, Memories).
 
 The demodulator delivers every carrier of a data symbol exactly once, with k = 0 to Kmax in
 ascending order on ``dm_carrier``. ``dm_symbol_first`` comes with k = 0 and ``dm_symbol_last`` with
@@ -211,9 +214,12 @@ Frames and symbol index
 -----------------------
 
 The block takes the FFT size and the pilot pattern from ``CONTROL`` when it processes a carrier with
-``dm_frame_first``, which is a few cycles after the carrier was accepted, and keeps them for the whole
-frame. A ``CONTROL`` change therefore takes effect at the next frame start. Until the first
-``dm_frame_first`` after a clk_dsp reset, the block stores nothing and starts no run.
+``dm_frame_first``, and keeps them for the whole frame. A ``CONTROL`` change therefore takes effect at
+the next frame start. A carrier is processed at the 2nd clk_dsp edge after its acceptance when the
+carrier buffer is empty, and at the 3rd when a carrier left from a store wait is still queued ahead
+of it. While writes wait for the store, the carriers behind them wait as well, for up to the longest
+``dm_ready`` stretch plus 3 cycles (Transfers). Until the first ``dm_frame_first`` after a clk_dsp
+reset, the block stores nothing and starts no run.
 
 The data symbol count d is 0 on the symbol that carries ``dm_frame_first`` and rises by 1 at each
 later ``dm_symbol_first``, saturating at 4,095. The symbol index is l = N_P2 + d, where N_P2 is the
@@ -347,11 +353,14 @@ following hold:
 * ``CONTROL.enable`` is 1
 * the frame's FFT code is not 3
 
-``CONTROL.enable`` is read when the block processes that pilot, a few cycles after its acceptance.
+``CONTROL.enable`` is read when the block processes that pilot (Frames and symbol index).
 The run takes the frame's FFT size and pattern and l_L = N_P2 + d. The trigger comes once the
-pilot's store write has landed, a few clk_dsp cycles after its acceptance. In 8K PP1 the last pilots
-lie above the stored window and are not written, and the pilot then passes the pending write stage
-without a write and triggers in the same way. Pairs that fail the conditions are no trigger and count
+pilot's store write has landed, two cycles after processing. The run starts, or a count rises, at
+the 4th clk_dsp edge after the pilot's acceptance with the carrier buffer empty, and at the 5th with
+a carrier from a store wait queued ahead of it. No store wait reaches the last pilot of a pair, so
+the trigger never comes later (``scripts/measure_interface.sh``). In 8K PP1 the last pilots lie above
+the stored window and are not written, and the pilot then passes the pending write stage without a
+write and triggers in the same way. Pairs that fail the conditions are no trigger and count
 nothing. A trigger either starts a run or is dropped and counted (Requests that meet).
 
 Result stream
@@ -550,17 +559,17 @@ Fields
   ``DROP_COUNT`` and ``OVERRUN_COUNT`` (mod 65,536), which the testbench checks at the end of
   every run. A write to it is ignored.
 * Each trigger either starts a run or is dropped and counted once, in ``DROP_COUNT`` while a run
-  computes or in ``OVERRUN_COUNT`` while the stream still holds words, never both. The three
-  counts wrap at 65,536 and change at the same clk_dsp edge as the trigger that they count. So as
-  long as neither ``DROP_COUNT`` nor ``OVERRUN_COUNT`` has been written since the clk_dsp reset,
-  ``RUN_COUNT`` + ``DROP_COUNT`` + ``OVERRUN_COUNT`` equals the triggers since that reset (mod
-  65,536) in every clk_dsp cycle. A write clears a count and breaks the sum (five triggers, one
-  run and four drops, then a write to ``DROP_COUNT``, give 1). The three are read in three
-  accesses, each served in a cycle of its own, so what software reads is no snapshot. Software
-  should take the difference of each count between two reads, reading each again before 65,536
-  events of its kind, and needs no clearing write, which would lose every trigger between its read
-  and its write. Release 1.1 saturates ``DROP_COUNT`` and ``OVERRUN_COUNT`` at 65,535 and reads
-  version 1 in ``ID``.
+  computes (until group 2's TxID check has ended) or in ``OVERRUN_COUNT`` while the stream still
+  holds words after that, never both. The three counts wrap at 65,536 and change at the same clk_dsp
+  edge as the trigger that they count. So as long as neither ``DROP_COUNT`` nor ``OVERRUN_COUNT`` has
+  been written since the clk_dsp reset, ``RUN_COUNT`` + ``DROP_COUNT`` + ``OVERRUN_COUNT`` equals the
+  triggers since that reset (mod 65,536) in every clk_dsp cycle. A write clears a count and breaks
+  the sum (five triggers, one run and four drops, then a write to ``DROP_COUNT``, give 1). The three
+  are read in three accesses, each served in a cycle of its own, so what software reads is no
+  snapshot. Software should take the difference of each count between two reads, reading each again
+  before 65,536 events of its kind, and needs no clearing write, which would lose every trigger
+  between its read and its write. Release 1.1 saturates ``DROP_COUNT`` and ``OVERRUN_COUNT`` at
+  65,535 and reads version 1 in ``ID``.
 
 Requests that meet
 ==================
@@ -624,8 +633,8 @@ order is free.
        and a disabled slot never competes.
    * - trigger while a run computes (from its start until group 2's TxID check has ended)
      - The trigger is dropped and ``DROP_COUNT`` rises by 1.
-   * - trigger while the stream still holds words of the last run, including the cycle in which
-       the last word is accepted
+   * - trigger once group 2's TxID check has ended, while the stream still holds words of the
+       last run, including the cycle in which the last word is accepted
      - The trigger is dropped and ``OVERRUN_COUNT`` rises by 1. A trigger one cycle later starts a
        run. The testbench covers the boundary by moving the acceptance of the last word with
        ``res_ready`` over a few cycles around the trigger and checks that every offset gives either
@@ -650,10 +659,14 @@ the rising edges of the domain's clock from the first one after the reset pin ch
 outputs of the domain (``dm_ready`` and ``res_valid``, or ``cfg_ack``) fall right after the 3rd edge
 after the pin falls, so the port is closed at every edge from the 4th edge after the pin falls up
 to and including the 3rd edge after it rises. A transfer at the first three edges after the fall
-completes as usual. The rest of the domain enters reset together with the port, and on release it
-leaves reset one cycle after the port's registers, so a port opens no earlier than the cycle in
-which the logic behind it leaves reset. Both edges come from registers on
-the domain's own clock, so a neighbour never sees a handshake output change between edges. A
+completes as usual. At the 3rd edge itself no register access completes, and ``dm_ready`` and
+``res_valid`` take 0 rather than rising. So ``cfg_rdata`` keeps its value until an acknowledge that
+the processor sees high at an edge, and a read served too late to complete at the 2nd edge is not
+acknowledged. Release 1.1 lets these registers load at the 3rd edge. The rest of the domain enters
+reset together with the port, and on release it leaves reset one cycle after the port's registers,
+so a port opens no earlier than the cycle in which the logic behind it leaves reset. Both edges come
+from registers on the domain's own clock, so a neighbour never sees a handshake output change
+between edges. A
 transfer has happened exactly if both valid and ready were high at an edge, during a reset too.
 
 For example, with ``rst_dsp_n`` falling between edges 10 and 11 and rising between edges 30 and 31,
@@ -688,7 +701,9 @@ clk_cfg reset alone
   half of the handshake when it sees the request level fall. An access in flight is performed once if
   the clk_dsp side saw the request before it fell, and not at all otherwise, always with the address
   and data that the processor presented, never a mix with reset values. The processor repeats the
-  access after the reset if it needs it.
+  access after the reset if it needs it. It may drop ``cfg_req`` during the reset or hold it
+  through, and a request held through is taken as a new request once the port has left reset and
+  performed then, a second time if it was performed before the reset.
 * ``dm_``, ``res_``, the registers and any run are not affected.
 * A request raised in the first cycle after ``rst_cfg_n`` rises is taken once the port has left reset
   and the clk_dsp side has dropped any acknowledge left from the interrupted access. It is then

@@ -498,10 +498,10 @@ each J are those of the delay bias table.
 
 ``test_group_separation`` of the model tests measures the leakage as the strongest in-band tap of
 the wrong group against the path's own tap. A path alone has a gain of 0.8, and an echo of 0.4 sits
-beside a main path of 0.6 at zero delay. The paths are placed at Dx * tau = -1/16, 0, 1/16, 1/8,
-3/16, 1/4 and 0.3 Tu, at -0.055, 0.05, 0.15, 0.19, 0.25 and 0.29 Tu, and halfway between the two
-taps nearest each of the last six. The test holds every figure, bit-exact and in floating point,
-under the bound of its mode. The bit-exact figures are:
+beside a main path of 0.6 at zero delay, both in group 1. The paths are placed at Dx * tau = -1/16,
+0, 1/16, 1/8, 3/16, 1/4 and 0.3 Tu, at -0.055, 0.05, 0.15, 0.19, 0.25 and 0.29 Tu, and halfway
+between the two taps nearest each of the last six. The test holds every figure, bit-exact and in
+floating point, under the bound of its mode. The bit-exact figures are:
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +558,11 @@ bit-exact, and no test keeps it. A path alone would then leak at -36.7 dB from 0
 -34.4 dB near -Tu/(16 Dx), and an echo beside a main path at -27.6 dB. It does not meet -35 dB
 either, so the stated bounds stand.
 
-With a Doppler shift of 20 Hz in 8K PP1, false taps stay at -41.8 dB of the strongest path.
+With a Doppler shift of 20 Hz in 8K PP1, false taps stay at -41.8 dB of the strongest path. The
+model test (``test_doppler_with_four_symbol_pilots``) takes an 8 MHz channel with a guard interval of
+1/8 and two group 1 paths, each on a tap: 0.6 at +20 Hz and 0.3 at -20 Hz, on pass taps 768 and 968
+(reported delays 0 and 200). A false tap is any in-band tap of group 1 more than 3 taps from both
+paths, measured against the stronger path's tap. The strongest in-band tap of group 2 is at -41.6 dB.
 
 Peak search
 -----------
@@ -683,9 +687,12 @@ and ``TXID_THRESHOLD``, and uses that copy for the whole group (Interface, Reque
 A ring of 4 accumulators would need steps of about 72 cycles and take the schedule to about 14,660
 cycles, over the limit, so two passes are as far as the ring can be folded.
 
-The example sequences of the channel model (``SIGNATURE_CHIPS``) keep the aperiodic cross-correlation
-of every pair at most 6 at lags -1, 0 and 1. The sequences enabled in one group should have that
-property, because a path between two taps mixes neighbouring chips into each window sample.
+The channel model has 16 example sequences (``SIGNATURE_CHIPS``, numbered 0 to 15), which are
+listed with their reach under Rates. The rates and the reach given there hold for these sequences.
+Every pair of them keeps the aperiodic cross-correlation at most 6 at lags -1, 0 and 1. The
+sequences enabled in one group should have that property, because a path between two taps mixes
+neighbouring chips into each window sample. The property does not set the reach, though, which
+differs widely from one sequence of the set to another.
 
 Rates
 ~~~~~
@@ -694,10 +701,10 @@ The model's test ``test_txid_rates`` gives the rates below at a signal-to-noise 
 pilot carrier, with three seeds (31, 77 and 123). This is the power of one path's pilot against the
 noise power in one pilot carrier at the block's input. Each run of the test has two transmitters in
 each group, each a single path of gain 0.35 with a random phase, one at a pass tap drawn uniformly
-from 16 - B to -32 and one from 0 to B - 40. Four slots of each group are enabled with the example
-sequences, two of them on air. For each path the strongest listed tap within one tap of it is
-checked twice with ``TXID_THRESHOLD`` at 12, once with its own slot enabled and once with it
-disabled. A path with no listed tap within one tap of it counts as missed. The table gives the
+from 16 - B to -32 and one from 0 to B - 40. Four slots of each group, drawn at random, are enabled
+(slot s with sequence s), two of them on air. For each path the strongest listed tap within one tap
+of it is checked twice with ``TXID_THRESHOLD`` at 12, once with its own slot enabled and once with
+it disabled. A path with no listed tap within one tap of it counts as missed. The table gives the
 totals of the three seeds and, below each, the lowest and highest count of one seed.
 
 .. list-table::
@@ -734,59 +741,234 @@ unconfirmed. The tail falls off with distance, which is why O is 8. With O = 4 t
 seed 31 gives 50 misses, 7 wrong slots and 21 false confirms.
 
 The droop and the turn left in the window both grow as the lanes get shorter, so the reach of the
-check depends on the lane length J. The table comes from a noiseless model sweep with a path of gain
-0.5 at every quarter tap of the band (every 1.25 taps for J = 568 and 2.25 taps for J = 1,024), at
-phases of 0.4 and 2.0 rad, and slots 3, 5, 9 and 12 enabled. A path counts as confirmed when a
-listed tap within one tap of it is confirmed with its own slot. The ratio is 16 * S / amp(n) of the
-path's own slot at its local peak, or at its strongest tap where no peak is listed. Above the
-confirmed range some positions are still confirmed, up to the last tap given.
-``test_txid_reach_by_lane_length`` checks the rows for J = 284 and 142.
+check depends on the lane length J, and it depends on the sequence as well. The two tables below
+are printed by ``scripts/txid_reach.py`` from a noiseless sweep of the model in the first mode of
+each J. Every run has a path of gain 0.5 in group 1 at pass position q and phase 0.4 rad, and one in
+group 2 at q + 0.5 and 2.0 rad, both carrying the same example sequence. q steps by a quarter tap,
+so each group meets every quarter-tap position from -B to B - 1 once with each of the 16 sequences.
+Slots 3, 5, 9 and 12 of both groups are enabled (slot s with sequence s), and the slot of the path's
+own sequence as well, with ``LEVEL_THRESHOLD`` at 0 and ``TXID_THRESHOLD`` at 12. A path counts as
+confirmed when a listed tap at most one tap from its nearest tap (the even one for a path halfway
+between taps) is confirmed with its own slot, and a position counts as confirmed when the paths of
+both groups at it are.
+
+The position columns give the longest stretch of positions that are all confirmed, "all" where it
+is the whole band. The first table asks this of every sequence at once, for positions on a tap,
+halfway between taps and at the other quarter taps. The ratio is 16 * S / amp(n) of the path's
+own slot at its local peak, or at its strongest tap where no peak is listed, over all sequences and
+positions. The second table gives the stretch of each sequence over all positions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 35 12 24 20
+   :widths: 8 30 12 14 14 14 12
 
    * - J
      - modes
      - band
-     - confirmed at every position
-     - ratio over the band
+     - on tap
+     - halfway
+     - quarter tap
+     - ratio
    * - 1,024
      - 8K PP1
      - -511 to 510
-     - -486.75 to 452, some up to 493
-     - 4.4 to 18.3
+     - -511 to 488
+     - -509.5
+     - -510.75 to 433.25
+     - 0.1 to 29.6
    * - 568
      - 4K PP1, 8K PP2, PP3, PP8
      - -283 to 282
-     - -283 to 282
-     - 13.0 to 19.4
+     - all
+     - -282.5 to -265.5
+     - -282.75 to 218.75
+     - 8.7 to 20.5
    * - 284
      - 2K PP1, 4K PP2, PP3, PP8, 8K PP4, PP5
      - -141 to 140
-     - -141 to 114.25, some up to 140.25
-     - 10.4 to 21.1
+     - -141 to 122
+     - -140.5 to -114.5
+     - -140.75 to 72.75
+     - 6.7 to 22.2
    * - 142
      - 2K PP2, PP3, PP8, 4K PP4, PP5, 8K PP6, PP7
      - -70 to 69
-     - -70 to 36.25, some up to 51.25
-     - 6.3 to 23.6
+     - -70 to 37
+     - -43.5 to -15.5
+     - -69.75 to 20.75
+     - 3.3 to 24.8
    * - 71
      - 2K PP4, PP5, 4K PP6, PP7
      - -34 to 33
-     - -34 to -5.75, some up to 19.25
-     - 2.5 to 32.9
+     - -34 to -7
+     - -33.5 to -21.5
+     - -33.75 to -15.25
+     - 0.3 to 34.3
    * - 36
      - 2K PP6, PP7
      - -17 to 16
-     - -17 to -4.75, some up to -0.75
-     - 0.2 to 32.3
+     - -17 to -6
+     - -16.5 to -9.5
+     - -16.75 to -5.25
+     - 0.1 to 34.8
 
-With J = 1,024 a few positions halfway between taps are missed inside the band as well. Near -511
-the tap at -512, outside the band, is larger than the path's own taps, so neither of them is a peak.
-Near +452 the two taps of the path have almost equal levels but a different phase, and amp(n) of the
-next tap can be the largest, so the peak lies 1.5 taps from the path and outside the one tap that
-the sweep looks at. For the path at 452.5 that tap is confirmed with the right slot.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 14 14 14 14 14 14
+
+   * - sequence
+     - chips
+     - J = 1,024
+     - J = 568
+     - J = 284
+     - J = 142
+     - J = 71
+     - J = 36
+   * - 0
+     - 0xDA76
+     - -482.25 to 446.25
+     - all
+     - -141 to 108.25
+     - -70 to 35.25
+     - -34 to -6.75
+     - -17 to -4.75
+   * - 1
+     - 0x9CA1
+     - -482.25 to 446.25
+     - all
+     - -141 to 117.25
+     - -70 to 38.25
+     - -34 to -3.75
+     - -17 to -3.75
+   * - 2
+     - 0x905E
+     - -482.25 to 446.25
+     - all
+     - -141 to 128.25
+     - -70 to 41.5
+     - -34 to -1.5
+     - -17 to -2.75
+   * - 3
+     - 0x797C
+     - -482.25 to 446.25
+     - all
+     - -141 to 119.5
+     - -70 to 39.5
+     - -34 to -2.5
+     - -17 to -2.75
+   * - 4
+     - 0xBB0E
+     - -484.25 to 372.25
+     - -283 to 182.25
+     - -141 to 64.25
+     - -70 to 21.25
+     - -34 to -12.75
+     - -17 to -5.25
+   * - 5
+     - 0x3825
+     - -482.25 to 446.25
+     - all
+     - -141 to 113.25
+     - -70 to 36.25
+     - -34 to -5.75
+     - -17 to -4.75
+   * - 6
+     - 0x3333
+     - -482.25 to 446.25
+     - all
+     - -141 to 130.75
+     - -70 to 42.75
+     - -34 to -1.25
+     - -17 to -2.5
+   * - 7
+     - 0xF136
+     - -482.25 to 446.25
+     - all
+     - -141 to 128.5
+     - -70 to 41.5
+     - -34 to -0.5
+     - -17 to -2.75
+   * - 8
+     - 0x178E
+     - -482.25 to 446.25
+     - all
+     - -141 to 123
+     - -70 to 40
+     - -34 to -3
+     - -17 to -3.75
+   * - 9
+     - 0xAFE8
+     - -510.25 to -508.75
+     - -283 to -264.75
+     - -141 to -113.75
+     - -44.25 to -14.75
+     - -34 to -18.75
+     - -17 to -5.25
+   * - 10
+     - 0x62D3
+     - -482.25 to 446.25
+     - all
+     - -141 to 103.25
+     - -70 to 33.25
+     - -34 to -3.75
+     - -17 to -4.75
+   * - 11
+     - 0xFBA4
+     - -482.25 to 446.25
+     - all
+     - -141 to 101.25
+     - -70 to 32.25
+     - -34 to -6.75
+     - -17 to -4.25
+   * - 12
+     - 0xC11D
+     - -484.25 to 446.25
+     - -283 to 215.25
+     - -141 to 74.25
+     - -70 to 23.25
+     - -34 to -12.75
+     - -17 to -5.75
+   * - 13
+     - 0xEE05
+     - -482.25 to 446.25
+     - all
+     - -141 to 117.25
+     - -70 to 37.25
+     - -34 to -4.75
+     - -17 to -4.75
+   * - 14
+     - 0x5B0D
+     - -482.25 to 142.25
+     - -150.25 to 74.25
+     - -83.25 to 32.25
+     - -70 to 11.25
+     - -34 to -16.75
+     - -17 to -6.75
+   * - 15
+     - 0xD845
+     - -510.25 to -508.75
+     - -283 to -257.75
+     - -75.25 to -47.75
+     - -50.25 to -10.75
+     - -34 to -20.75
+     - -17 to -8.75
+
+Sequences 9 and 15 are missed at most positions halfway between taps from J = 142 up (234 and 227
+of the 281 with J = 284), where every other sequence misses fewer than half, and they set the
+halfway column of the first table. Only with J = 1,024 is a path confirmed with another slot, at 31
+of the sweep's 130,720 paths, all from 489.25 upwards.
+
+With J = 1,024 most sequences are missed at every second halfway position from -510.5 to about
+-482.5 and from about 446.5 to 488.5, which shortens their stretch. At -510.5 the tap at -512,
+outside the band, is larger than the path's own taps, so neither of them is a peak. At the other
+positions the path's largest tap lies 1.5 taps from it, outside the taps that the sweep looks at,
+and for nearly all of them that tap is confirmed with the right slot. From about 489 upwards nearly
+every position is missed.
+
+``test_txid_reach_by_lane_length`` runs a coarser form of the sweep for J = 284 and 142, with q in
+steps of 1.25 taps, sequence 3 in group 1, sequence 5 in group 2 and slots 3, 5, 9 and 12 enabled.
+It checks that every position up to 114.25 and 36.25 is confirmed and not every one above, and that
+the ratio stays within 10.4 to 21.1 and 6.3 to 23.6.
 
 Some channels fall outside these rates. A tap 1 to 15 taps after a signed path, or 8 to 23 taps
 before another path, can be confirmed by chance, with a slot that may not be on air. In the first
@@ -918,7 +1100,14 @@ The store interlock keeps every pilot that a run reads unchanged from the trigge
 Pass E reads each word once, in order, and never waits for the combiner, so its rule cannot
 deadlock. It reaches word w after about 4096 * Dx * w / Kmax cycles. The combiner, at one carrier a
 cycle, reaches the same word after about 4 * Dx * w cycles, later by a factor of Kmax / 1024 (at
-least 1.66, in 2K), so the rule seldom holds a write at all. The symbol written during pass E
+least 1.66, in 2K), so within one frame the rule seldom holds a write at all. It holds one write for
+one or two cycles in four of the 24 modes, and ``dm_ready`` stays high. A frame that starts during
+pass E brings its own grid, though, and its first symbol can reach the words sooner than pass E reads
+them. After a 2K PP7 run, for example, pass E reads a word about every 60 cycles, and a 2K PP1 frame
+writes one every 12 carriers, so ``dm_ready`` falls 17 times, for up to 89 cycles. The longest
+stretch is 183 cycles, in a 2K PP8 frame after a 2K PP6 or PP7 run, where the write to word 18,
+beyond the run's 18 words, waits for the end of pass E. ``scripts/measure_interface.sh`` runs every
+pair of modes on the RTL and gives these figures. The symbol written during pass E
 (l_L + 1) only replaces the older pilot of carriers with delta = 0, which has weight 0 in that run.
 
 Lane O reads only odd store indices (macros 1 and 3). N_P2 is even and a run ends on an odd d, so
@@ -985,8 +1174,13 @@ stage, which resets the rest of the domain. The synchronizer output clears the c
 directly, so on assertion the port and the logic behind it enter reset in the same cycle. On release
 the core stage follows one cycle after the port registers, and a port opens no earlier than the
 logic behind it. The plan also had the port close one cycle before the logic. The RTL does not do
-that, and release 1.1 leaves it as it is (design review record). A neighbour still sees the
-handshake outputs change only at clock edges of the domain. A clk_dsp reset clears the run engine,
+that, and release 1.1 leaves it as it is (design review record). The synchronizer's middle stage
+falls one cycle before its output, and since release 1.3 it keeps the port's registers from loading
+at the edge at which their reset asserts: no register access completes there, and ``dm_ready`` and
+``res_valid`` take 0 as their next state. So ``cfg_rdata`` changes only with an acknowledge that the
+processor sees, and a neighbour sees the handshake outputs change only at clock edges of the domain.
+Release 1.1's RTL, which the repository keeps, loads them at that edge, and an output that rises
+there is cleared at once by the reset. A clk_dsp reset clears the run engine,
 the lists, the frame and symbol count, the store's interlock state, the registers and the counts. It
 leaves the SRAM contents, which are never used before a new frame has filled them. A clk_cfg reset
 clears the port only. ``scan_mode`` bypasses both synchronizers. Synchronizers and port registers
@@ -1363,15 +1557,17 @@ The floorplan check on the final database finds all 780 spare gates in their 52 
 sign-off passes with them, its netlist, equivalence, gate simulation and LVS checks included.
 Equivalence holds although the spare flops have no counterpart in the synthesized netlist.
 
-Metal-only ECO of release 1.2
------------------------------
+Metal-only ECO
+--------------
 
-Release 1.2 is release 1.1's routed database with a functional change made on its spare gates.
+Release 1.3 is release 1.1's routed database with two functional changes made on its spare gates.
 ``DROP_COUNT`` and ``OVERRUN_COUNT`` wrap at 65,536 in place of saturating, and ``ID`` reads version
-2 (Interface, Registers). The RTL, testbench and case changes are patches in ``eco/`` that make
-applies to a copy under ``build/eco/src``, so the repository still builds release 1.1 unchanged. The
-flow's own synthesis of the patched copy is the netlist against which sign-off proves the ECO
-(``build/eco/1_synth.v``, 44,485 cells as sign-off counts them, against 44,541 for release 1.1).
+2 (Interface, Registers), as in release 1.2. No port register loads at the edge at which its reset
+asserts (Resets), which release 1.3 adds. The RTL, testbench and case changes are patches in
+``eco/`` that make applies to a copy under ``build/eco/src``, so the repository still builds
+release 1.1 unchanged. The flow's own synthesis of the patched copy is the netlist against which
+sign-off proves the ECO (``build/eco/1_synth.v``, 44,294 cells as sign-off counts them, against
+44,541 for release 1.1). Release 1.2's stage, without the port closing, is at its commit 474f5d4.
 
 ``flow/eco.tcl`` finds the logic that differs by query from the registers that change and maps the
 difference by hand onto spares of the nearest clusters:
@@ -1397,14 +1593,29 @@ difference by hand onto spares of the nearest clusters:
    * - ``read_data[9]``
      - no ID term
      - a spare a21o ORs the ID select into the read value ahead of the load gate
+   * - ``cfg_rdata``, ``cfg_ack`` and the request level
+     - the synchronized acknowledge reaches 34 complete terms (through one repair buffer) and the
+       capture nor2
+     - a spare nand2 and inverter AND the acknowledge with the clk_cfg synchronizer's middle stage
+       and drive the complete terms; the capture nor2 and the scan chain keep the flop's output
+   * - ``dm_ready`` and ``res_valid``
+     - the next state drives the flop's D pin
+     - a spare nand2 and inverter beside each flop AND the next state with the clk_dsp
+       synchronizer's middle stage, which reaches them through a spare buffer beside the
+       synchronizer and a chain of spare inverters, one about every 400 um and the last beside the
+       gate, 6 to ``dm_ready`` and 4 to ``res_valid``
 
 No cell is added, removed, moved or resized, and the fill stays, so the base layers do not change.
 Only the nets whose pins changed lose their wires and are routed again, incrementally. The database
 is filled, so no antenna diode can be added, and the stage runs no antenna repair. An antenna on a
-rerouted net would have to be mended by its routing, and sign-off's antenna check judges it. A spare
-buffer or inverter pair is the only drive that an ECO can add, and this one needed none. The gates
-that the patch leaves without loads (the two not-all-ones nand3 gates) stay in place with their
-inputs connected.
+rerouted net would have to be mended by its routing, and sign-off's antenna check judges it. Spare
+buffers and inverters are the only drive that an ECO can add. The clk_dsp synchronizer sits at the
+south edge, about 1.5 mm from both ``dm_ready`` and ``res_valid``, and its own flop driving both
+gates gave 2.06 ns of slew and a Metal4 antenna ratio of 767 at the ``res_valid`` gate. Spare
+buffers every 400 um still left Metal2 ratios of 264 and 238 (limit 200) at gate inputs. Inverters
+have twice the input gate area of a buffer, so the chains are made of them, in even numbers, and
+each ends beside its gate. The gates that the patch leaves without loads (the two not-all-ones nand3
+gates) stay in place with their inputs connected.
 
 The ECO's own targets are checked as follows:
 
@@ -1569,9 +1780,13 @@ because it was chosen from estimates that did not hold. Both causes are removed 
 and its leaf buffer stay, because a gate's clock pin and its own flops both count in the skew, so
 every gated region spans about 0.5 ns from its earliest gate to its latest gated flop.
 
-The clock report (``scripts/clock_report.tcl``, ``make
-clock-report``) measures the tree at the slow corner on 7,118 flops and 340 clock gates, with
-sign-off's extraction on a routed database:
+The clock report (``scripts/clock_report.tcl``, ``make clock-report``) measures the tree at the slow
+corner of the updated kit, on every clk_dsp flop and clock gate (7,118 and 340 in run r13, 5,818 and
+285 in release 1.1). On a routed database it reads sign-off's SPEF when given one (``CLOCK_SPEF``)
+and otherwise extracts with the kit update's rules and sign-off's slow spread of 1.12 on
+capacitance, which gives the same figures on release 1.1. Before routing it takes the flow's own
+estimates (``flow/rc.tcl``, and the clock wire values of ``flow/cts.tcl``). The figures of the
+releases below are on sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
