@@ -1625,27 +1625,33 @@ The ECO's own targets are checked as follows:
 
    * - target
      - measured by
-     - run r27 (release 1.2's sign-off; run r26's scratch sign-off gave the same)
+     - run r28 (release 1.3's sign-off)
    * - base layers, placement, clock tree, pins, pin order and outline unchanged
      - sign-off's frozen check against release 1.1's final database
      - 0 changes in each
    * - spare gates used, by name
      - the ECO stage's log (``eco_changes.txt``) and the floorplan check
-     - 8 of 780: spare_13_tielo_0, spare_13_mux2_0, spare_13_inv_0, spare_12_tielo_0,
-       spare_12_mux2_0, spare_12_inv_0, spare_04_tielo_0, spare_04_a21o_0; 772 left
+     - 25 of 780: release 1.2's 8 (spare_13_tielo_0, spare_13_mux2_0, spare_13_inv_0,
+       spare_12_tielo_0, spare_12_mux2_0, spare_12_inv_0, spare_04_tielo_0, spare_04_a21o_0), the
+       register port's spare_05_nand2_0 and spare_05_inv_0, spare_04_buf_0, and for ``dm_ready``
+       and ``res_valid`` a nand2 and an inverter each in clusters 18 and 37 and chains of 6 and 4
+       inverters; 755 left
    * - nets rerouted
      - the ECO stage's log, the wiring report (``make eco-wiring``) and sign-off's frozen figure
-     - 23 nets whose pins changed (8 of them new); with 5 neighbours that the detailed router
-       rerouted, 28 nets have new wiring, as sign-off counts
+     - 59 nets whose pins changed (25 of them new); with 8 neighbours that the detailed router
+       rerouted, 67 nets have new wiring, as sign-off counts
    * - function of the patched RTL
      - sign-off's equivalence check against the patched RTL's synthesis
-     - proved, 6 of 6 items
+     - proved, 6 of 6 items, 100 of 100 outputs
    * - setup and hold at release 1.1's limits, in both modes
      - sign-off's slack check
      - setup +0.220 ns, hold +0.083 ns in func and +0.028 ns in shift
+   * - slew, capacitance and antennas on the new nets
+     - sign-off's electrical and antenna checks
+     - no pin over a limit, 0 antenna nets
    * - clock tree as in release 1.1
      - our clock report on sign-off's extraction
-     - insertion 2.451 ns, skew 0.527 ns, SRAM pins 1.172 to 1.213 ns early
+     - insertion 2.451 ns, skew 0.522 ns, SRAM pins 1.172 to 1.213 ns early
    * - scan chains as in release 1.1
      - the scan shift simulation through every chain
      - 135 + 6 x 831 + 832 flops, pass

@@ -339,3 +339,15 @@ sg13g2_mux4_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1.
      - 52.3%
      - 0
      - r27_release_1_2.rst
+   * - r28, make signoff, release 1.3 (release 1.1 rebuilt from an empty build, and its ECO)
+     - 6157acc; record cb3e424
+     - whole sign-off of ``tlde`` and ``tlde_eco`` with ``--record``, release bars
+     - +0.220
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 0.90
+     - 52.3%
+     - 0
+     - r28_release_1_3.rst
