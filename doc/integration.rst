@@ -413,3 +413,7 @@ Rebuilding a release
        and scripts, applies the ECO to it, and signs off and builds the views of both (run r27,
        where the rebuilt 1.1 came out identical to run r25's layout); ``make release`` then runs
        both release bars
+   * - 1.3
+     - cb3e424
+     - ``git checkout cb3e424 && make signoff`` in the same way, with release 1.3's ECO (run r28);
+       ``make release`` then runs both release bars
