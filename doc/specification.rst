@@ -1610,12 +1610,11 @@ Only the nets whose pins changed lose their wires and are routed again, incremen
 is filled, so no antenna diode can be added, and the stage runs no antenna repair. An antenna on a
 rerouted net would have to be mended by its routing, and sign-off's antenna check judges it. Spare
 buffers and inverters are the only drive that an ECO can add. The clk_dsp synchronizer sits at the
-south edge, about 1.5 mm from both ``dm_ready`` and ``res_valid``, and its own flop driving both
-gates gave 2.06 ns of slew and a Metal4 antenna ratio of 767 at the ``res_valid`` gate. Spare
-buffers every 400 um still left Metal2 ratios of 264 and 238 (limit 200) at gate inputs. Inverters
-have twice the input gate area of a buffer, so the chains are made of them, in even numbers, and
-each ends beside its gate. The gates that the patch leaves without loads (the two not-all-ones nand3
-gates) stay in place with their inputs connected.
+south edge, about 1.5 mm from both ``dm_ready`` and ``res_valid``, which its own flop cannot drive
+within the slew limit. Each long wire of the chains ends at an inverter, whose input has 0.484 um2
+of gate area against a buffer's 0.213 um2, because a wire of a few hundred um on one layer ending
+at a single small gate can break the antenna ratio of 200 (run r28). The gates that the patch
+leaves without loads (the two not-all-ones nand3 gates) stay in place with their inputs connected.
 
 The ECO's own targets are checked as follows:
 
