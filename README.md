@@ -238,7 +238,8 @@ and the floorplan check, and since release 1.2 the patched copy's unit tests and
 design, bench, coverage and mutant checks on `tlde_eco`. A dry run of commit b01646b in a fresh
 clone with an empty HOME passed the seven steps of that time in 23 minutes. CI of the landings at
 commits 9e1d5a6 and 83176a3, with the two ECO steps, passed in 38 and 41 minutes (2,275 s and
-2,469 s).
+2,469 s). A dry run of commit 264a056 (release 1.3's tests) in a fresh clone with an empty HOME
+passed every step in 17 minutes.
 
 ## Layout of the repository
 
