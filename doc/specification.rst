@@ -741,22 +741,28 @@ unconfirmed. The tail falls off with distance, which is why O is 8. With O = 4 t
 seed 31 gives 50 misses, 7 wrong slots and 21 false confirms.
 
 The droop and the turn left in the window both grow as the lanes get shorter, so the reach of the
-check depends on the lane length J, and it depends on the sequence as well. The two tables below
-are printed by ``scripts/txid_reach.py`` from a noiseless sweep of the model in the first mode of
-each J. Every run has a path of gain 0.5 in group 1 at pass position q and phase 0.4 rad, and one in
-group 2 at q + 0.5 and 2.0 rad, both carrying the same example sequence. q steps by a quarter tap,
-so each group meets every quarter-tap position from -B to B - 1 once with each of the 16 sequences.
-Slots 3, 5, 9 and 12 of both groups are enabled (slot s with sequence s), and the slot of the path's
-own sequence as well, with ``LEVEL_THRESHOLD`` at 0 and ``TXID_THRESHOLD`` at 12. A path counts as
-confirmed when a listed tap at most one tap from its nearest tap (the even one for a path halfway
-between taps) is confirmed with its own slot, and a position counts as confirmed when the paths of
-both groups at it are.
+check depends on the lane length J, and it depends on the sequence as well. The two tables below are
+printed by ``scripts/txid_reach.py`` from a noiseless sweep of the model in the first mode of each
+J, with pilots at an amplitude of 1,000 at the block's input for a gain of 1, as in the channel
+model of the tests. Every run has a path of gain 0.5 in group 1 at pass position q and phase 0.4
+rad, and one in group 2 at q + 0.5 and 2.0 rad, both carrying the same example sequence. q steps by
+a quarter tap, so each group meets every quarter-tap position from -B to B - 1 once with each of the
+16 sequences. Slots 3, 5, 9 and 12 of both groups are enabled (slot s with sequence s), and the slot
+of the path's own sequence as well, with ``LEVEL_THRESHOLD`` at 0 and ``TXID_THRESHOLD`` at 12. A
+path counts as confirmed when a listed tap at most one tap from its nearest tap (the even one for a
+path halfway between taps) is confirmed with its own slot, and a position counts as confirmed when
+the paths of both groups at it are.
 
 The position columns give the longest stretch of positions that are all confirmed, "all" where it
 is the whole band. The first table asks this of every sequence at once, for positions on a tap,
 halfway between taps and at the other quarter taps. The ratio is 16 * S / amp(n) of the path's
 own slot at its local peak, or at its strongest tap where no peak is listed, over all sequences and
 positions. The second table gives the stretch of each sequence over all positions.
+
+The stretch ends depend on the input level, through the rounding of the 12-bit input and of the
+fixed-point arithmetic. Swept at amplitudes of 800 and 1,400 (``--amplitude``), ends in both tables
+move by 0.25 to 2 taps, and by 4 taps for sequence 14 with J = 1,024 at 1,400. At 800 the longest
+stretch of sequence 15 with J = 284 lies at -141 to -112.75 instead.
 
 .. list-table::
    :header-rows: 1

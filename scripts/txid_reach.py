@@ -1,5 +1,6 @@
 """Prints the TxID reach tables of the specification (TxID check, Rates), swept on the reference model."""
 import argparse
+import inspect
 import json
 import math
 import multiprocessing
@@ -18,6 +19,8 @@ MODES = {1024: ((2, 0), "8K PP1"), 568: ((1, 0), "4K PP1, 8K PP2, PP3, PP8"),
          36: ((0, 5), "2K PP6, PP7")}
 
 ON_AIR = (3, 5, 9, 12)
+# Pilot amplitude at the block's input for a gain of 1: the channel model's, unless --amplitude sets another
+AMPLITUDE = inspect.signature(transmit_symbol).parameters["amplitude"].default
 GAIN = 0.5
 PHASES = {1: 0.4, 2: 2.0}
 PROCESSES = 4
@@ -37,7 +40,7 @@ def signed_path(fft, pattern, tap, phase, sequence):
                 signature=Signature(SIGNATURE_CHIPS[sequence]))
 
 
-def run_channel(fft, pattern, group1, group2, slots, seed=11):
+def run_channel(fft, pattern, group1, group2, slots, amplitude, seed=11):
     block = model.Tlde()
     block.write(model.ADDR_CONTROL, 1 | (fft << 1) | (pattern << 4))
     block.write(model.ADDR_LEVEL_THRESHOLD, 0)
@@ -49,7 +52,7 @@ def run_channel(fft, pattern, group1, group2, slots, seed=11):
     pn = frame_pn(seed, model.N_P2[fft] + 2 * dy)
     for d in range(2 * dy):
         l = model.N_P2[fft] + d
-        block.symbol(d == 0, pn[l], transmit_symbol(fft, pattern, d, pn[l], group1, group2))
+        block.symbol(d == 0, pn[l], transmit_symbol(fft, pattern, d, pn[l], group1, group2, amplitude))
     return block.runs[-1]
 
 
@@ -72,28 +75,28 @@ def outcome(run, group, position, own):
 
 def sweep_run(task):
     """Group 1 path at quarter q / 4 and group 2 path half a tap later, both carrying sequence."""
-    lane_length, sequence, quarter = task
+    lane_length, sequence, quarter, amplitude = task
     fft, pattern = MODES[lane_length][0]
     positions = {1: quarter, 2: quarter + 2}
     paths = {group: [signed_path(fft, pattern, positions[group] / 4, PHASES[group], sequence)] for group in (1, 2)}
-    run = run_channel(fft, pattern, paths[1], paths[2], sorted(set(ON_AIR) | {sequence}))
+    run = run_channel(fft, pattern, paths[1], paths[2], sorted(set(ON_AIR) | {sequence}), amplitude)
     return [(lane_length, sequence, group, positions[group], outcome(run, group, positions[group] / 4, sequence))
             for group in (1, 2)]
 
 
-def sweep_tasks(lane_length):
+def sweep_tasks(lane_length, amplitude):
     bound = (2 * lane_length - 3) >> 2
-    return [(lane_length, sequence, quarter) for sequence in range(16)
+    return [(lane_length, sequence, quarter, amplitude) for sequence in range(16)
             for quarter in range(-4 * bound - 2, 4 * (bound - 1) + 1)]
 
 
-def sweep(lane_length, pool):
+def sweep(lane_length, amplitude, pool):
     """Per sequence: positions (in quarter taps) missed and confirmed with another slot, by group, and the ratio
     range, over every quarter tap from -B to B - 1."""
     bound = (2 * lane_length - 3) >> 2
     results = [{"missed": {"1": [], "2": []}, "wrong": {"1": [], "2": []}, "ratio": [math.inf, 0]}
                for _ in range(16)]
-    for pair in pool.imap_unordered(sweep_run, sweep_tasks(lane_length), chunksize=8):
+    for pair in pool.imap_unordered(sweep_run, sweep_tasks(lane_length, amplitude), chunksize=8):
         for _, sequence, group, quarter, (confirmed, wrong, ratio) in pair:
             if not -4 * bound <= quarter <= 4 * (bound - 1):
                 continue
@@ -173,10 +176,11 @@ def print_list_table(widths, rows):
     print()
 
 
-def print_report(lanes):
-    print("TxID reach by example sequence, printed by scripts/txid_reach.py: gain %g, group 1 at %.1f rad, group 2 "
-          "half a tap later at %.1f rad, slots %s and the own slot enabled, TXID_THRESHOLD %d\n"
-          % (GAIN, PHASES[1], PHASES[2], ", ".join(str(slot) for slot in ON_AIR), model.TXID_THRESHOLD_RESET))
+def print_report(amplitude, lanes):
+    print("TxID reach by example sequence, printed by scripts/txid_reach.py: pilots at amplitude %g for a gain of 1, "
+          "gain %g, group 1 at %.1f rad, group 2 half a tap later at %.1f rad, slots %s and the own slot enabled, "
+          "TXID_THRESHOLD %d\n" % (amplitude, GAIN, PHASES[1], PHASES[2], ", ".join(str(slot) for slot in ON_AIR),
+                                  model.TXID_THRESHOLD_RESET))
     order = sorted(lanes, reverse=True)
     for lane_length in order:
         print_sequences(lane_length, lanes[lane_length])
@@ -205,21 +209,27 @@ def main():
     parser.add_argument("results", help="JSON file of the sweep's outcome, written by the sweep")
     parser.add_argument("lanes", nargs="*", type=int, help="lane lengths J to sweep, all by default")
     parser.add_argument("--print-only", action="store_true", help="print from RESULTS without sweeping")
+    parser.add_argument("--amplitude", type=float, default=AMPLITUDE,
+                        help="pilot amplitude at the input for a gain of 1 (default %(default)g, the channel model's)")
+    parser.add_argument("--processes", type=int, default=PROCESSES, help="sweep processes (default %(default)d)")
     arguments = parser.parse_args()
 
     if arguments.print_only:
         with open(arguments.results) as handle:
-            lanes = {int(key): value for key, value in json.load(handle)["lanes"].items()}
+            results = json.load(handle)
+        amplitude = results["amplitude"]
+        lanes = {int(key): value for key, value in results["lanes"].items()}
     else:
+        amplitude = arguments.amplitude
         lanes = {}
         started = time.time()
-        with multiprocessing.Pool(PROCESSES) as pool:
+        with multiprocessing.Pool(arguments.processes) as pool:
             for lane_length in arguments.lanes or sorted(MODES, reverse=True):
-                lanes[lane_length] = sweep(lane_length, pool)
+                lanes[lane_length] = sweep(lane_length, amplitude, pool)
                 with open(arguments.results, "w") as handle:
-                    json.dump({"generator": "scripts/txid_reach.py", "lanes": lanes}, handle)
+                    json.dump({"generator": "scripts/txid_reach.py", "amplitude": amplitude, "lanes": lanes}, handle)
                 print("J = %d swept at %.0f s" % (lane_length, time.time() - started), file=sys.stderr)
-    print_report(lanes)
+    print_report(amplitude, lanes)
 
 
 if __name__ == "__main__":

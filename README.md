@@ -228,7 +228,7 @@ tests need Python 3 with NumPy and pytest.
 | `make eco-wiring`, `make eco-wiring-check-unchanged` | the nets whose routing the ECO changed, 1.1's final DEF against the ECO's, held to the stage's log; and that check seen failing on 1.1's DEF against itself |
 | `make release` | `signoff run --release` on `tlde` and `tlde_eco`, after `make signoff` has recorded them |
 | `scripts/measure_interface.sh` | the interface's latency and `dm_ready` figures, simulated on the RTL over every pair of modes (`MEASURE_DIR`, `MEASURE_JOBS`) |
-| `scripts/txid_reach.py` | the specification's TxID reach tables, swept on the model (83 minutes at 4 processes; `--print-only` reprints from `scripts/txid_reach.json`) |
+| `scripts/txid_reach.py` | the specification's TxID reach tables, swept on the model with pilots at `--amplitude` (1,000 by default, as the channel model) (83 minutes at 4 `--processes`; `--print-only` reprints from `scripts/txid_reach.json`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and never committed. Every stage
 reruns when the content of its inputs changes. CI first writes the kit's copies and runs their
